@@ -1,0 +1,285 @@
+mignonette-prach specification
+==============================
+
+mignonette-prach detects NR-U random-access preambles on four receive antennas. Each
+antenna's frequency bins are correlated with the Zadoff-Chu root of the occasion,
+transformed back to the delay domain by a 1,024-point IDFT, and the four power
+profiles are added. The block then measures the noise floor in the unassigned
+cyclic-shift region, finds the peak of each of the 64 preamble zones, and reports
+every preamble above the threshold with its timing advance. It runs at 120 MHz on
+IHP SG13G2, as four hardened antenna partitions (``prach_ant``) and a top
+(``prach_top``) with 14 SRAMs in all.
+
+Ports, packet formats, report words and the exact arithmetic are in the document
+"Interface and data formats". This document covers the units, their pipeline and
+cycle budgets, clocking, reset, modes, scan, the floorplan and the power grid.
+
+Normal operation
+----------------
+
+The L1 controller sends an occasion descriptor (tag, LBT outcome, root, Ncs) on the
+descriptor port. The top decodes it, computes the inverse root and stores a record
+in the occasion table. Each partition is told of the occasion, takes the antenna's
+burst of 571 bins with the same tag, stores it in its ingest buffer and reports the
+burst energy. Once every enabled antenna has answered, the energy gate sends one
+decision to all four partitions: run or skip. A run loads the product of bins and
+reference into the transform banks, runs ten butterfly passes, and streams the
+powers of pass 10 to the top, where they are added, searched and reported.
+
+Each partition finishes an occasion every 5,846 cycles at most, against the 6,400
+cycles (nine occasions per 0.5 ms slot) that the requirements ask for. The latency
+from the last bin of an occasion to its summary word is 6,488 cycles by budget,
+against 7,200.
+
+Antenna partition ``prach_ant``
+-------------------------------
+
+Planned at about 17,000 cells, one outline, four instances ``u_ant0`` to ``u_ant3``.
+
+=================  ============================================================
+Unit               Function
+=================  ============================================================
+``ant_ingest``     partition ports ``bin_*``, ``occ_*``, ``det_*``, ``go_*``;
+                   tag alignment, ingest buffer control and its port schedule,
+                   the pending decision, the load stream
+``ant_energy``     burst energy from the top eight bits of I and Q, hit against
+                   the occasion's floor
+``ant_zc``         reference sequence by a quadratic phase recursion modulo 571
+                   and a 286-entry sine and cosine table
+``ant_bfly``       one complex multiplier (four 16 x 16 multipliers) used for the
+                   load product, the twiddle rotation and the pass-10 squares;
+                   input shift for block scaling
+``ant_fft_seq``    load, passes 1 to 9 and pass 10; bank addressing, pass
+                   boundaries, shift selection
+``ant_pwr``        pass-10 readout on ``pwr_*``
+=================  ============================================================
+
+Memories: ``u_ingest_mem`` (RM_IHPSG13_1P_512x64_c2_bm_bist, wrapper
+``mem_sp512x64``), ``u_bank0_mem`` and ``u_bank1_mem`` (RM_IHPSG13_2P_512x32_c2_bm_bist,
+wrapper ``mem_tp512x32``). The wrappers tie the delay inputs to 1, tie off the BIST
+inputs and hold the memory enables low while ``scan_en`` is high.
+
+Transform
+~~~~~~~~~
+
+The transform is a 1,024-point in-place radix-2 IDFT by decimation in frequency, one
+butterfly a cycle, 512 a pass. Point i lies in bank ``parity(i)`` at address ``i[9:1]``,
+so the two operands of every butterfly are in different banks. Each bank reads on port
+A and writes on port B in every cycle of a pass. The load writes the 571 products in
+order, one a cycle; pass 1 reads points 571 to 1023 as zero, so stale data from the
+previous occasion never enters. Pass 10 is not written back: its two outputs per cycle
+go to ``pwr_*`` as powers.
+
+A pass starts its reads only after the previous pass's last write, so a bank never
+reads and writes one address in the same cycle. The RTL asserts this, and also that no
+butterfly output overflows 16 bits.
+
+Block scaling tracks the largest component magnitude written by each step and shifts
+the next pass's inputs by 0, 1 or 2 bits. The thresholds (11,584 and 23,169) are the
+largest magnitudes for which the worst-case growth of a butterfly, 2 x sqrt(2) on the
+twiddled output, stays within 32,767. The exponent of a run is the sum of its ten
+shifts.
+
+Top ``prach_top``
+-----------------
+
+Planned at about 13,000 cells of its own logic.
+
+=================  ============================================================
+Unit               Function
+=================  ============================================================
+``top_bin_port``   one per antenna; port registers, skid buffer, header check
+``top_desc_dec``   packet checks, configuration registers, inverse root, record
+                   writes
+``top_occ_table``  ``OCC_RECORDS`` records, each behind its own clock gate;
+                   tail, announcement, gate and head positions; ``occ_*``
+``top_gate``       ``det_*`` receivers, timeouts, run or skip, profile memory
+                   reservation, ``go_*``
+``top_pair_add``   south strip: adds antennas 2 and 3 with aligned exponents
+``top_combine``    north strip: adds antennas 0, 1 and the pair sum, checks the
+                   indices, writes the profile memory
+``top_noise``      noise floor over the unassigned region, threshold
+``top_search``     lower-half and upper-half zone trackers, merge of the zone at
+                   index 512, neighbour suppression, threshold compare
+``top_report``     report queue, summary words, drop count
+=================  ============================================================
+
+Memories: ``u_prof0_mem`` and ``u_prof1_mem`` (RM_IHPSG13_1P_512x64_c2_bm_bist), used
+in turn, each with a register holding its occasion's tag.
+
+The size parameter ``OCC_RECORDS`` (8 to 24 accepted) sets the number of table
+records. It changes how far descriptors can run ahead of their bursts; throughput is
+the same at every value.
+
+Cycle budgets
+-------------
+
+Cycles of ``clk`` for one occasion with nothing ahead and ``rpt_ready`` high.
+
+========================================  ==========  ===============
+Step                                      Latency     Partition busy
+========================================  ==========  ===============
+last bin to ``det_*``                     8
+gate decision (all antennas in)           8
+load with the reference product           590         590
+passes 1 to 9, 512 + 12 each              4,716       4,716
+pass 10 with readout and combining        540         540
+noise floor and threshold                 16
+peak search, 512 reads and pipeline       540
+suppression and report, up to 65 words    70
+**total**                                 **6,488**   **5,846**
+========================================  ==========  ===============
+
+The limits are 7,200 and 6,400. Each cycle of pipeline between a pass's last read and
+its last write beyond 12 costs ten cycles of latency, so the pass overhead is the
+number to watch. With one antenna missing, the missing-antenna timeout (at most 600
+cycles) adds to the latency: 6,488 + 600 = 7,088.
+
+The bench measures both figures in its ``throughput`` and ``latency`` runs.
+
+Flow control and the review cases
+---------------------------------
+
+Back-pressure runs from the report port to the bin ports without losing an occasion:
+a full report queue stops the search, a held profile memory stops the gate, a pending
+decision stops the partition's next load, and a full ingest buffer lowers
+``binA_ready``. Several rules keep the partitions in step and keep the gate from
+hanging:
+
+- The top announces one occasion at a time to each partition and keeps every later
+  one in its table, so no partition needs a queue of its own, whatever
+  ``OCC_RECORDS`` is.
+- ``det_*`` has a ready. A result for an occasion that the gate has not reached waits
+  in the partition, and its antenna takes no further burst meanwhile.
+- A decision closes its occasion in every partition. A burst that is still arriving
+  is cut off and its words are freed, so a late burst cannot hold buffer space.
+- The timeout and the occasion wait count only cycles in which no partition is
+  loading or holding a decision, so time spent stalled for buffer space never marks a
+  healthy antenna missing.
+- The occasion wait closes an occasion that no enabled antenna delivers.
+- The search drops a zone's peak that a stronger peak in a neighbour zone explains
+  (the interpolation lobe of a peak near a zone edge).
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk``. It is registered twice at the top and once more in
+each partition, and must be held low for at least 16 cycles. From the first edge at
+which it is sampled low, every ready output and ``rpt_valid`` are low, and a
+transfer at that edge is discarded. The top's logic leaves reset one edge after the
+partitions' input stage does, and every ready rises at the earliest after the third
+edge at which ``rst_n`` is sampled high, so the first transfer is accepted at the
+fourth. The document "Interface and data formats" gives the edges.
+
+A reset empties the table, the partitions and the report queue and restores the
+configuration registers. After it, every input port expects the start of a packet or
+burst; a first word that fails the header check is dropped through its ``last`` word
+and counted.
+
+Clocks and clock gating
+-----------------------
+
+``clk`` is the only clock: 8.333 ns in ``func`` and 40 ns in ``shift``, with 0.25 ns setup
+and 0.05 ns hold uncertainty and 5% OCV derates.
+
+Every register sits behind exactly one clock gate (``clk_gate``, cell sg13g2_slgcp_1
+with its test enable on ``scan_en``). The gate's enable is ORed with the local reset so
+that gated registers are reset. The few registers that change in every cycle have a
+gate whose enable is tied high, kept by dont_touch, so the insertion delay of a level
+is one figure whatever the gating does.
+
+Idle is the rated rate with every occasion gated off. The requirement is
+standard-cell power in idle at most 15% of full load. We budget it per unit, as a
+share of the full-load power of the whole block:
+
+==================================  ===============  =====================================
+Group                               Idle budget      Active in idle
+==================================  ===============  =====================================
+clock roots and always-on gates     3%               always
+bin ports and ingest                4%               while bursts arrive
+energy detectors                    2%               while bursts arrive
+decoder, table, gate, report        1%               a few cycles an occasion
+transform, readout                  0.5%             gated off
+combiner, noise, search             0.5%             gated off
+leakage                             3%               always
+**total**                           **14%**
+==================================  ===============  =====================================
+
+The power script measures the ratio from the bench's ``idle`` and ``workload`` runs on
+the final netlists with extracted parasitics.
+
+Modes
+-----
+
+=========  ==========  =========  ====================================================
+Mode       Period      scan_en    Constraints
+=========  ==========  =========  ====================================================
+func       8.333 ns    0          all port budgets below
+shift      40 ns       1          scan ports 10 ns each way; other ports as in func
+=========  ==========  =========  ====================================================
+
+Port budgets in ``func``, against the mean clock arrival at the registers (minimum 0):
+
+=====================================  ============
+Ports                                  Budget
+=====================================  ============
+``binA_*`` inputs, ``binA_ready``      3.3 ns
+``desc_*`` inputs, ``desc_ready``      4.2 ns
+``rpt_*`` outputs, ``rpt_ready``       4.5 ns
+``rst_n``                              4.2 ns
+partition inputs and outputs           3.0 ns
+=====================================  ============
+
+The partition budget leaves 5.3 ns inside the partition for each port path, which
+ends or starts at a register next to the pin, and 5.3 ns at the top for the wire
+between the partition pin and the top's register, which crosses up to 2.7 mm for the
+south-strip signals.
+
+Scan
+----
+
+Mux-D scan flip-flops (sg13g2_sdfrbp_1) replace the plain ones after the floorplan and
+are stitched by location after global placement. Each partition has two chains; top
+chain 2A + k runs through partition A's chain k and a segment of top registers. The
+scan ports are in the RTL with their outputs tied low and are listed as inserted. The
+project's own chain flush test runs on each level's final netlist.
+
+Floorplan
+---------
+
+Partition, in the frame of ``u_ant0`` with its pins on the north edge:
+
+- A macro column on the west holds, from north to south, the ingest buffer (R0, pins
+  facing south), the ingest logic, bank 0 (R0, pins facing south), a gap of about
+  240 um for the butterfly, and bank 1 (MX, pins facing north). The two banks' pins
+  face the butterfly between them.
+- A logic column on the east holds the Zadoff-Chu generator, the energy detector, the
+  sequencer, the readout and the port registers.
+- Pins lie on the north edge, in the east half, next to the top's centre channel.
+- The outline comes from 52% starting utilization at the first synthesis.
+
+Top, near-square, about 2,640 um on each side:
+
+- The four partitions stand 2 x 2 (R0, MY, MX, R180) with 40 um channels both ways,
+  so every partition's pins face its strip next to the centre channel.
+- The north strip (about 340 um) holds both profile memories with their pins facing
+  south, the decoder, table, gate, combiner, noise, search and report, and the bin
+  port registers of antennas 0 and 1 at its west end.
+- The south strip (about 100 um) holds the bin port registers of antennas 2 and 3,
+  their partition interfaces and the pair adder. Its signals to the north strip cross
+  the north-row partitions on TopMetal1.
+- Bin ports are on the west edge, descriptors on the north edge, reports on the east
+  edge.
+
+Routing and power
+-----------------
+
+Partitions route signals on Metal1 to Metal5. Their grid has Metal1 rails, Metal5
+straps (across the SRAMs too, whose supply pins run on Metal4) and TopMetal1 straps,
+which are the partition's supply pins. The top routes signals up to TopMetal1; its grid
+has Metal1 rails in the strips, Metal5 straps over its SRAMs, TopMetal1 straps over the
+strips and TopMetal2 straps across the die, which join the partitions' TopMetal1 pins
+and are the top's supply pins.
+
+The static IR drop limit is 3% per rail. Drops at the two levels add, so we split it:
+at most 1.5% inside a partition and 1.5% at the top.
