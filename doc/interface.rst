@@ -357,7 +357,9 @@ S is below 2^32, and e is the exponent reported for the occasion. Profile word n
 Delays, zones and noise
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Profile index i (0..1023) stands for delay ``d(i) = (i * 571) >> 10``. Zone v (0..63)
+Profile index i (0..1023) stands for the nearest delay ``d(i) = (i * 571 + 512) >> 10``
+(rounding down would move the peak of a preamble at delay 0 into the next zone for
+about half of the zones). Zone v (0..63)
 covers the delays ``[z_v, z_v + Ncs)`` with ``z_v = (571 - v*Ncs) mod 571``, so zone 0
 is ``[0, Ncs)`` and the zones run down from 571. The unassigned region is the delays
 ``[Ncs, 571 - 63*Ncs)``. ``first(v)`` is the smallest index with ``d(i) >= z_v``.
