@@ -10,12 +10,24 @@ module mem_sp512x64 (
 );
 
   logic access;
+  logic memory_clk;
 
   // No access while scan shifts through the surrounding registers
   assign access = enable & ~scan_en;
 
+  // Memory clock
+  // The clock runs behind one gate, like every register, so the SRAM and the
+  // registers around it see the same insertion delay and it idles unclocked.
+  clk_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (access),
+    .reset   (1'b0),
+    .test_en (1'b0),
+    .gclk    (memory_clk)
+  );
+
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
-    .A_CLK       (clk),
+    .A_CLK       (memory_clk),
     .A_MEN       (access),
     .A_WEN       (access & write),
     .A_REN       (access & ~write),

@@ -12,13 +12,34 @@ module mem_tp512x32 (
 
   logic read;
   logic write;
+  logic read_clk;
+  logic write_clk;
 
   // No access while scan shifts through the surrounding registers
   assign read  = rd_en & ~scan_en;
   assign write = wr_en & ~scan_en;
 
+  // Port clocks
+  // Each port clock runs behind one gate, like every register, so the SRAM and
+  // the registers around it see the same insertion delay and it idles unclocked.
+  clk_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read),
+    .reset   (1'b0),
+    .test_en (1'b0),
+    .gclk    (read_clk)
+  );
+
+  clk_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write),
+    .reset   (1'b0),
+    .test_en (1'b0),
+    .gclk    (write_clk)
+  );
+
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
-    .A_CLK       (clk),
+    .A_CLK       (read_clk),
     .A_MEN       (read),
     .A_WEN       (1'b0),
     .A_REN       (read),
@@ -35,7 +56,7 @@ module mem_tp512x32 (
     .A_BIST_ADDR (9'd0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk),
+    .B_CLK       (write_clk),
     .B_MEN       (write),
     .B_WEN       (write),
     .B_REN       (1'b0),
