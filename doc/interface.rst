@@ -267,16 +267,18 @@ For the record at the gate position (occasion G):
   skip. A run needs a free profile memory and waits for one; it is never skipped for
   that reason. ``go_*`` is sent when every partition's ``go_ready`` is high and G has
   been announced to every partition. ``go_zero`` is set for the antennas that G's
-  enable mask disables.
+  enable mask disables and for those flagged missing, so a burst that completes
+  while the decision is on its way never enters the sum of an antenna reported
+  missing.
 
 Transform (partition)
 ~~~~~~~~~~~~~~~~~~~~~
 
 A run loads the occasion, runs passes 1 to 9 and then pass 10, whose outputs leave on
-``pwr_*``. An antenna that lacks the occasion (missing, closed by ``go_*``, or
-disabled, which ``go_zero`` says) runs the same cycles on zero bins. Every run takes
-the same number of cycles in all four partitions, so the four ``pwr_*`` streams are
-cycle-aligned.
+``pwr_*``. An antenna that lacks the occasion (closed by a newer header or by
+``go_*``), or that ``go_zero`` marks as disabled or missing, runs the same cycles on
+zero bins. Every run takes the same number of cycles in all four partitions, so the
+four ``pwr_*`` streams are cycle-aligned.
 
 Combining, noise, search and reports (top)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +415,7 @@ Port                Dir    Width  Use
 ``go_ready``        out    1      high with no decision pending and no load running
 ``go_tag``          in     8
 ``go_run``          in     1      1 run, 0 skip
-``go_zero``         in     1      run on zeros (antenna disabled)
+``go_zero``         in     1      run on zeros (antenna disabled or missing)
 ``go_uinv``         in     10
 ``pwr_valid``       out    1      one pass-10 butterfly per cycle, 512 in a run
 ``pwr_index``       out    9      n

@@ -267,10 +267,12 @@ module ant_fft_seq (
   end
 
   // BANK ACCESS CHECK
-  bank0_apart : assert property (@(posedge clk) disable iff (rst)
-    (bank_rd_en & bank0_wr_en) |-> (bank0_rd_addr != bank0_wr_addr));
+  bank0_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !((bank_rd_en & bank0_wr_en)) ||
+    ((bank0_rd_addr != bank0_wr_addr)));
 
-  bank1_apart : assert property (@(posedge clk) disable iff (rst)
-    (bank_rd_en & bank1_wr_en) |-> (bank1_rd_addr != bank1_wr_addr));
+  bank1_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !((bank_rd_en & bank1_wr_en)) ||
+    ((bank1_rd_addr != bank1_wr_addr)));
 
 endmodule

@@ -801,12 +801,12 @@ module ant_ingest (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) read_request |-> phase);
-  assert property (@(posedge clk) disable iff (rst) load_start |-> load_ready);
-  assert property (@(posedge clk) disable iff (rst) used_words <= BUFFER_WORDS);
-  assert property (@(posedge clk) disable iff (rst) occ_accept |-> !hold_valid);
-  assert property (@(posedge clk) disable iff (rst) (close_by_det && open_full) |-> !stored_valid);
-  assert property (@(posedge clk) disable iff (rst) (go_pending && match_open && run_data) |-> (read_pointer == open_base));
-  assert property (@(posedge clk) disable iff (rst) (go_pending && run_data) |-> (used_words >= {1'b0, OCCASION_WORDS}));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_request) || (phase));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(load_start) || (load_ready));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) used_words <= BUFFER_WORDS);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(occ_accept) || (!hold_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((close_by_det && open_full)) || (!stored_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((go_pending && match_open && run_data)) || ((read_pointer == open_base)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((go_pending && run_data)) || ((used_words >= {1'b0, OCCASION_WORDS})));
 
 endmodule
