@@ -150,7 +150,8 @@ class Case:
             times = cycle + np.cumsum(steps)
         for index, data in enumerate(words):
             self.add(antenna, index == len(words) - 1, times[index], data)
-        return int(times[-1])
+        # The port moves at most one word a cycle, so the burst ends no earlier than this
+        return int(max(times[index] + len(words) - 1 - index for index in range(len(words))))
 
     def deliver(self, occasion, antenna, cycle, bins, count=L, gap=0, last_cycle=None):
         """A burst for the occasion; count other than 571 makes a wrong bin count."""
