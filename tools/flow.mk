@@ -1,0 +1,176 @@
+# Command lines of the tools, included by the Makefile.
+#
+# Every stage writes under build/<level>/<stage>/. A stage reruns only when the content of one of
+# its inputs changes: each has a file of checksums (inputs.sha256), which is rewritten, and so
+# newer, only when a checksum differs, and the stage's output depends on that file alone.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+ANT := build/prach_ant
+TOP := build/prach_top
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LIBERTY := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# RTL of each level. The partition's sources can be given on the command line while the RTL is
+# being written, for example ANT_SOURCES="rtl/common/*.sv build/scratch/prach_ant.sv".
+ANT_SOURCES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ant/*.sv))
+TOP_SOURCES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ant/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# Shared parts of the stages
+FLOW_KIT := flow/common/kit.tcl
+FLOW_SCAN := flow/common/kit.tcl flow/common/scan.tcl
+FLOW_PLACE := flow/common/kit.tcl flow/common/scan.tcl flow/common/reports.tcl
+
+# $(call checksums,FILES): the recipe of a checksum file, which keeps its date while FILES are the same
+define checksums
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+# $(call laypnr,SCRIPT,LOG): one stage in laypnr, with its log beside its output
+define laypnr
+	@mkdir -p $(@D)
+	$(LAYPNR) -exit -no_splash -threads 4 $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0
+endef
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+
+$(ANT)/synth/sources.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ANT_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ANT)/synth/inputs.sha256: $(ANT)/synth/sources.txt FORCE
+	$(call checksums,tools/flow.mk tools/synth.tcl flow/sdc/prach_ant.func.sdc $(ANT)/synth/sources.txt $(ANT_SOURCES))
+
+$(ANT)/synth/synth.v: $(ANT)/synth/inputs.sha256
+	$(GATESYN) tools/synth.tcl top=prach_ant out=$(ANT)/synth/units sdc=flow/sdc/prach_ant.func.sdc files=$(ANT)/synth/sources.txt counts=1 > $(ANT)/synth/units.log 2>&1
+	rm -rf $(ANT)/synth/stages
+	$(GATESYN) tools/synth.tcl top=prach_ant out=$(ANT)/synth sdc=flow/sdc/prach_ant.func.sdc files=$(ANT)/synth/sources.txt stages=$(ANT)/synth/stages 2>&1 | tee $(ANT)/synth/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP)/synth/sources.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The top takes the partition as a hardened block, timed by its slow view once that exists
+TOP_BOX_LIB := $(ANT)/abstract/prach_ant_slow.lib
+
+$(TOP)/synth/inputs.sha256: $(TOP)/synth/sources.txt FORCE
+	$(call checksums,tools/flow.mk tools/synth.tcl flow/sdc/prach_top.func.sdc $(TOP)/synth/sources.txt $(TOP_SOURCES) $(wildcard $(TOP_BOX_LIB)))
+
+$(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha256
+	$(GATESYN) tools/synth.tcl top=prach_top out=$(TOP)/synth/units sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) counts=1 > $(TOP)/synth/units.log 2>&1
+	$(GATESYN) tools/synth.tcl top=prach_top out=$(TOP)/synth sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) 2>&1 | tee $(TOP)/synth/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# EQUIVALENCE of the partition's synthesized netlist with its RTL, the SRAMs compared at their
+# pins. The checker refuses paths through a link and inputs in its working folder, so it runs in
+# the real folder behind build/, with its inputs one folder below.
+ANT_EQUIV = $(realpath build)/prach_ant/equiv
+
+$(ANT)/equiv/verdict.txt: $(ANT)/synth/synth.v
+	rm -rf $(ANT_EQUIV) && mkdir -p $(ANT_EQUIV)/in
+	$(GATESYN) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) -o $(ANT_EQUIV)/in/ref.v \
+	  --findings $(ANT_EQUIV)/in/findings.txt $$(cat $(ANT)/synth/sources.txt) > $(ANT_EQUIV)/ref.log 2>&1
+	cp $(ANT)/synth/synth.v $(ANT_EQUIV)/in/synth.v
+	cp -r $(ANT)/synth/stages $(ANT_EQUIV)/in/stages
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/synth.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'prach_ant'" \
+	  "verilog_design2_top: 'prach_ant'" \
+	  "liberty_files: [$$(printf "'%s', " $(KIT_LIBERTY) | sed 's/, $$//')]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 900" > $(ANT_EQUIV)/job.yaml
+	cd $(ANT_EQUIV) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 > verdict.txt; cat verdict.txt; exit $$status
+
+# PARTITION STAGES
+
+$(ANT)/floorplan/inputs.sha256: $(ANT)/synth/synth.v FORCE
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/floorplan.tcl flow/sdc/prach_ant.func.sdc $(ANT)/synth/synth.v)
+
+$(ANT)/floorplan/floorplan.odb: $(ANT)/floorplan/inputs.sha256
+	$(call laypnr,flow/ant/floorplan.tcl,$(ANT)/floorplan/floorplan.log)
+
+$(ANT)/grid/inputs.sha256: $(ANT)/floorplan/floorplan.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/grid.tcl $(ANT)/floorplan/floorplan.odb)
+
+$(ANT)/grid/grid.odb: $(ANT)/grid/inputs.sha256
+	$(call laypnr,flow/ant/grid.tcl,$(ANT)/grid/grid.log)
+
+$(ANT)/scan/inputs.sha256: $(ANT)/grid/grid.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_SCAN) flow/ant/scan.tcl $(ANT)/grid/grid.odb)
+
+$(ANT)/scan/scan.odb: $(ANT)/scan/inputs.sha256
+	$(call laypnr,flow/ant/scan.tcl,$(ANT)/scan/scan.log)
+
+$(ANT)/place/inputs.sha256: $(ANT)/scan/scan.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/place.tcl flow/sdc/prach_ant.func.sdc $(ANT)/scan/scan.odb)
+
+$(ANT)/place/place.odb: $(ANT)/place/inputs.sha256
+	$(call laypnr,flow/ant/place.tcl,$(ANT)/place/place.log)
+
+# One session a corner, so that no view takes another corner's delays. The slow corner's session
+# also writes the LEF, the target, so it comes last.
+ANT_CORNERS := fast typical slow
+
+$(ANT)/abstract/inputs.sha256: $(ANT)/place/place.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/abstract.tcl flow/sdc/prach_ant.func.sdc $(ANT)/place/place.odb)
+
+$(ANT)/abstract/prach_ant.lef: $(ANT)/abstract/inputs.sha256
+	@mkdir -p $(@D)
+	@rm -f $@
+	for corner in $(ANT_CORNERS); do \
+	  PRACH_CORNER=$$corner $(LAYPNR) -exit -no_splash -threads 4 flow/ant/abstract.tcl > $(ANT)/abstract/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Picture of the placed partition, drawn by OpenROAD from the DEF
+runs/prach_ant/placed.png: $(ANT)/place/place.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEVEL=prach_ant PICTURE_DEF=$(ANT)/place/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(ANT)/place/picture.log 2>&1
+
+# SIMULATION of one run of the top's bench in four states, with the kit's SRAM and cell models:
+# make sim TEST=latency SEED=1. The sign-off runs the same bench in two states.
+TEST ?= workload
+SEED ?= 1
+KIT_MODELS := $(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_LIB)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+KIT_CELL_MODELS := -v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+sim:
+	@mkdir -p build/sim
+	$(POPPY) sim -nospecify $(TOP_SOURCES) $(KIT_MODELS) $(KIT_CELL_MODELS) tb/prach_tb.sv --top prach_tb \
+	  --seed $(SEED) +test=$(TEST) +seed=$(SEED) 2>&1 | tee build/sim/$(TEST).log; test $${PIPESTATUS[0]} -eq 0
+
+# SIGN-OFF
+
+early-ant: $(ANT)/place/place.odb
+	$(SIGNOFF) run signoff/prach_ant.toml --early $(ANT)/place/placed.def --out build/signoff/prach_ant.early
+
+early-top: $(TOP)/synth/synth.v
+	$(SIGNOFF) run signoff/prach_top.toml --early $(TOP)/synth/synth.v --out build/signoff/prach_top.early
+
+bench:
+	$(SIGNOFF) run signoff/prach_top.toml --only lock,design,bench --out build/signoff/prach_top.bench
