@@ -1,0 +1,29 @@
+# Build of mignonette-prach: synthesis, the partition's physical stages and the sign-off runs.
+# The tool command lines are in tools/flow.mk; the top's own stages come from flow/top/top.mk.
+
+include tools/flow.mk
+-include flow/top/top.mk
+
+.PHONY: all synth-ant floorplan-ant grid-ant scan-ant place-ant abstract-ant picture-ant synth-top
+.PHONY: equiv-ant sim early early-ant early-top bench ci clean-ant
+
+all: abstract-ant synth-top
+
+synth-ant: $(ANT)/synth/synth.v
+floorplan-ant: $(ANT)/floorplan/floorplan.odb
+grid-ant: $(ANT)/grid/grid.odb
+scan-ant: $(ANT)/scan/scan.odb
+place-ant: $(ANT)/place/place.odb
+abstract-ant: $(ANT)/abstract/prach_ant.lef
+picture-ant: runs/prach_ant/placed.png
+synth-top: $(TOP)/synth/synth.v
+equiv-ant: $(ANT)/equiv/verdict.txt
+
+# Constraints of both levels held to their limits before routing
+early: early-ant early-top
+
+# What continuous integration runs: the bench, the partition's equivalence and both levels' constraints
+ci: bench equiv-ant early
+
+clean-ant:
+	rm -rf $(ANT)

@@ -1,0 +1,42 @@
+# Placement of the antenna partition, with the scan chains and the placed timing.
+#
+# Global placement by timing, the two scan chains linked by location, buffering against the
+# Liberty limits (which gives scan_en and the other wide nets their buffer trees), a first
+# timing repair, legal placement, and the timing at the slow corner with the func SDC.
+
+source flow/common/kit.tcl
+source flow/common/scan.tcl
+source flow/common/reports.tcl
+
+set out build/prach_ant/place
+file mkdir $out
+
+read_kit_lefs
+read_kit_liberty slow
+read_db build/prach_ant/scan/scan.odb
+read_sdc flow/sdc/prach_ant.func.sdc
+set_kit_wire_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal Metal1-Metal5
+
+# GLOBAL PLACEMENT
+# The free area is about half full; a target density of 0.65 keeps each unit's cells close to
+# their SRAM pins and ports instead of spreading them over the whole logic column.
+global_placement -timing_driven -density 0.65 -random_seed 1
+
+# SCAN CHAINS
+stitch_scan_chains 2
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_level_timing $out prach_ant
+
+write_db $out/place.odb
+write_def $out/placed.def

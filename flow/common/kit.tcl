@@ -1,0 +1,117 @@
+# Views of the kit and the settings that every stage of both levels shares.
+
+set kit_refs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_cells $kit_refs/sg13g2_stdcell
+set kit_srams $kit_refs/sg13g2_sram
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The SRAMs of the design
+set kit_sram_names {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# Corners by role: the standard cells' Liberty ending and the SRAMs' one
+array set kit_corner_cells {
+    slow slow_1p08V_125C
+    typical typ_1p20V_25C
+    fast fast_1p32V_m40C
+}
+array set kit_corner_srams {
+    slow slow_1p08V_125C
+    typical typ_1p20V_25C
+    fast fast_1p32V_m55C
+}
+
+# Cells that no stage may add: the kit's clock gates are only placed through the wrapper, and
+# flip-flops come only from synthesis and the scan swap.
+set kit_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_* sg13g2_sdfbbp_1}
+
+set_thread_count 4
+
+# The kit's LEF views as its flow folder holds them, which the sign-off reads too: its technology
+# LEF names the via rules that the grid's vias are written with. An SRAM that the flow folder
+# lacks is read from the kit's SRAM views.
+proc kit_lef_files {} {
+    global kit_platform kit_srams kit_sram_names
+    set files [list $kit_platform/lef/sg13g2_tech.lef $kit_platform/lef/sg13g2_stdcell.lef]
+    foreach name $kit_sram_names {
+        if {[file exists $kit_platform/lef/$name.lef]} {
+            lappend files $kit_platform/lef/$name.lef
+        } else {
+            lappend files $kit_srams/lef/$name.lef
+        }
+    }
+    return $files
+}
+
+proc read_kit_lefs {} {
+    set files [kit_lef_files]
+    read_lef -tech [lindex $files 0]
+    foreach file [lrange $files 1 end] {
+        read_lef -library $file
+    }
+}
+
+# Liberty of one corner; extra names further views, such as a hardened partition's.
+proc read_kit_liberty {role {extra {}}} {
+    global kit_cells kit_srams kit_sram_names kit_corner_cells kit_corner_srams
+    read_liberty $kit_cells/lib/sg13g2_stdcell_$kit_corner_cells($role).lib
+    foreach name $kit_sram_names {
+        read_liberty $kit_srams/lib/${name}_$kit_corner_srams($role).lib
+    }
+    foreach view $extra {
+        read_liberty $view
+    }
+}
+
+# Wire resistance and capacitance per layer, as the kit's flow correlates them
+proc set_kit_wire_rc {} {
+    global kit_platform
+    source $kit_platform/setRC.tcl
+}
+
+# Routing tracks on the cells' grid: 0.48 um apart in x (the site width) and 0.42 um in y (a ninth of a row)
+proc make_kit_tracks {} {
+    make_tracks Metal1 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    make_tracks Metal2 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    make_tracks Metal4 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Standard cells and SRAMs on the two supply nets
+proc connect_kit_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$}
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$}
+    global_connect
+}
+
+# Instances whose master is a block (SRAM or hardened partition), by a pattern on their names
+proc find_macros {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc find_one_macro {pattern} {
+    set found [find_macros $pattern]
+    if {[llength $found] != 1} {
+        error "expected one macro matching '$pattern', found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

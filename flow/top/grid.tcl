@@ -1,0 +1,45 @@
+source flow/common/kit.tcl
+
+set build $::env(TOP_BUILD)/grid
+set abstract $::env(ANT_ABSTRACT)
+file mkdir $build
+
+read_kit_liberty slow [list $abstract/prach_ant_slow.lib]
+read_db $::env(TOP_BUILD)/floorplan/floorplan.odb
+
+# SUPPLY NETS
+# The memories' array and periphery supplies both join VDD.
+connect_kit_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRIP GRID
+# Metal1 rails under the cells and TopMetal1 straps over the strips. TopMetal2 straps run
+# east to west across the whole die, feed the strips and the partitions, and are the
+# top's supply pins. TopMetal1 over the partitions stays free for the wires between strips.
+define_pdn_grid -name strips -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid strips -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid strips -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid strips -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 10.0 -extend_to_boundary
+add_pdn_connect -grid strips -layers {Metal1 TopMetal1}
+add_pdn_connect -grid strips -layers {TopMetal1 TopMetal2}
+
+# PARTITIONS
+# A partition's supply pins are its own TopMetal1 straps; vias to the TopMetal2 straps join them.
+define_pdn_grid -name partitions -macro -cells prach_ant -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# PROFILE MEMORIES
+# The memories' supply pins run north to south on Metal4. Metal5 straps cross them and reach
+# up to the strip grid's TopMetal1 straps.
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist} -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -pitch 15.12 -offset 5.0
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/grid_$net.rpt
+}
+
+write_db $build/grid.odb
