@@ -1,0 +1,84 @@
+Review coverage
+===============
+
+Each finding of the design review (see the document "Design review") is covered by a
+bench run, an RTL assertion, or a measurement. This table gives the state of each, as
+last run. Bench runs are those of the self-checking testbench (tests/cases); the
+assertions live in the RTL and fire in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Finding
+     - Test or run
+     - State
+   * - DR-1
+     - ``zones``: preambles in every zone, the zone spanning index 512 for Ncs 5 to 8
+     - passes
+   * - DR-2
+     - ``zones`` (zone direction, delay 0 and the largest delay), ``config``
+       (Ncs 0 and 9, u 0 and 571 rejected and counted)
+     - passes
+   * - DR-3
+     - ``fullscale`` (impulse, tone and full-scale preamble on all antennas); assertions
+       ``sum_fits``, ``rotation_fits`` and ``power_fits`` in ``ant_bfly``
+     - passes; assertions never fire
+   * - DR-4
+     - ``throughput`` (every back-to-back occasion processed), ``backpressure``
+       (report back-pressure over whole occasions)
+     - passes
+   * - DR-5
+     - ``alignment`` (skewed streams, a missing antenna, bins during loads); index
+       assertions in ``top_combine``; bank read/write assertions in ``ant_fft_seq``
+     - passes; assertions never fire
+   * - DR-6
+     - ``alignment`` (missing burst, late descriptor, header before its descriptor,
+       older header)
+     - passes
+   * - DR-7
+     - ``reset`` and every run under the four-state simulator, where the bench fails
+       on an unknown control output after reset
+     - passes in both simulators
+   * - DR-8
+     - ``reset`` (mid-packet on the descriptor port and a bin port, transfers in the
+       first cycle after reset)
+     - passes
+   * - DR-9
+     - idle-to-full-load power script on the ``idle`` and ``workload`` runs
+     - script being written; not yet measured
+   * - DR-10
+     - cell counts at synthesis
+     - partition 11,734 cells (plan 17,000); top 20,584 of its own (plan 13,000,
+       limit 26,000): over plan, see the README
+   * - DR-11
+     - floorplan report script (channel widths, aspect ratio, utilization)
+     - channels 39.4 and 39.1 um; aspect ratio not yet near-square
+   * - DR-12
+     - ``latency`` with one antenna missing, ``FIGURE latency_cycles``
+     - 6,968 cycles of 7,200
+   * - DR-13
+     - ``fullscale`` (a full-scale occasion ahead of the checked one)
+     - passes
+   * - DR-14
+     - placed timing of the partition: bank output to capture register
+     - +0.84 ns at placement; signed-off timing not yet run
+   * - R1
+     - ``zones``: strong preamble 0 and preamble 1 at delay 0 for Ncs 8, 3 and 1;
+       the generator checks reports against the transmitted preambles
+     - passes
+   * - R2
+     - ``alignment``: a burst that arrives after the timeout closed its occasion
+     - passes
+   * - R3
+     - ``backpressure``: detector results while the gate waits for a profile memory
+     - passes
+   * - R4
+     - ``backpressure``: an antenna lacking occasion N+1 while the others stall
+     - passes
+   * - R5
+     - ``config``: sixteen descriptors ahead of their bursts (table full)
+     - passes
+   * - R6
+     - ``alignment``: an occasion that every enabled antenna misses
+     - passes
