@@ -123,8 +123,9 @@ Report stream
 
 Every accepted descriptor produces exactly one summary word, in the order in which the
 descriptors were accepted. A processed occasion's detection words come first, one per
-reported preamble, in increasing preamble index, and the summary word carries
-``rpt_last``.
+reported preamble, so each reported zone exactly once. Their order within the occasion
+is chosen by the design and may differ from one occasion to the next; a receiver must
+not rely on it. The summary word comes last and carries ``rpt_last``.
 
 Detection word:
 
@@ -285,10 +286,11 @@ Combining, noise, search and reports (top)
 
 The combiner writes profile word n of the reserved memory as each pass-10 output
 arrives, checks that the four streams carry the same index, and flags an index error
-if not. The noise floor and threshold follow, then the search reads words 0 to 511,
-then the detection words and the summary word are queued for ``rpt_*``. When the queue
-is full the search waits, the profile memory stays reserved, and back-pressure reaches
-the partitions through the gate.
+if not. The noise floor and threshold follow. Once the occasion is the oldest one not
+yet reported, the search reads words 0 to 511 and queues each detection word for
+``rpt_*`` as soon as its zone is judged; the summary word follows the last one. When
+the queue is full the search waits, the profile memory stays reserved, and
+back-pressure reaches the partitions through the gate.
 
 Arithmetic
 ----------
@@ -383,7 +385,10 @@ v + 1, within 0..63) explains it. w explains v when its peak is larger (or equal
 w < v) and the cyclic distance ``min(|i_w - i_v|, 1024 - |i_w - i_v|)`` is at most 4.
 This removes the interpolation lobes that a strong peak near a zone edge throws into
 the next zone. The rule applies to the zones' peaks as found, not to what is
-reported, so a suppressed zone still explains its other neighbour.
+reported, so a suppressed zone still explains its other neighbour. A zone can thus be
+judged as soon as the peaks of its neighbour zones are known, in any order. Zone 0
+begins at index 0 and zone 1 ends at index 1023, so the cyclic distance compares their
+peaks across the end of the profile.
 
 Antenna partition ports
 -----------------------

@@ -97,7 +97,9 @@ module prach_tb;
   int next_reset;
   int reset_start;                            // edge E of the latest reset
   int reset_release;                          // edge R of the latest reset
-  int expect_index;
+  int expect_index;                           // first expected word of the occasion being received
+  logic [63:0] received [$];                  // detection words of that occasion so far
+  logic [63:0] wanted [$];                    // its expected detection words
   int drain_end;
   logic finished;
   logic x_checks;
@@ -140,6 +142,39 @@ module prach_tb;
       return $sformatf("summary of tag %0d: index error %b, LBT %b, gated %b, missing %b, mismatch %b, %0d detections, exponent %0d, drops %0d, noise %0d", word[61:54], word[62], word[53], word[52], word[51:48], word[47:44], word[43:37], word[36:32], word[31:24], word[23:0]);
     end
     return $sformatf("detection of tag %0d: preamble %0d, timing advance %0d, exponent %0d, peak %0d", word[62:55], word[54:49], word[48:41], word[36:32], word[31:0]);
+  endfunction
+
+  // Index of the first summary word at or after expected word index, or NONE
+  function automatic int summary_after(input int index);
+    for (int i = index; i < expect_count; i++) begin
+      if (expect_words[i][63]) begin
+        return i;
+      end
+    end
+    return NONE;
+  endfunction
+
+  // Words of the sorted list expected that are missing from the sorted list got, and words of got not expected
+  function automatic string compare_detections(ref logic [63:0] expected [$], ref logic [63:0] got [$]);
+    string text;
+    int e;
+    int g;
+    text = "";
+    e = 0;
+    g = 0;
+    while (e < expected.size() || g < got.size()) begin
+      if (g >= got.size() || (e < expected.size() && expected[e] < got[g])) begin
+        text = {text, $sformatf("\n  missing    %h %s", expected[e], describe(expected[e]))};
+        e = e + 1;
+      end else if (e >= expected.size() || got[g] < expected[e]) begin
+        text = {text, $sformatf("\n  unexpected %h %s", got[g], describe(got[g]))};
+        g = g + 1;
+      end else begin
+        e = e + 1;
+        g = g + 1;
+      end
+    end
+    return text;
   endfunction
 
   task automatic stop_failed(input string message);
@@ -382,13 +417,39 @@ module prach_tb;
       held_last = rpt_last;
 
       // report comparison
-      if (rpt_valid === 1'b1 && expect_index >= expect_count) begin
+      // An occasion's detection words may come in any order: they are collected up to
+      // the summary word and compared as a sorted list, and the summary word exactly.
+      if (rpt_valid === 1'b1 && expect_index + received.size() >= expect_count) begin
         stop_failed($sformatf("report word %h (rpt_last %b) beyond the %0d expected words", rpt_data, rpt_last, expect_count));
       end else if (rpt_valid && rpt_ready) begin
-        if (rpt_data !== expect_words[expect_index] || rpt_last !== expect_words[expect_index][63]) begin
-          stop_failed($sformatf("report word %0d: expected %h with rpt_last %b, got %h with rpt_last %b\n  expected %s\n  got      %s", expect_index, expect_words[expect_index], expect_words[expect_index][63], rpt_data, rpt_last, describe(expect_words[expect_index]), describe(rpt_data)));
+        int summary_index;
+        summary_index = summary_after(expect_index);
+        if (rpt_last !== rpt_data[63]) begin
+          stop_failed($sformatf("report word %0d: rpt_last %b on %h, a %s word\n  got      %s", expect_index + received.size(), rpt_last, rpt_data, rpt_data[63] ? "summary" : "detection", describe(rpt_data)));
+        end else if (summary_index == NONE) begin
+          stop_failed($sformatf("expected words from %0d on have no summary word", expect_index));
+        end else if (!rpt_last) begin
+          if (expect_index + received.size() >= summary_index) begin
+            stop_failed($sformatf("one detection word more than the %0d expected before the summary, report word %0d\n  got      %s\n  expected %s", summary_index - expect_index, summary_index, describe(rpt_data), describe(expect_words[summary_index])));
+          end
+          received.push_back(rpt_data);
+        end else begin
+          string differences;
+          wanted.delete();
+          for (int i = expect_index; i < summary_index; i++) begin
+            wanted.push_back(expect_words[i]);
+          end
+          wanted.sort();
+          received.sort();
+          differences = compare_detections(wanted, received);
+          if (differences != "") begin
+            stop_failed($sformatf("detection words of report words %0d to %0d differ from the expected ones (%0d expected, %0d received):%s", expect_index, summary_index - 1, wanted.size(), received.size(), differences));
+          end else if (rpt_data !== expect_words[summary_index]) begin
+            stop_failed($sformatf("report word %0d: expected %h with rpt_last 1, got %h with rpt_last 1\n  expected %s\n  got      %s", summary_index, expect_words[summary_index], rpt_data, describe(expect_words[summary_index]), describe(rpt_data)));
+          end
+          received.delete();
+          expect_index = summary_index + 1;
         end
-        expect_index = expect_index + 1;
         last_report_cycle = cycle;
         if (rpt_last) begin
           if (summary_count >= 3 && cycle - previous_summary_cycle > longest_occasion) begin
@@ -428,7 +489,7 @@ module prach_tb;
     // end of the run
     if (cycle >= end_cycle && !finished) begin
       if (expect_index < expect_count) begin
-        stop_failed($sformatf("watchdog: %0d of %0d report words arrived by cycle %0d", expect_index, expect_count, end_cycle));
+        stop_failed($sformatf("watchdog: %0d of %0d report words arrived by cycle %0d", expect_index + received.size(), expect_count, end_cycle));
       end else begin
         stop_passed();
       end

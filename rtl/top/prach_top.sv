@@ -1,6 +1,6 @@
 // Four-antenna PRACH detector: antenna partitions, occasion control, combining and reports.
 module prach_top #(
-  parameter int OCC_RECORDS = 16
+  parameter int OCC_RECORDS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

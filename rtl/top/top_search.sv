@@ -1,4 +1,4 @@
-// Per-zone peak search of a combined profile and selection of the zones to report.
+// Per-zone peak search of a combined profile, judging and reporting each zone while the profile is read.
 module top_search (
   input  logic        clk,
   input  logic        rst,
@@ -38,207 +38,233 @@ module top_search (
   input  logic        result_taken
 );
 
-  localparam logic [2:0] IDLE  = 3'd0;
-  localparam logic [2:0] LOAD  = 3'd1;
-  localparam logic [2:0] READ  = 3'd2;
-  localparam logic [2:0] DRAIN = 3'd3;
-  localparam logic [2:0] WAIT  = 3'd4;
-  localparam logic [2:0] EMIT  = 3'd5;
-  localparam logic [2:0] DONE  = 3'd6;
+  localparam logic [2:0] IDLE   = 3'd0;
+  localparam logic [2:0] WAIT   = 3'd1;
+  localparam logic [2:0] READ   = 3'd2;
+  localparam logic [2:0] FINISH = 3'd3;
+  localparam logic [2:0] DONE   = 3'd4;
 
-  // Index i sits at position i * 571 + 512, whose bits [19:10] are its delay
-  localparam logic [19:0] LOWER_START = 20'd512;
-  localparam logic [19:0] UPPER_START = 20'd292864;
+  // Index i sits at position i * 571 + 512, whose bits [19:10] are its delay.
+  // The walk starts one index ahead, at index 1, and index 513 has delay 286.
+  localparam logic [19:0] LOWER_AHEAD_START = 20'd1083;
+  localparam logic [9:0]  UPPER_AHEAD_START = 10'd286;
 
   logic        control_clk;
   logic        run_clk;
+  logic        read_clk;
   logic        walk_clk;
   logic        pipe_clk;
+  logic        step_clk;
   logic        capture0_clk;
   logic        capture1_clk;
   logic        lower_clk;
+  logic        lower_peak_clk;
+  logic        lower_zone_clk;
   logic        upper_clk;
-  logic        emit_clk;
-  logic [63:0] entry_clk;
+  logic        upper_peak_clk;
+  logic        upper_zone_clk;
+  logic        lower_wait_clk;
+  logic        upper_wait_clk;
+  logic        zero_clk;
+  logic        split_clk;
+  logic        border_clk;
+  logic        border_record_clk;
+  logic        lower_out_clk;
+  logic        lower_out_data_clk;
+  logic        upper_out_clk;
+  logic        upper_out_data_clk;
+  logic        count_clk;
 
   logic [2:0]  state;
+  logic        control_enable;
   logic        take;
-  logic        flushed;
-  logic        drained;
-  logic        emit_start;
+  logic        start;
+  logic        advance;
   logic [3:0]  ncs;
   logic [35:0] threshold;
 
-  // zone tables
-  logic [26:0] zone_table;
-  logic [13:0] first_table;
+  // zone table
+  logic [27:0] zone_table;
   logic [9:0]  gap_end;
   logic        upper_start_in_zone;
+  logic        upper_start_split;
   logic [5:0]  upper_start_zone;
   logic [9:0]  upper_start_boundary;
-  logic [3:0]  first_step;             // registered at the start of a run
-  logic [9:0]  first_remainder_step;
 
-  // zone walk at the read address
-  logic [19:0] lower_position;
+  // zone walk at the index of the captured word
+  logic [8:0]  index;
+  logic [19:0] lower_ahead;
+  logic [9:0]  upper_ahead;
   logic [9:0]  lower_boundary;
   logic [5:0]  lower_zone;
   logic        lower_in_zone;
   logic        lower_start;
-  logic [19:0] upper_position;
   logic [9:0]  upper_boundary;
   logic [5:0]  upper_zone;
   logic        upper_in_zone;
   logic        upper_start;
-  logic [19:0] lower_position_next;
-  logic [19:0] upper_position_next;
+  logic [19:0] lower_ahead_next;
+  logic [9:0]  upper_ahead_next;
   logic        lower_cross;
   logic        upper_cross;
   logic        read_last;
+  logic        walk;
 
-  // zone information along the read latency
+  // read latency
   logic        pipe1_valid;
-  logic        pipe1_last;
-  logic [8:0]  pipe1_index;
-  logic [7:0]  pipe1_lower;
-  logic [7:0]  pipe1_upper;
   logic        pipe2_valid;
-  logic        pipe2_last;
-  logic [8:0]  pipe2_index;
-  logic [7:0]  pipe2_lower;
-  logic [7:0]  pipe2_upper;
-  logic        flush;
+
+  // steps after the last profile word
+  logic        last_word;
+  logic        merge_step;
+  logic        flush_step;
+  logic        push_step;
+  logic        end_step;
 
   // profile words at the memory pins
   logic [63:0] capture0;
   logic [63:0] capture1;
   logic [63:0] word;
+  logic [31:0] lower_sample;
+  logic [31:0] upper_sample;
+  logic        first_word;
 
   // lower tracker, indices 0 to 511
-  logic        lower_cur_valid;
-  logic [5:0]  lower_cur_zone;
-  logic [31:0] lower_cur_peak;
-  logic [3:0]  lower_cur_peak_index;   // low bits are enough for offsets below 16
-  logic [3:0]  lower_cur_first;
-  logic        lower_result_valid;
-  logic [5:0]  lower_result_zone;
-  logic [31:0] lower_result_peak;
-  logic [3:0]  lower_result_ta;
+  logic        lower_current_valid;
+  logic [5:0]  lower_current_zone;
+  logic [31:0] lower_current_peak;
+  logic [9:0]  lower_current_index;
+  logic [3:0]  lower_current_first;
   logic        lower_enter;
   logic        lower_stay;
-  logic        lower_finish;
   logic        lower_merge;
-  logic        held_wins;
+  logic [31:0] lower_candidate;
+  logic [9:0]  lower_candidate_index;
+  logic [5:0]  lower_enter_zone;
+  logic [3:0]  lower_enter_first;
+  logic        lower_update;
+  logic        lower_finish;
+  logic        lower_close;
   logic [3:0]  lower_ta;
-  logic [3:0]  held_ta;
-  logic [31:0] lower_sample;
 
   // upper tracker, indices 512 to 1023
-  logic        upper_cur_valid;
-  logic        upper_cur_first;
-  logic [5:0]  upper_cur_zone;
-  logic [31:0] upper_cur_peak;
-  logic [3:0]  upper_cur_peak_index;
-  logic [3:0]  upper_cur_first_index;
-  logic        upper_result_valid;
-  logic [5:0]  upper_result_zone;
-  logic [31:0] upper_result_peak;
-  logic [3:0]  upper_result_ta;
-  logic        held_valid;
-  logic [5:0]  held_zone;
-  logic [31:0] held_peak;
-  logic [3:0]  held_peak_index;
+  logic        upper_current_valid;
+  logic        upper_current_split;
+  logic        upper_current_border;
+  logic [5:0]  upper_current_zone;
+  logic [31:0] upper_current_peak;
+  logic [9:0]  upper_current_index;
+  logic [3:0]  upper_current_first;
   logic        upper_enter;
   logic        upper_stay;
+  logic [31:0] upper_candidate;
+  logic [9:0]  upper_candidate_index;
+  logic        upper_update;
   logic        upper_finish;
+  logic        upper_close;
   logic [3:0]  upper_ta;
-  logic [31:0] upper_sample;
-  logic [3:0]  index_low;
 
-  // zone register file
-  logic        grant_lower;
-  logic        grant_upper;
-  logic        grant_held;
-  logic        file_write;
-  logic [5:0]  file_zone;
-  logic [31:0] file_peak;
-  logic [3:0]  file_ta;
-  logic [31:0] entry_peak [64];
-  logic [3:0]  entry_ta [64];
+  // zones kept for the other stream
+  logic [31:0] zero_peak;
+  logic [3:0]  zero_index;             // zone 0 ends before index 16
+  logic        split_valid;
+  logic [31:0] split_peak;
+  logic [8:0]  split_index;
+  logic        border_valid;
+  logic [5:0]  border_zone;
+  logic [31:0] border_peak;
+  logic [8:0]  border_index;
+  logic [3:0]  border_first;
+  logic        border_next_explains;
 
-  // emission
-  logic        advance;
-  logic [6:0]  emit_step;
-  logic [9:0]  first_quotient;
-  logic [9:0]  first_remainder;
-  logic [10:0] remainder_sum;
-  logic        remainder_wrap;
-  logic        next_valid;
-  logic [31:0] next_peak;
-  logic [3:0]  next_ta;
-  logic [9:0]  next_index;
-  logic        cur_valid;
-  logic [31:0] cur_peak;
-  logic [3:0]  cur_ta;
-  logic [9:0]  cur_index;
-  logic        cur_explained;
-  logic [9:0]  distance;
-  logic        near;
-  logic        next_larger;
-  logic        report;
+  // lower judge
+  logic        lower_wait_valid;
+  logic [5:0]  lower_wait_zone;
+  logic [31:0] lower_wait_peak;
+  logic [9:0]  lower_wait_index;
+  logic [3:0]  lower_wait_ta;
+  logic        lower_wait_explained;
+  logic [9:0]  lower_distance;
+  logic        lower_near;
+  logic        lower_current_larger;
+  logic        lower_decide;
+  logic        lower_report;
 
-  // ZONE TABLES
+  // upper judge
+  logic        upper_wait_valid;
+  logic        upper_wait_judged;
+  logic [5:0]  upper_wait_zone;
+  logic [31:0] upper_wait_peak;
+  logic [9:0]  upper_wait_index;
+  logic [3:0]  upper_wait_ta;
+  logic        upper_wait_explained;
+  logic [9:0]  upper_distance;
+  logic        upper_near;
+  logic        upper_current_larger;
+  logic        upper_decide;
+  logic        upper_report;
+
+  // detection outputs
+  logic        lower_out_valid;
+  logic [5:0]  lower_out_zone;
+  logic [3:0]  lower_out_ta;
+  logic [31:0] lower_out_peak;
+  logic        upper_out_valid;
+  logic [5:0]  upper_out_zone;
+  logic [3:0]  upper_out_ta;
+  logic [31:0] upper_out_peak;
+  logic        lower_out_free;
+  logic        upper_out_free;
+
+  // ZONE TABLE
   // gap_end is 571 - 63 * Ncs. The upper half starts at delay 286, either in the
-  // unassigned region or in zone ceil(285 / Ncs), whose next boundary is given.
+  // unassigned region or in zone ceil(285 / Ncs), whose next boundary is given and
+  // which is split when it also holds delay 285, the delay of index 511.
   always_comb begin
     case (ncs)
-      4'd1:    zone_table = {10'd508, 1'b0, 6'd63, 10'd508};
-      4'd2:    zone_table = {10'd445, 1'b0, 6'd63, 10'd445};
-      4'd3:    zone_table = {10'd382, 1'b0, 6'd63, 10'd382};
-      4'd4:    zone_table = {10'd319, 1'b0, 6'd63, 10'd319};
-      4'd5:    zone_table = {10'd256, 1'b1, 6'd57, 10'd291};
-      4'd6:    zone_table = {10'd193, 1'b1, 6'd48, 10'd289};
-      4'd7:    zone_table = {10'd130, 1'b1, 6'd41, 10'd291};
-      default: zone_table = {10'd67, 1'b1, 6'd36, 10'd291};
+      4'd1:    zone_table = {10'd508, 1'b0, 1'b0, 6'd63, 10'd508};
+      4'd2:    zone_table = {10'd445, 1'b0, 1'b0, 6'd63, 10'd445};
+      4'd3:    zone_table = {10'd382, 1'b0, 1'b0, 6'd63, 10'd382};
+      4'd4:    zone_table = {10'd319, 1'b0, 1'b0, 6'd63, 10'd319};
+      4'd5:    zone_table = {10'd256, 1'b1, 1'b0, 6'd57, 10'd291};
+      4'd6:    zone_table = {10'd193, 1'b1, 1'b1, 6'd48, 10'd289};
+      4'd7:    zone_table = {10'd130, 1'b1, 1'b1, 6'd41, 10'd291};
+      default: zone_table = {10'd67, 1'b1, 1'b1, 6'd36, 10'd291};
     endcase
   end
 
-  assign gap_end              = zone_table[26:17];
-  assign upper_start_in_zone  = zone_table[16];
+  assign gap_end              = zone_table[27:18];
+  assign upper_start_in_zone  = zone_table[17];
+  assign upper_start_split    = zone_table[16];
   assign upper_start_zone     = zone_table[15:10];
   assign upper_start_boundary = zone_table[9:0];
 
-  // first(v) is 1024 - floor((v * 1024 * Ncs + 512) / 571). From one zone to the
-  // next the quotient grows by first_step, and by one more when the remainder
-  // reaches 571. The table is read with the Ncs that the run arrives with.
-  always_comb begin
-    case (noise_ncs)
-      4'd1:    first_table = {4'd1, 10'd453};
-      4'd2:    first_table = {4'd3, 10'd335};
-      4'd3:    first_table = {4'd5, 10'd217};
-      4'd4:    first_table = {4'd7, 10'd99};
-      4'd5:    first_table = {4'd8, 10'd552};
-      4'd6:    first_table = {4'd10, 10'd434};
-      4'd7:    first_table = {4'd12, 10'd316};
-      default: first_table = {4'd14, 10'd198};
-    endcase
-  end
-
   // CONTROL
-  // The report grants emission as soon as this run's record is at the head, so
-  // emission can follow the last zone write without a wait.
-  assign take          = (state == IDLE) & noise_valid;
-  assign read_last     = read_addr == 9'd511;
-  assign read_valid    = state == READ;
-  assign search_active = state != IDLE;
-  assign search_done   = state == DONE;
-  assign drained       = flushed & ~lower_result_valid & ~upper_result_valid & ~held_valid;
-  assign emit_start    = emit_allow & ((state == WAIT) | ((state == DRAIN) & drained));
-  assign advance       = ~det_valid | det_ready;
+  // The whole search moves in lockstep and stands still while a detection
+  // output cannot be emptied in this cycle. A read is issued only in a moving
+  // cycle, so the data of a read stays at the memory pins while the search
+  // stands still: the memory is not accessed until the capture has taken it.
+  assign take           = (state == IDLE) & noise_valid;
+  assign start          = (state == WAIT) & emit_allow;
+  assign lower_out_free = ~lower_out_valid | det_ready;
+  assign upper_out_free = ~upper_out_valid | (det_ready & ~lower_out_valid);
+  assign advance        = lower_out_free & upper_out_free;
+  assign read_last      = read_addr == 9'd511;
+  assign read_valid     = (state == READ) & advance;
+  assign search_active  = state != IDLE;
+  assign search_done    = (state == DONE) & ~det_valid;
+
+  assign control_enable = take
+                        | noise_take
+                        | start
+                        | (read_valid & read_last)
+                        | ((state == FINISH) & advance & end_step)
+                        | ((state == DONE) & result_taken)
+                        | release_valid;
 
   clk_gate u_control_gate (
     .clk     (clk),
-    .enable  ((state != IDLE) | noise_valid | noise_take | release_valid),
+    .enable  (control_enable),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (control_clk)
@@ -249,37 +275,27 @@ module top_search (
       state         <= IDLE;
       noise_take    <= 1'b0;
       release_valid <= 1'b0;
-      flushed       <= 1'b0;
     end else begin
       noise_take    <= take;
       release_valid <= (state == DONE) & result_taken;
-      flushed       <= ~take & (flushed | flush);
       case (state)
         IDLE: begin
           if (noise_valid) begin
-            state <= LOAD;
-          end
-        end
-        LOAD: begin
-          state <= READ;
-        end
-        READ: begin
-          if (read_last) begin
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (drained) begin
-            state <= emit_allow ? EMIT : WAIT;
+            state <= WAIT;
           end
         end
         WAIT: begin
           if (emit_allow) begin
-            state <= EMIT;
+            state <= READ;
           end
         end
-        EMIT: begin
-          if (advance & (emit_step == 7'd66)) begin
+        READ: begin
+          if (read_valid & read_last) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (advance & end_step) begin
             state <= DONE;
           end
         end
@@ -302,52 +318,91 @@ module top_search (
   );
 
   always_ff @(posedge run_clk) begin
-    ncs                  <= noise_ncs;
-    first_step           <= first_table[13:10];
-    first_remainder_step <= first_table[9:0];
-    search_tag           <= noise_tag;
-    read_prof            <= noise_prof;
-    search_exp           <= noise_exp;
-    search_index_error   <= noise_index_error;
-    search_floor         <= noise_floor;
-    threshold            <= noise_threshold;
+    ncs                <= noise_ncs;
+    search_tag         <= noise_tag;
+    read_prof          <= noise_prof;
+    search_exp         <= noise_exp;
+    search_index_error <= noise_index_error;
+    search_floor       <= noise_floor;
+    threshold          <= noise_threshold;
   end
 
   assign release_prof = read_prof;
 
-  // ZONE WALK AT THE READ ADDRESS
-  // The delay grows by at most one per index, so a zone boundary is crossed
-  // exactly when the next delay equals the boundary.
-  assign lower_position_next = lower_position + 20'd571;
-  assign upper_position_next = upper_position + 20'd571;
-  assign lower_cross         = lower_position_next[19:10] == lower_boundary;
-  assign upper_cross         = upper_position_next[19:10] == upper_boundary;
+  // READ ADDRESS
+  clk_gate u_read_gate (
+    .clk     (clk),
+    .enable  (start | read_valid),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst | start) begin
+      read_addr <= 9'd0;
+    end else begin
+      read_addr <= read_addr + 9'd1;
+    end
+  end
+
+  // READ LATENCY
+  // Valid bits of the word in the memory and of the word in the capture register
+  clk_gate u_pipe_gate (
+    .clk     (clk),
+    .enable  (advance & (read_valid | pipe1_valid | pipe2_valid)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    if (rst) begin
+      pipe1_valid <= 1'b0;
+      pipe2_valid <= 1'b0;
+    end else begin
+      pipe1_valid <= read_valid;
+      pipe2_valid <= pipe1_valid;
+    end
+  end
+
+  // ZONE WALK AT THE CAPTURED WORD
+  // The walk describes indices n and n + 512 of the captured word and moves on when
+  // the trackers take it. It holds the position of index n + 1 and the delay of
+  // index n + 513, which is 512 * 571 = 285.5 * 1024 positions further: 285 more,
+  // and one more when bit 9 carries. The delay grows by at most one per index, so a
+  // zone boundary is crossed exactly when the next delay equals the boundary.
+  assign walk             = advance & pipe2_valid;
+  assign lower_ahead_next = lower_ahead + 20'd571;
+  assign upper_ahead_next = lower_ahead_next[19:10] + 10'd285 + {9'd0, lower_ahead_next[9]};
+  assign lower_cross      = lower_ahead[19:10] == lower_boundary;
+  assign upper_cross      = upper_ahead == upper_boundary;
 
   clk_gate u_walk_gate (
     .clk     (clk),
-    .enable  ((state == LOAD) | read_valid),
+    .enable  (start | walk),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (walk_clk)
   );
 
   always_ff @(posedge walk_clk) begin
-    if (rst | (state == LOAD)) begin
-      read_addr      <= 9'd0;
-      lower_position <= LOWER_START;
+    if (rst | start) begin
+      index          <= 9'd0;
+      lower_ahead    <= LOWER_AHEAD_START;
+      upper_ahead    <= UPPER_AHEAD_START;
       lower_boundary <= {6'd0, ncs};
       lower_zone     <= 6'd0;
       lower_in_zone  <= 1'b1;
       lower_start    <= 1'b1;
-      upper_position <= UPPER_START;
       upper_boundary <= upper_start_boundary;
       upper_zone     <= upper_start_zone;
       upper_in_zone  <= upper_start_in_zone;
       upper_start    <= upper_start_in_zone;
     end else begin
-      read_addr      <= read_addr + 9'd1;
-      lower_position <= lower_position_next;
-      upper_position <= upper_position_next;
+      index          <= index + 9'd1;
+      lower_ahead    <= lower_ahead_next;
+      upper_ahead    <= upper_ahead_next;
       lower_start    <= lower_cross & ~(lower_in_zone & (lower_zone == 6'd0));
       upper_start    <= upper_cross;
       if (lower_cross) begin
@@ -369,39 +424,40 @@ module top_search (
     end
   end
 
-  // PIPELINE TO THE CAPTURE REGISTERS
-  clk_gate u_pipe_gate (
+  // STEPS AFTER THE LAST WORD
+  // merge: the upper part of a split zone enters the lower tracker
+  // flush: each tracker closes its zone and takes the one that the other stream
+  // left for it, the border zone and zone 0
+  // push: each tracker closes the zone it took
+  // end: each judge decides its last waiting zone
+  assign last_word = pipe2_valid & (index == 9'd511);
+
+  clk_gate u_step_gate (
     .clk     (clk),
-    .enable  (read_valid | pipe1_valid | pipe2_valid | flush),
+    .enable  (advance & (last_word | merge_step | flush_step | push_step | end_step)),
     .reset   (rst),
     .test_en (scan_en),
-    .gclk    (pipe_clk)
+    .gclk    (step_clk)
   );
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge step_clk) begin
     if (rst) begin
-      pipe1_valid <= 1'b0;
-      pipe2_valid <= 1'b0;
-      flush       <= 1'b0;
+      merge_step <= 1'b0;
+      flush_step <= 1'b0;
+      push_step  <= 1'b0;
+      end_step   <= 1'b0;
     end else begin
-      pipe1_valid <= read_valid;
-      pipe2_valid <= pipe1_valid;
-      flush       <= pipe2_valid & pipe2_last;
+      merge_step <= last_word;
+      flush_step <= merge_step;
+      push_step  <= flush_step;
+      end_step   <= push_step;
     end
-    pipe1_last  <= read_last;
-    pipe1_index <= read_addr;
-    pipe1_lower <= {lower_in_zone, lower_start, lower_zone};
-    pipe1_upper <= {upper_in_zone, upper_start, upper_zone};
-    pipe2_last  <= pipe1_last;
-    pipe2_index <= pipe1_index;
-    pipe2_lower <= pipe1_lower;
-    pipe2_upper <= pipe1_upper;
   end
 
   // CAPTURE AT THE MEMORY PINS
   clk_gate u_capture0_gate (
     .clk     (clk),
-    .enable  (pipe1_valid & ~read_prof),
+    .enable  (advance & pipe1_valid & ~read_prof),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (capture0_clk)
@@ -409,7 +465,7 @@ module top_search (
 
   clk_gate u_capture1_gate (
     .clk     (clk),
-    .enable  (pipe1_valid & read_prof),
+    .enable  (advance & pipe1_valid & read_prof),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (capture1_clk)
@@ -426,23 +482,42 @@ module top_search (
   assign word         = read_prof ? capture1 : capture0;
   assign lower_sample = word[63:32];
   assign upper_sample = word[31:0];
-  assign index_low    = pipe2_index[3:0];
+  assign first_word   = pipe2_valid & (index == 9'd0);
 
   // LOWER TRACKER
-  assign lower_enter  = pipe2_valid & pipe2_lower[7] & pipe2_lower[6];
-  assign lower_stay   = pipe2_valid & pipe2_lower[7] & ~pipe2_lower[6];
-  assign lower_finish = lower_cur_valid & ((pipe2_valid & ~lower_stay) | flush);
-  assign lower_ta     = lower_cur_peak_index - lower_cur_first;
+  // The zone that spans index 512 takes its upper part as one more sample, whose
+  // higher index loses a tie. At the flush the tracker takes the border zone, which
+  // follows the lower half's last zone.
+  assign lower_enter           = (pipe2_valid & lower_in_zone & lower_start) | (flush_step & border_valid);
+  assign lower_stay            = pipe2_valid & lower_in_zone & ~lower_start;
+  assign lower_merge           = merge_step & split_valid;
+  assign lower_update          = lower_enter | ((lower_stay | lower_merge) & (lower_candidate > lower_current_peak));
+  assign lower_finish          = lower_current_valid & ((pipe2_valid & ~lower_stay) | flush_step | push_step);
+  assign lower_close           = lower_finish & (lower_current_zone != 6'd0);
+  assign lower_ta              = lower_current_index[3:0] - lower_current_first;
 
-  // The zone that spans index 512 is finished by the lower tracker at the end,
-  // with the upper tracker's part held until then. Ties go to the lower part.
-  assign lower_merge = flush & lower_cur_valid & held_valid & (held_zone == lower_cur_zone);
-  assign held_wins   = lower_merge & (held_peak > lower_cur_peak);
-  assign held_ta     = held_peak_index - lower_cur_first;
+  always_comb begin
+    if (flush_step) begin
+      lower_candidate       = border_peak;
+      lower_candidate_index = {1'b1, border_index};
+      lower_enter_zone      = border_zone;
+      lower_enter_first     = border_first;
+    end else if (merge_step) begin
+      lower_candidate       = split_peak;
+      lower_candidate_index = {1'b1, split_index};
+      lower_enter_zone      = lower_zone;
+      lower_enter_first     = index[3:0];
+    end else begin
+      lower_candidate       = lower_sample;
+      lower_candidate_index = {1'b0, index};
+      lower_enter_zone      = lower_zone;
+      lower_enter_first     = index[3:0];
+    end
+  end
 
   clk_gate u_lower_gate (
     .clk     (clk),
-    .enable  (pipe2_valid | flush | lower_result_valid),
+    .enable  (advance & (pipe2_valid | flush_step | push_step)),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (lower_clk)
@@ -450,37 +525,56 @@ module top_search (
 
   always_ff @(posedge lower_clk) begin
     if (rst) begin
-      lower_cur_valid    <= 1'b0;
-      lower_result_valid <= 1'b0;
+      lower_current_valid <= 1'b0;
     end else begin
-      lower_cur_valid    <= lower_enter | (lower_cur_valid & ~lower_finish);
-      lower_result_valid <= lower_finish;
-    end
-    if (lower_enter) begin
-      lower_cur_zone       <= pipe2_lower[5:0];
-      lower_cur_peak       <= lower_sample;
-      lower_cur_peak_index <= index_low;
-      lower_cur_first      <= index_low;
-    end else if (lower_stay & (lower_sample > lower_cur_peak)) begin
-      lower_cur_peak       <= lower_sample;
-      lower_cur_peak_index <= index_low;
-    end
-    if (lower_finish) begin
-      lower_result_zone <= lower_cur_zone;
-      lower_result_peak <= held_wins ? held_peak : lower_cur_peak;
-      lower_result_ta   <= held_wins ? held_ta : lower_ta;
+      lower_current_valid <= lower_enter | (lower_current_valid & ~lower_finish);
     end
   end
 
+  clk_gate u_lower_peak_gate (
+    .clk     (clk),
+    .enable  (advance & lower_update),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (lower_peak_clk)
+  );
+
+  always_ff @(posedge lower_peak_clk) begin
+    lower_current_peak  <= lower_candidate;
+    lower_current_index <= lower_candidate_index;
+  end
+
+  clk_gate u_lower_zone_gate (
+    .clk     (clk),
+    .enable  (advance & lower_enter),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (lower_zone_clk)
+  );
+
+  always_ff @(posedge lower_zone_clk) begin
+    lower_current_zone  <= lower_enter_zone;
+    lower_current_first <= lower_enter_first;
+  end
+
   // UPPER TRACKER
-  assign upper_enter  = pipe2_valid & pipe2_upper[7] & pipe2_upper[6];
-  assign upper_stay   = pipe2_valid & pipe2_upper[7] & ~pipe2_upper[6];
-  assign upper_finish = upper_cur_valid & ((pipe2_valid & ~upper_stay) | flush);
-  assign upper_ta     = upper_cur_peak_index - upper_cur_first_index;
+  // The zone that starts at index 512 is either split, and finished by the lower
+  // tracker, or the border zone, judged by the lower judge with the lower half's
+  // last zone. After a split zone the next zone is the border zone. Zone 0 follows
+  // zone 1, across the end of the profile.
+  assign upper_enter  = (pipe2_valid & upper_in_zone & upper_start) | flush_step;
+  assign upper_stay   = pipe2_valid & upper_in_zone & ~upper_start;
+  assign upper_update = upper_enter | (upper_stay & (upper_sample > upper_current_peak));
+  assign upper_finish = upper_current_valid & ((pipe2_valid & ~upper_stay) | flush_step | push_step);
+  assign upper_close  = upper_finish & ~upper_current_split;
+  assign upper_ta     = upper_current_index[3:0] - upper_current_first;
+
+  assign upper_candidate       = flush_step ? zero_peak : upper_sample;
+  assign upper_candidate_index = flush_step ? {6'd0, zero_index} : {1'b1, index};
 
   clk_gate u_upper_gate (
     .clk     (clk),
-    .enable  (pipe2_valid | flush | upper_result_valid | held_valid),
+    .enable  (advance & (pipe2_valid | flush_step | push_step)),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (upper_clk)
@@ -488,135 +582,267 @@ module top_search (
 
   always_ff @(posedge upper_clk) begin
     if (rst) begin
-      upper_cur_valid    <= 1'b0;
-      upper_result_valid <= 1'b0;
-      held_valid         <= 1'b0;
+      upper_current_valid <= 1'b0;
     end else begin
-      upper_cur_valid    <= upper_enter | (upper_cur_valid & ~upper_finish);
-      upper_result_valid <= (upper_finish & ~upper_cur_first) | (upper_result_valid & ~grant_upper);
-      held_valid         <= (upper_finish & upper_cur_first) | (held_valid & ~grant_held & ~lower_merge);
-    end
-    if (upper_enter) begin
-      upper_cur_first       <= pipe2_index == 9'd0;
-      upper_cur_zone        <= pipe2_upper[5:0];
-      upper_cur_peak        <= upper_sample;
-      upper_cur_peak_index  <= index_low;
-      upper_cur_first_index <= index_low;
-    end else if (upper_stay & (upper_sample > upper_cur_peak)) begin
-      upper_cur_peak       <= upper_sample;
-      upper_cur_peak_index <= index_low;
-    end
-    if (upper_finish & ~upper_cur_first) begin
-      upper_result_zone <= upper_cur_zone;
-      upper_result_peak <= upper_cur_peak;
-      upper_result_ta   <= upper_ta;
-    end
-    if (upper_finish & upper_cur_first) begin
-      held_zone       <= upper_cur_zone;
-      held_peak       <= upper_cur_peak;
-      held_peak_index <= upper_cur_peak_index;
+      upper_current_valid <= upper_enter | (upper_current_valid & ~upper_finish);
     end
   end
 
-  // ZONE REGISTER FILE
-  // A held zone that was not merged started at index 512, so its offset is the low index bits
-  assign grant_lower = lower_result_valid;
-  assign grant_upper = upper_result_valid & ~lower_result_valid;
-  assign grant_held  = held_valid & flushed & ~lower_result_valid & ~upper_result_valid;
-  assign file_write  = grant_lower | grant_upper | grant_held;
-
-  always_comb begin
-    if (grant_lower) begin
-      file_zone = lower_result_zone;
-      file_peak = lower_result_peak;
-      file_ta   = lower_result_ta;
-    end else if (grant_upper) begin
-      file_zone = upper_result_zone;
-      file_peak = upper_result_peak;
-      file_ta   = upper_result_ta;
-    end else begin
-      file_zone = held_zone;
-      file_peak = held_peak;
-      file_ta   = held_peak_index;
-    end
-  end
-
-  for (genvar k = 0; k < 64; k++) begin : g_entry
-    clk_gate u_entry_gate (
-      .clk     (clk),
-      .enable  (file_write & (file_zone == 6'(k))),
-      .reset   (rst),
-      .test_en (scan_en),
-      .gclk    (entry_clk[k])
-    );
-
-    logic [31:0] peak;
-    logic [3:0]  ta;
-
-    always_ff @(posedge entry_clk[k]) begin
-      peak <= file_peak;
-      ta   <= file_ta;
-    end
-
-    assign entry_peak[k] = peak;
-    assign entry_ta[k]   = ta;
-  end
-
-  // EMISSION
-  // Zones are visited in increasing v with a window of two: cur is zone v and next
-  // is zone v + 1, whose peak index is first(v + 1) + its offset.
-  assign remainder_sum  = {1'b0, first_remainder} + {1'b0, first_remainder_step};
-  assign remainder_wrap = remainder_sum >= 11'd571;
-
-  assign distance    = next_index - cur_index;
-  assign near        = next_valid & ((distance <= 10'd4) | (distance >= 10'd1020));
-  assign next_larger = next_peak > cur_peak;
-  assign report      = cur_valid & ({4'd0, cur_peak} > threshold) & ~cur_explained & ~(near & next_larger);
-
-  clk_gate u_emit_gate (
+  clk_gate u_upper_peak_gate (
     .clk     (clk),
-    .enable  (emit_start | ((state == EMIT) & advance)),
+    .enable  (advance & upper_update),
     .reset   (rst),
     .test_en (scan_en),
-    .gclk    (emit_clk)
+    .gclk    (upper_peak_clk)
   );
 
-  always_ff @(posedge emit_clk) begin
-    if (rst | emit_start) begin
-      emit_step       <= 7'd0;
-      first_quotient  <= 10'd0;
-      first_remainder <= 10'd512;
-      next_valid      <= 1'b0;
-      cur_valid       <= 1'b0;
-      cur_explained   <= 1'b0;
-      det_valid       <= 1'b0;
-      search_count    <= 7'd0;
+  always_ff @(posedge upper_peak_clk) begin
+    upper_current_peak  <= upper_candidate;
+    upper_current_index <= upper_candidate_index;
+  end
+
+  clk_gate u_upper_zone_gate (
+    .clk     (clk),
+    .enable  (advance & upper_enter),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (upper_zone_clk)
+  );
+
+  always_ff @(posedge upper_zone_clk) begin
+    upper_current_split  <= first_word & upper_start_split;
+    upper_current_border <= (first_word & ~upper_start_split) | (upper_current_valid & upper_current_split);
+    upper_current_zone   <= flush_step ? 6'd0 : upper_zone;
+    upper_current_first  <= flush_step ? 4'd0 : index[3:0];
+  end
+
+  // ZONES KEPT FOR THE END
+  clk_gate u_zero_gate (
+    .clk     (clk),
+    .enable  (advance & lower_finish & ~lower_close),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk) begin
+    zero_peak  <= lower_current_peak;
+    zero_index <= lower_current_index[3:0];
+  end
+
+  clk_gate u_split_gate (
+    .clk     (clk),
+    .enable  (advance & ((upper_finish & upper_current_split) | end_step)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    if (rst) begin
+      split_valid <= 1'b0;
     end else begin
-      emit_step       <= emit_step + 7'd1;
-      first_quotient  <= first_quotient + {6'd0, first_step} + {9'd0, remainder_wrap};
-      first_remainder <= remainder_wrap ? remainder_sum[9:0] - 10'd571 : remainder_sum[9:0];
-      next_valid      <= emit_step < 7'd64;
-      cur_valid       <= next_valid;
-      cur_explained   <= cur_valid & near & ~next_larger;
-      det_valid       <= report;
-      search_count    <= search_count + {6'd0, report};
+      split_valid <= ~end_step;
     end
-    next_peak  <= entry_peak[emit_step[5:0]];
-    next_ta    <= entry_ta[emit_step[5:0]];
-    next_index <= {6'd0, entry_ta[emit_step[5:0]]} - first_quotient;
-    cur_peak   <= next_peak;
-    cur_ta     <= next_ta;
-    cur_index  <= next_index;
-    det_zone   <= emit_step[5:0] - 6'd2;
-    det_ta     <= cur_ta;
-    det_peak   <= cur_peak;
+    split_peak  <= upper_current_peak;
+    split_index <= upper_current_index[8:0];
+  end
+
+  // The border zone's comparison with its next zone is made in the upper judge
+  // and kept here, since its other neighbour is known only at the end.
+  clk_gate u_border_gate (
+    .clk     (clk),
+    .enable  (advance & ((upper_close & upper_wait_valid & ~upper_wait_judged) | end_step)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (border_clk)
+  );
+
+  always_ff @(posedge border_clk) begin
+    if (rst) begin
+      border_next_explains <= 1'b0;
+    end else begin
+      border_next_explains <= upper_near & upper_current_larger & ~end_step;
+    end
+  end
+
+  clk_gate u_border_record_gate (
+    .clk     (clk),
+    .enable  (advance & ((upper_close & upper_current_border) | end_step)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (border_record_clk)
+  );
+
+  always_ff @(posedge border_record_clk) begin
+    if (rst) begin
+      border_valid <= 1'b0;
+    end else begin
+      border_valid <= ~end_step;
+    end
+    border_zone  <= upper_current_zone;
+    border_peak  <= upper_current_peak;
+    border_index <= upper_current_index[8:0];
+    border_first <= upper_current_first;
+  end
+
+  // LOWER JUDGE
+  // A closed zone decides the waiting zone, its higher neighbour, and waits in turn.
+  // Zones arrive in decreasing order without a gap between them once one waits, so
+  // the two are always neighbours. Between them the higher zone explains the
+  // other only with a larger peak, the lower one also with an equal peak.
+  assign lower_distance       = lower_current_index - lower_wait_index;
+  assign lower_near           = lower_close & lower_wait_valid & ((lower_distance <= 10'd4) | (lower_distance >= 10'd1020));
+  assign lower_current_larger = lower_current_peak >= lower_wait_peak;
+  assign lower_decide         = lower_wait_valid & (lower_close | end_step);
+  assign lower_report         = lower_decide & ({4'd0, lower_wait_peak} > threshold) & ~lower_wait_explained & ~(lower_near & lower_current_larger);
+
+  clk_gate u_lower_wait_gate (
+    .clk     (clk),
+    .enable  (advance & (lower_close | end_step)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (lower_wait_clk)
+  );
+
+  always_ff @(posedge lower_wait_clk) begin
+    if (rst) begin
+      lower_wait_valid <= 1'b0;
+    end else begin
+      lower_wait_valid <= lower_close;
+    end
+    lower_wait_zone      <= lower_current_zone;
+    lower_wait_peak      <= lower_current_peak;
+    lower_wait_index     <= lower_current_index;
+    lower_wait_ta        <= lower_ta;
+    lower_wait_explained <= (push_step & border_next_explains) | (lower_near & ~lower_current_larger);
+  end
+
+  // UPPER JUDGE
+  // The border zone waits here unjudged, only for its comparison with the next zone.
+  assign upper_distance       = upper_current_index - upper_wait_index;
+  assign upper_near           = upper_close & upper_wait_valid & ((upper_distance <= 10'd4) | (upper_distance >= 10'd1020));
+  assign upper_current_larger = upper_current_peak >= upper_wait_peak;
+  assign upper_decide         = upper_wait_valid & upper_wait_judged & (upper_close | end_step);
+  assign upper_report         = upper_decide & ({4'd0, upper_wait_peak} > threshold) & ~upper_wait_explained & ~(upper_near & upper_current_larger);
+
+  clk_gate u_upper_wait_gate (
+    .clk     (clk),
+    .enable  (advance & (upper_close | end_step)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (upper_wait_clk)
+  );
+
+  always_ff @(posedge upper_wait_clk) begin
+    if (rst) begin
+      upper_wait_valid <= 1'b0;
+    end else begin
+      upper_wait_valid <= upper_close;
+    end
+    upper_wait_judged    <= ~upper_current_border;
+    upper_wait_zone      <= upper_current_zone;
+    upper_wait_peak      <= upper_current_peak;
+    upper_wait_index     <= upper_current_index;
+    upper_wait_ta        <= upper_ta;
+    upper_wait_explained <= upper_near & ~upper_current_larger;
+  end
+
+  // DETECTION OUTPUTS
+  // One register per judge; the lower one is emitted first.
+  clk_gate u_lower_out_gate (
+    .clk     (clk),
+    .enable  ((advance & lower_report) | lower_out_valid),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (lower_out_clk)
+  );
+
+  always_ff @(posedge lower_out_clk) begin
+    if (rst) begin
+      lower_out_valid <= 1'b0;
+    end else if (advance) begin
+      lower_out_valid <= lower_report;
+    end else begin
+      lower_out_valid <= ~det_ready;
+    end
+  end
+
+  clk_gate u_lower_out_data_gate (
+    .clk     (clk),
+    .enable  (advance & lower_report),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (lower_out_data_clk)
+  );
+
+  always_ff @(posedge lower_out_data_clk) begin
+    lower_out_zone <= lower_wait_zone;
+    lower_out_ta   <= lower_wait_ta;
+    lower_out_peak <= lower_wait_peak;
+  end
+
+  clk_gate u_upper_out_gate (
+    .clk     (clk),
+    .enable  ((advance & upper_report) | upper_out_valid),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (upper_out_clk)
+  );
+
+  always_ff @(posedge upper_out_clk) begin
+    if (rst) begin
+      upper_out_valid <= 1'b0;
+    end else if (advance) begin
+      upper_out_valid <= upper_report;
+    end else begin
+      upper_out_valid <= ~(det_ready & ~lower_out_valid);
+    end
+  end
+
+  clk_gate u_upper_out_data_gate (
+    .clk     (clk),
+    .enable  (advance & upper_report),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (upper_out_data_clk)
+  );
+
+  always_ff @(posedge upper_out_data_clk) begin
+    upper_out_zone <= upper_wait_zone;
+    upper_out_ta   <= upper_wait_ta;
+    upper_out_peak <= upper_wait_peak;
+  end
+
+  assign det_valid = lower_out_valid | upper_out_valid;
+  assign det_zone  = lower_out_valid ? lower_out_zone : upper_out_zone;
+  assign det_ta    = lower_out_valid ? lower_out_ta : upper_out_ta;
+  assign det_peak  = lower_out_valid ? lower_out_peak : upper_out_peak;
+
+  // DETECTION COUNT
+  // Detections are counted as they leave; the count is complete once both outputs are empty.
+  clk_gate u_count_gate (
+    .clk     (clk),
+    .enable  (start | (det_valid & det_ready)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst | start) begin
+      search_count <= 7'd0;
+    end else begin
+      search_count <= search_count + 7'd1;
+    end
   end
 
   // CHECKS
-  // Zones of Ncs >= 5 are at least eight indices wide and the lower half holds
-  // only zone 0 for smaller Ncs, so a finished zone never waits more than a cycle.
-  lower_result_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lower_finish) || (!lower_result_valid || grant_lower));
-  upper_result_written: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((upper_finish & ~upper_cur_first)) || (!upper_result_valid || grant_upper));
-  held_zone_single: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((upper_finish & upper_cur_first)) || (!held_valid && !flush));
+  // Each judge compares only neighbour zones, and the lower half's last zone always
+  // finds the border zone at the end.
+  lower_neighbours: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lower_close & lower_wait_valid) || (lower_current_zone + 6'd1 == lower_wait_zone));
+  upper_neighbours: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(upper_close & upper_wait_valid) || (upper_current_zone + 6'd1 == upper_wait_zone));
+  split_merged: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(merge_step & split_valid) || lower_current_valid);
+  border_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_step & lower_wait_valid) || border_valid);
 
 endmodule
