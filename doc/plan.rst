@@ -99,8 +99,9 @@ Unit               Function
 ``top_combine``    north strip: adds antennas 0, 1 and the pair sum, checks the
                    indices, writes the profile memory
 ``top_noise``      noise floor over the unassigned region, threshold
-``top_search``     lower-half and upper-half zone trackers, merge of the zone at
-                   index 512, neighbour suppression, threshold compare
+``top_search``     lower-half and upper-half zone trackers that judge each zone
+                   as soon as its neighbours' peaks are known, merge of the zone
+                   at index 512, neighbour suppression, threshold compare
 ``top_report``     report queue, summary words, drop count
 =================  ============================================================
 
@@ -109,7 +110,14 @@ in turn, each with a register holding its occasion's tag.
 
 The size parameter ``OCC_RECORDS`` (8 to 24 accepted) sets the number of table
 records. It changes how far descriptors can run ahead of their bursts; throughput is
-the same at every value.
+the same at every value. The released value is 8, which brings the top's own logic
+nearest its planned size (see the README for the counts at 8 and 16).
+
+The search emits detections while it reads the profile, so it keeps no table of
+zone results. A zone is judged once both neighbour peaks are known; inside each half
+of the profile that is the next zone, and only zone 0, the zone split at index 512
+and the zones beside it wait for the other half. The search starts reading only when
+its occasion is next in the report order, so detections never wait in a store.
 
 Cycle budgets
 -------------
