@@ -27,6 +27,8 @@ TOP_SOURCES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ant/*.s
 FLOW_KIT := flow/common/kit.tcl
 FLOW_SCAN := flow/common/kit.tcl flow/common/scan.tcl
 FLOW_PLACE := flow/common/kit.tcl flow/common/scan.tcl flow/common/reports.tcl
+# Every shared script, for the stages of the top (flow/top/top.mk)
+FLOW_COMMON := $(FLOW_PLACE)
 
 # $(call checksums,FILES): the recipe of a checksum file, which keeps its date while FILES are the same
 define checksums
@@ -106,7 +108,7 @@ $(ANT)/equiv/verdict.txt: $(ANT)/synth/synth.v
 # PARTITION STAGES
 
 $(ANT)/floorplan/inputs.sha256: $(ANT)/synth/synth.v FORCE
-	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/floorplan.tcl flow/sdc/prach_ant.func.sdc $(ANT)/synth/synth.v)
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/floorplan.tcl flow/sdc/prach_ant.func.sdc $(ANT)/synth/synth.v $(ANT)/synth/units/unit_cells.txt)
 
 $(ANT)/floorplan/floorplan.odb: $(ANT)/floorplan/inputs.sha256
 	$(call laypnr,flow/ant/floorplan.tcl,$(ANT)/floorplan/floorplan.log)
@@ -129,12 +131,40 @@ $(ANT)/place/inputs.sha256: $(ANT)/scan/scan.odb FORCE
 $(ANT)/place/place.odb: $(ANT)/place/inputs.sha256
 	$(call laypnr,flow/ant/place.tcl,$(ANT)/place/place.log)
 
-# One session a corner, so that no view takes another corner's delays. The slow corner's session
-# also writes the LEF, the target, so it comes last.
-ANT_CORNERS := fast typical slow
+$(ANT)/cts/inputs.sha256: $(ANT)/place/place.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/cts.tcl flow/sdc/prach_ant.func.sdc $(ANT)/place/place.odb)
 
-$(ANT)/abstract/inputs.sha256: $(ANT)/place/place.odb FORCE
-	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/abstract.tcl flow/sdc/prach_ant.func.sdc $(ANT)/place/place.odb)
+$(ANT)/cts/cts.odb: $(ANT)/cts/inputs.sha256
+	$(call laypnr,flow/ant/cts.tcl,$(ANT)/cts/cts.log)
+
+$(ANT)/grt/inputs.sha256: $(ANT)/cts/cts.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/grt.tcl flow/sdc/prach_ant.func.sdc $(ANT)/cts/cts.odb)
+
+$(ANT)/grt/grt.odb: $(ANT)/grt/inputs.sha256
+	$(call laypnr,flow/ant/grt.tcl,$(ANT)/grt/grt.log)
+
+$(ANT)/route/inputs.sha256: $(ANT)/grt/grt.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/route.tcl flow/sdc/prach_ant.func.sdc $(ANT)/grt/grt.odb)
+
+$(ANT)/route/route.odb: $(ANT)/route/inputs.sha256
+	$(call laypnr,flow/ant/route.tcl,$(ANT)/route/route.log)
+
+$(ANT)/final/inputs.sha256: $(ANT)/route/route.odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/final.tcl flow/sdc/prach_ant.func.sdc $(ANT)/route/route.odb)
+
+$(ANT)/final/final.odb: $(ANT)/final/inputs.sha256
+	$(call laypnr,flow/ant/final.tcl,$(ANT)/final/final.log)
+
+# Hand-off views of the partition: LEF, Liberty of each corner and the netlist, from the routed
+# database, or from the placed one with ANT_ABSTRACT_STAGE=place. One session a corner, so that
+# no view takes another corner's delays. The slow corner's session also writes the LEF, the
+# target, so it comes last.
+ANT_CORNERS := fast typical slow
+ANT_ABSTRACT_STAGE ?= final
+export ANT_ABSTRACT_STAGE
+
+$(ANT)/abstract/inputs.sha256: $(ANT)/$(ANT_ABSTRACT_STAGE)/$(ANT_ABSTRACT_STAGE).odb FORCE
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/abstract.tcl flow/sdc/prach_ant.func.sdc $(ANT)/$(ANT_ABSTRACT_STAGE)/$(ANT_ABSTRACT_STAGE).odb)
 
 $(ANT)/abstract/prach_ant.lef: $(ANT)/abstract/inputs.sha256
 	@mkdir -p $(@D)
@@ -143,11 +173,18 @@ $(ANT)/abstract/prach_ant.lef: $(ANT)/abstract/inputs.sha256
 	  PRACH_CORNER=$$corner $(LAYPNR) -exit -no_splash -threads 4 flow/ant/abstract.tcl > $(ANT)/abstract/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
-# Picture of the placed partition, drawn by OpenROAD from the DEF
+# Pictures of the placed and the routed partition, drawn by OpenROAD from the DEF. The routed
+# one leaves out the fillers and the supply straps, so that the cells and signal wires show.
 runs/prach_ant/placed.png: $(ANT)/place/place.odb flow/common/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_LEVEL=prach_ant PICTURE_DEF=$(ANT)/place/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(ANT)/place/picture.log 2>&1
+
+runs/prach_ant/routed.png: $(ANT)/final/final.odb flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEVEL=prach_ant PICTURE_DEF=$(ANT)/final/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  PICTURE_HIDE="{Instances/Physical/Fill cell} Nets/Power Nets/Ground" \
+	  $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(ANT)/final/picture.log 2>&1
 
 # SIMULATION of one run of the top's bench in four states, with the kit's SRAM and cell models:
 # make sim TEST=latency SEED=1. The sign-off runs the same bench in two states.

@@ -5,7 +5,8 @@
 # where LIST is a file that names one source a line. The SDC of the func mode sets the clock.
 # stages names a folder for the steps of synthesis, which the equivalence check takes as hints.
 # box names a hardened partition that stays an instance; box_lib is its Liberty view, read when it exists.
-# counts=1 keeps every module apart and writes only the cell count of each, for the unit budgets.
+# counts=1 keeps every module apart and writes only the cell count and area of each, for the unit
+# budgets and the floorplan.
 
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
@@ -94,9 +95,36 @@ proc module_cells {module} {
     return $total
 }
 
+# Cell area of a module with everything below it; module_own_area holds each module's own cells' area
+proc module_area {module} {
+    global netlist_modules module_own_area
+    set total 0.0
+    if {[dict exists $module_own_area $module]} {
+        set total [dict get $module_own_area $module]
+    }
+    foreach child [lsort -unique [dict get $netlist_modules $module]] {
+        if {[dict exists $netlist_modules $child]} {
+            set copies [llength [lsearch -all -exact [dict get $netlist_modules $module] $child]]
+            set total [expr {$total + $copies * [module_area $child]}]
+        }
+    }
+    return $total
+}
+
+# Own cell area of each module, from the cell usage report
+proc read_module_areas {file} {
+    global module_own_area
+    set module_own_area [dict create]
+    foreach line [split [read [open $file]] "\n"] {
+        if {[regexp {Chip area for module '\\?([^']+)': ([0-9.]+)} $line -> name area]} {
+            dict set module_own_area $name $area
+        }
+    }
+}
+
 # Cells of each unit (each instance below the top), with its submodules and clock gates
 proc write_unit_counts {netlist top file} {
-    global netlist_modules
+    global netlist_modules module_own_area
     set netlist_modules [dict create]
     set instances {}
     set module ""
@@ -114,9 +142,10 @@ proc write_unit_counts {netlist top file} {
         }
     }
     set channel [open $file w]
-    puts $channel [format "%-24s %-24s %8s" instance module cells]
+    puts $channel [format "%-24s %-24s %8s %12s" instance module cells area_um2]
     set total 0
     set own 0
+    set total_area 0.0
     foreach item [lsort -index 0 $instances] {
         lassign $item name type
         if {![dict exists $netlist_modules $type]} {
@@ -124,11 +153,14 @@ proc write_unit_counts {netlist top file} {
             continue
         }
         set cells [module_cells $type]
+        set area [module_area $type]
         incr total $cells
-        puts $channel [format "%-24s %-24s %8d" $name $type $cells]
+        set total_area [expr {$total_area + $area}]
+        puts $channel [format "%-24s %-24s %8d %12.1f" $name $type $cells $area]
     }
-    puts $channel [format "%-24s %-24s %8d" "(own cells)" $top $own]
-    puts $channel [format "%-24s %-24s %8d" total $top [expr {$total + $own}]]
+    set own_area [dict get $module_own_area $top]
+    puts $channel [format "%-24s %-24s %8d %12.1f" "(own cells)" $top $own $own_area]
+    puts $channel [format "%-24s %-24s %8d %12.1f" total $top [expr {$total + $own}] [expr {$total_area + $own_area}]]
     close $channel
 }
 
@@ -136,6 +168,7 @@ file mkdir $option(out)
 if {$counts} {
     report_cell_usage > $option(out)/module_cells.txt
     write_netlist $option(out)/units.v
+    read_module_areas $option(out)/module_cells.txt
     write_unit_counts $option(out)/units.v $option(top) $option(out)/unit_cells.txt
 } else {
     write_netlist $option(out)/synth.v
