@@ -8,14 +8,16 @@
 # holds the logic column: Zadoff-Chu generator, energy detector, sequencer, readout and port
 # registers, under the pins.
 #
-# Outline. The core's height is the macro column's: the three SRAMs, the ingest logic band, the
-# butterfly gap and the halos. Its width follows from the standard-cell area at the starting
-# utilization of 52%:
-#   free area  = (synthesized cell area + scan flip-flop growth) / 0.52
-#   core area  = free area + SRAM area with halos
-#   core width = core area / core height
-# but at least the macro column and a logic column under the pins: every port bit takes two
-# Metal4 tracks (0.96 um) on the north edge, and half as much again is left between groups.
+# Outline. The starting utilization is the standard-cell area at synthesis over the core area
+# that is free of the SRAMs and their halos: 52%. Every size below derives from the synthesized
+# area of the units that fill each part (build/prach_ant/synth/units/unit_cells.txt):
+#   column width   = widest SRAM + two halos
+#   ingest band    = area of the ingest units / (column width x local density)
+#   butterfly gap  = area of the butterfly and bank units / (column width x local density)
+#   core height    = the three SRAMs, each with a halo above and below, + band + gap
+#   free target    = cell area at synthesis / 52%
+#   logic column   = (free target - free area in the macro column) / core height,
+#                    but at least as wide as the pins need on two layers
 # The numbers of a run are written to build/prach_ant/floorplan/outline.txt.
 
 source flow/common/kit.tcl
@@ -30,12 +32,18 @@ link_design prach_ant
 read_sdc flow/sdc/prach_ant.func.sdc
 set_kit_wire_rc
 
-# PLAN FIGURES (um)
+# PLAN FIGURES
+# utilization: standard-cell area at synthesis over the free core area
+# local_density: the same ratio inside the ingest band and the butterfly gap, which leaves room
+#   for the scan flip-flops, the clock tree and timing repair
 set utilization 0.52
+set local_density 0.60
 set die_margin 10.0
 set halo 10.0
-set ingest_band 120.0
-set butterfly_gap 240.0
+set site_width 0.48
+set row_height 3.78
+set vertical_pin_layers {Metal2 Metal4}
+set pin_track 0.48
 
 # SRAMS BY QUERY
 set ingest_mem [find_one_macro *ingest_mem*]
@@ -51,7 +59,7 @@ lassign [master_size $bank0_mem] bank0_width bank0_height
 lassign [master_size $bank1_mem] bank1_width bank1_height
 
 # CELL AREA
-# The scan step swaps every flip-flop for the larger scan flip-flop, so its growth is counted now.
+# Standard cells of the flat netlist, and the flip-flops that the scan step enlarges
 set db [ord::get_db]
 set flop [$db findMaster sg13g2_dfrbpq_1]
 set scan_flop [$db findMaster sg13g2_sdfrbp_1]
@@ -72,22 +80,62 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr flops
     }
 }
-set placed_area [expr {$cell_area + $flops * $flop_growth}]
+set scan_area [expr {$cell_area + $flops * $flop_growth}]
 
-# OUTLINE
-set ports [llength [[ord::get_db_block] getBTerms]]
-set least_logic_width [expr {1.5 * $ports * 2 * 0.48}]
+# UNIT AREAS
+# Area of each unit from the synthesis that keeps the units apart, without the SRAMs inside it,
+# scaled to the flat netlist's area.
+set unit_area [dict create]
+set units_file [open build/prach_ant/synth/units/unit_cells.txt]
+foreach line [lrange [split [read $units_file] "\n"] 1 end] {
+    if {[llength $line] == 4 && [string match u_* [lindex $line 0]]} {
+        dict set unit_area [lindex $line 0] [lindex $line 3]
+    }
+}
+close $units_file
+foreach macro [find_macros *] {
+    set unit [lindex [split [$macro getName] .] 0]
+    lassign [master_size $macro] width height
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] - $width * $height}]
+}
+set units_total [tcl::mathop::+ {*}[dict values $unit_area]]
+proc units_area {patterns} {
+    global unit_area units_total cell_area
+    set sum 0.0
+    dict for {unit area} $unit_area {
+        foreach pattern $patterns {
+            if {[string match $pattern $unit]} {
+                set sum [expr {$sum + $area}]
+                break
+            }
+        }
+    }
+    return [expr {$sum * $cell_area / $units_total}]
+}
+# The ingest logic and the ingest buffer's wrapper fill the band under the ingest buffer's pins;
+# the butterfly and the banks' wrappers fill the gap between the banks' pins.
+set band_area [units_area {u_ingest*}]
+set gap_area [units_area {u_bfly* u_bank*}]
+
+# MACRO COLUMN
 set column_width [expr {max($ingest_width, $bank0_width, $bank1_width) + 2 * $halo}]
-set core_height [expr {$ingest_height + $ingest_band + $bank0_height + $butterfly_gap + $bank1_height + 2 * $halo}]
+set ingest_band [expr {$band_area / ($column_width * $local_density)}]
+set butterfly_gap [expr {$gap_area / ($column_width * $local_density)}]
+set core_height [expr {$ingest_height + $bank0_height + $bank1_height + 6 * $halo + $ingest_band + $butterfly_gap}]
 set sram_blocked [expr {($ingest_width + 2 * $halo) * ($ingest_height + 2 * $halo) \
     + ($bank0_width + 2 * $halo) * ($bank0_height + 2 * $halo) \
     + ($bank1_width + 2 * $halo) * ($bank1_height + 2 * $halo)}]
-set core_area [expr {$placed_area / $utilization + $sram_blocked}]
-set core_width [expr {max($core_area / $core_height, $column_width + $least_logic_width)}]
+set column_free [expr {$column_width * $core_height - $sram_blocked}]
+
+# LOGIC COLUMN
+# Every port on the north edge above the logic column, on two upright layers, one track apart
+set ports [llength [[ord::get_db_block] getBTerms]]
+set pin_width [expr {$ports * $pin_track / [llength $vertical_pin_layers] + 2 * $halo}]
+set free_target [expr {$cell_area / $utilization}]
+set logic_width [expr {max(($free_target - $column_free) / $core_height, $pin_width)}]
+set core_width [expr {$column_width + $logic_width}]
 
 # Rows and sites are whole numbers, so the core is rounded up to them
-set site_width 0.48
-set row_height 3.78
 set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -108,13 +156,14 @@ set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
 set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
 
 # MACRO COLUMN
-# Each SRAM is placed by its lower-left corner on the site grid, from the north edge down.
+# Each SRAM is placed by its lower-left corner on the site grid, the ingest buffer and bank 0
+# from the north edge down, bank 1 on the south edge; the butterfly gap is what lies between.
 proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 set column_x [snap [expr {$core_lx + $halo}] $site_width]
 set ingest_y [snap [expr {$core_uy - $halo - $ingest_height}] $row_height]
-set bank0_y [snap [expr {$ingest_y - $ingest_band - $bank0_height}] $row_height]
+set bank0_y [snap [expr {$ingest_y - 2 * $halo - $ingest_band - $bank0_height}] $row_height]
 set bank1_y [snap [expr {$core_ly + $halo}] $row_height]
 place_macro -macro_name [$ingest_mem getName] -location [list $column_x $ingest_y] -orientation R0
 place_macro -macro_name [$bank0_mem getName] -location [list $column_x $bank0_y] -orientation R0
@@ -146,25 +195,67 @@ pin_channel_blockage $bank0_mem south $pin_channel
 pin_channel_blockage $bank1_mem north $pin_channel
 
 # PINS
-# On the north edge over the logic column, in the east half, toward the top's centre channel;
-# on Metal4, upright, so that the top's wires come straight down to them.
-set pin_start [expr {max($die_width / 2.0, $column_x + $ingest_width + $halo)}]
-set pin_end [expr {$die_width - 2 * $die_margin}]
-set_io_pin_constraint -pin_names [get_ports *] -region top:$pin_start-$pin_end
-place_pins -hor_layers Metal3 -ver_layers Metal4
+# On the north edge above the logic column, which lies toward the top's centre channel, on both
+# upright layers, so that the top's wires come straight down to them. The powers (pwr_*) go out
+# nearest the east edge, beside the pair adder and combiner of the top; the other ports take the
+# rest of the logic column's edge. Each group gets a share of the edge by its number of bits.
+set pin_start [expr {$core_lx + $column_width}]
+set pin_end [expr {$core_ux - $halo}]
+set power_ports {}
+set other_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match pwr_* [$bterm getName]]} {
+        lappend power_ports [$bterm getName]
+    } else {
+        lappend other_ports [$bterm getName]
+    }
+}
+set power_start [expr {$pin_end - ($pin_end - $pin_start) * [llength $power_ports] / $ports}]
+set_io_pin_constraint -pin_names $other_ports -region top:$pin_start-$power_start
+set_io_pin_constraint -pin_names $power_ports -region top:$power_start-$pin_end
+place_pins -hor_layers Metal3 -ver_layers $vertical_pin_layers -min_distance 1 -min_distance_in_tracks
 
 # RECORD
+set core_free [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $sram_blocked}]
+set gap [expr {$bank0_y - $bank1_y - $bank1_height - 2 * $halo}]
 set record [open $out/outline.txt w]
-puts $record [format "synthesized cell area    %10.0f um2" $cell_area]
-puts $record [format "flip-flops               %10d (scan growth %.2f um2 each)" $flops $flop_growth]
-puts $record [format "cell area after scan     %10.0f um2" $placed_area]
-puts $record [format "SRAM area                %10.0f um2, %.0f um2 with halos" $sram_area $sram_blocked]
-puts $record [format "core at %.0f%%              %10.1f x %.1f um" [expr {100 * $utilization}] [expr {$core_area / $core_height}] $core_height]
-puts $record [format "least logic column       %10.1f um for %d port bits" $least_logic_width $ports]
-puts $record [format "core from the plan       %10.1f x %.1f um" $core_width $core_height]
-puts $record [format "core                     %10.1f x %.1f um" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
-puts $record [format "die                      %10.1f x %.1f um" $die_width $die_height]
-puts $record [format "utilization of free area %10.1f %%" [expr {100.0 * $placed_area / (($core_ux - $core_lx) * ($core_uy - $core_ly) - $sram_blocked)}]]
+# One line of arithmetic: a label, the formula with its figures, and the result
+proc record_line {channel label formula result unit} {
+    puts $channel [format "  %-14s %-52s = %10s %s" $label $formula $result $unit]
+}
+puts $record "CELL AREA"
+puts $record [format "  standard cells at synthesis     %10.0f um2" $cell_area]
+puts $record [format "  flip-flops                      %10d, each %.2f um2 larger as scan flip-flops" $flops $flop_growth]
+puts $record [format "  standard cells after scan       %10.0f um2" $scan_area]
+puts $record [format "  SRAMs                           %10.0f um2, %.0f um2 with %.0f um halos" $sram_area $sram_blocked $halo]
+puts $record "MACRO COLUMN"
+record_line $record "column width" [format "%.2f + 2 x %.0f" [expr {max($ingest_width, $bank0_width, $bank1_width)}] $halo] \
+    [format %.2f $column_width] um
+record_line $record "ingest band" [format "%.0f um2 / (%.2f x %.2f)" $band_area $column_width $local_density] \
+    [format %.2f $ingest_band] um
+record_line $record "butterfly gap" [format "%.0f um2 / (%.2f x %.2f)" $gap_area $column_width $local_density] \
+    [format %.2f $butterfly_gap] um
+record_line $record "core height" [format "%.2f + %.2f + %.2f + 6 x %.0f + %.2f + %.2f" \
+    $ingest_height $bank0_height $bank1_height $halo $ingest_band $butterfly_gap] [format %.2f $core_height] um
+record_line $record "column free" [format "%.2f x %.2f - %.0f" $column_width $core_height $sram_blocked] \
+    [format %.0f $column_free] um2
+puts $record "LOGIC COLUMN"
+record_line $record "free target" [format "%.0f um2 / %.2f" $cell_area $utilization] [format %.0f $free_target] um2
+record_line $record "by area" [format "(%.0f - %.0f) / %.2f" $free_target $column_free $core_height] \
+    [format %.2f [expr {($free_target - $column_free) / $core_height}]] um
+record_line $record "by pins" [format "%d x %.2f / %d layers + 2 x %.0f" $ports $pin_track [llength $vertical_pin_layers] $halo] \
+    [format %.2f $pin_width] um
+record_line $record "logic column" "the larger" [format %.2f $logic_width] um
+puts $record "OUTLINE (rounded up to whole sites and rows)"
+puts $record [format "  core           %.2f x %.2f um (%d sites x %d rows)" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $sites $rows]
+puts $record [format "  die            %.2f x %.2f um" $die_width $die_height]
+puts $record [format "  ingest band    %.2f um, butterfly gap %.2f um between the halos" \
+    [expr {$ingest_y - $bank0_y - $bank0_height - 2 * $halo}] $gap]
+puts $record [format "  pins           %d on %s, x %.1f to %.1f um; pwr_* (%d) from %.1f um" \
+    $ports [join $vertical_pin_layers " and "] $pin_start $pin_end [llength $power_ports] $power_start]
+puts $record [format "UTILIZATION (of the core free of SRAMs and halos, %.0f um2)" $core_free]
+record_line $record "at synthesis" [format "%.0f / %.0f" $cell_area $core_free] [format %.1f [expr {100.0 * $cell_area / $core_free}]] %
+record_line $record "after scan" [format "%.0f / %.0f" $scan_area $core_free] [format %.1f [expr {100.0 * $scan_area / $core_free}]] %
 close $record
 puts [read [open $out/outline.txt]]
 

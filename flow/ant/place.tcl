@@ -1,8 +1,9 @@
 # Placement of the antenna partition, with the scan chains and the placed timing.
 #
-# Global placement by timing, the two scan chains linked by location, buffering against the
-# Liberty limits (which gives scan_en and the other wide nets their buffer trees), a first
-# timing repair, legal placement, and the timing at the slow corner with the func SDC.
+# Global placement by timing, the two scan chains linked by location, a buffer on each port,
+# buffering against the Liberty limits (which gives scan_en and the other wide nets their buffer
+# trees), a first timing repair, legal placement, and the timing at the slow corner with the
+# func SDC.
 
 source flow/common/kit.tcl
 source flow/common/scan.tcl
@@ -26,6 +27,12 @@ global_placement -timing_driven -density 0.65 -random_seed 1
 
 # SCAN CHAINS
 stitch_scan_chains 2
+
+# PORT BUFFERS
+# A buffer between every switching port and the logic, so that the top sees one small, known
+# load or driver at each pin. scan_en is held by case analysis in the functional constraints,
+# which buffer_ports skips; its buffer tree from repair_design starts with a buffer too.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # REPAIR
 estimate_parasitics -placement

@@ -62,20 +62,66 @@ proc read_kit_liberty {role {extra {}}} {
     }
 }
 
+# Liberty of several corners in one session, for the repairs after the clock tree: setup at the
+# slow corner, hold at the fast one. Views are never written from such a session.
+proc read_kit_corners {roles} {
+    global kit_cells kit_srams kit_sram_names kit_corner_cells kit_corner_srams
+    define_corners {*}$roles
+    foreach role $roles {
+        read_liberty -corner $role $kit_cells/lib/sg13g2_stdcell_$kit_corner_cells($role).lib
+        foreach name $kit_sram_names {
+            read_liberty -corner $role $kit_srams/lib/${name}_$kit_corner_srams($role).lib
+        }
+    }
+}
+
+# Routing: signals on Metal1 to Metal5; TopMetal1 carries only the supply straps. The global
+# router's capacity is cut most on Metal1, which holds the rails and the cells' pins, then on
+# Metal2, where the SRAMs' pins lie at close pitch, so that detailed routing finds room.
+proc set_kit_routing {} {
+    set_routing_layers -signal Metal1-Metal5
+    set_global_routing_layer_adjustment Metal1 0.8
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Cells that routing and its repairs place: the antenna diode and the fillers. Fillers carry no
+# decoupling capacitance, since the kit's decap cells break its Metal1 density rule (M1.b).
+set kit_diode sg13g2_antennanp
+set kit_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Layouts of the cells and SRAMs, for the GDS
+proc kit_gds_files {} {
+    global kit_platform kit_srams kit_sram_names
+    set files [list $kit_platform/gds/sg13g2_stdcell.gds]
+    foreach name $kit_sram_names {
+        if {[file exists $kit_platform/gds/$name.gds]} {
+            lappend files $kit_platform/gds/$name.gds
+        } else {
+            lappend files $kit_srams/gds/$name.gds
+        }
+    }
+    return $files
+}
+
 # Wire resistance and capacitance per layer, as the kit's flow correlates them
 proc set_kit_wire_rc {} {
     global kit_platform
     source $kit_platform/setRC.tcl
 }
 
-# Routing tracks on the cells' grid: 0.48 um apart in x (the site width) and 0.42 um in y (a ninth of a row)
+# Routing tracks on the cells' grid: 0.48 um apart in x (the site width) and 0.42 um in y (a ninth
+# of a row). TopMetal1 and TopMetal2 keep the pitch and offset of the kit's technology LEF
+# (3.28 um from 1.64, and 4.0 um from 2.0), so that the top's tracks meet the partitions' ones.
 proc make_kit_tracks {} {
     make_tracks Metal1 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
     make_tracks Metal2 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
     make_tracks Metal3 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
     make_tracks Metal4 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
     make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
-    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 

@@ -1,5 +1,7 @@
-# Picture of a placed level, drawn by OpenROAD from the DEF that laypnr wrote.
-# Environment: PICTURE_DEF (the DEF), PICTURE_PNG (the picture), PICTURE_LEVEL (a title).
+# Picture of a level, drawn by OpenROAD from the DEF that laypnr wrote, without the GUI.
+# Environment: PICTURE_DEF (the DEF), PICTURE_PNG (the picture), PICTURE_LEVEL (a title);
+# PICTURE_LEFS (further LEF views) and PICTURE_HIDE (a Tcl list of display controls to turn off)
+# are optional.
 
 source flow/common/kit.tcl
 foreach file [kit_lef_files] {
@@ -12,10 +14,11 @@ if {[info exists ::env(PICTURE_LEFS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins and the supply straps; no signal wires exist before routing
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pin Markers" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.5 $::env(PICTURE_PNG)
+# Display controls are only set through save_image outside the GUI: each pair turns one off.
+set options {}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    foreach control $::env(PICTURE_HIDE) {
+        lappend options -display_option [list $control false]
+    }
+}
+save_image -resolution 0.5 {*}$options $::env(PICTURE_PNG)

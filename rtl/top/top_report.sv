@@ -257,6 +257,8 @@ module top_report (
   end
 
   // CHECKS
-  emission_for_head: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(det_valid) || (state == EMIT));
+  // Also held off while the ports are closed, which covers the edges before the reset
+  // stages have filled, when a simulation from a random state has rst low.
+  emission_for_head: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(det_valid) || (state == EMIT));
 
 endmodule
