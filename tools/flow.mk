@@ -210,4 +210,7 @@ early-top: $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/prach_top.toml --early $(TOP)/synth/synth.v --out build/signoff/prach_top.early
 
 bench:
-	$(SIGNOFF) run signoff/prach_top.toml --only lock,design,bench --out build/signoff/prach_top.bench
+	$(SIGNOFF) run signoff/prach_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/prach_top.bench
+
+check-layout: $(ANT)/place/place.odb $(TOP)/place/place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/check_layout.tcl
