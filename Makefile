@@ -6,7 +6,7 @@ include tools/flow.mk
 
 .PHONY: all synth-ant floorplan-ant grid-ant scan-ant place-ant cts-ant grt-ant route-ant final-ant
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
-.PHONY: equiv-ant sim early early-ant early-top bench ci clean-ant
+.PHONY: equiv-ant sim early early-ant early-top bench check-layout ci clean-ant
 
 all: abstract-ant synth-top
 
@@ -31,8 +31,9 @@ signoff-ant: $(ANT)/final/final.odb
 # Constraints of both levels held to their limits before routing
 early: early-ant early-top
 
-# What continuous integration runs: the bench, the partition's equivalence and both levels' constraints
-ci: bench equiv-ant early
+# What continuous integration runs: the bench with coverage and mutants, the partition's
+# equivalence, both levels' constraints, and the placed levels against the floorplan targets
+ci: bench equiv-ant early check-layout
 
 clean-ant:
 	rm -rf $(ANT)
