@@ -3,6 +3,7 @@ module top_combine (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        port_open,  // checks only: low until the reset stages have filled
 
   input  logic        pwr0_valid,
   input  logic [8:0]  pwr0_index,
@@ -374,13 +375,13 @@ module top_combine (
 
   // CHECKS
   // The partitions run in lockstep, so the four streams must agree word by word
-  single_streams_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((valid0 | valid1)) || (!mismatch01));
-  all_streams_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((align_valid | pair_valid)) || (!mismatch_all));
-  run_reserved_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(run_valid) || (prof_free[run_prof] && queue_count != 2'd2));
+  single_streams_agree: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !((valid0 | valid1)) || (!mismatch01));
+  all_streams_agree: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !((align_valid | pair_valid)) || (!mismatch_all));
+  run_reserved_free: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(run_valid) || (prof_free[run_prof] && queue_count != 2'd2));
   // A run's queue entry is freed in the cycle after its last word, so the next
   // run's words must not be in the last two stages in that cycle. The partitions
   // separate two pass-10 streams by a load and nine passes.
-  streams_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(comb_done) || (!comb_next_valid && !comb_valid));
-  profile_single_user: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write0 & read0) && !(write1 & read1));
+  streams_apart: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(comb_done) || (!comb_next_valid && !comb_valid));
+  profile_single_user: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(write0 & read0) && !(write1 & read1));
 
 endmodule

@@ -3,6 +3,7 @@ module top_gate (
   input  logic            clk,
   input  logic            rst,
   input  logic            scan_en,
+  input  logic            port_open,  // checks only: low until the reset stages have filled
 
   // results from the partitions
   input  logic [3:0]      det_valid,
@@ -264,6 +265,6 @@ module top_gate (
 
   // CHECKS
   // They stay off while the reset stages still hold unknown values after power-up
-  go_not_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~go_valid | (&go_ready));
+  go_not_taken : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) ~go_valid | (&go_ready));
 
 endmodule

@@ -3,6 +3,7 @@ module top_noise (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        port_open,  // checks only: low until the reset stages have filled
 
   input  logic        comb_next_valid,
   input  logic [8:0]  comb_next_index,
@@ -242,6 +243,6 @@ module top_noise (
   assign noise_threshold = product[39:4];
 
   // CHECKS
-  one_result_pending: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(comb_done) || (state == IDLE));
+  one_result_pending: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(comb_done) || (state == IDLE));
 
 endmodule

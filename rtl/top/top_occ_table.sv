@@ -5,6 +5,7 @@ module top_occ_table #(
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
+  input  logic             port_open,  // checks only: low until the reset stages have filled
 
   // record write from the decoder
   input  logic             write_valid,
@@ -295,8 +296,8 @@ module top_occ_table #(
 
   // CHECKS
   // They stay off while the reset stages still hold unknown values after power-up
-  write_into_full : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~write_valid | ~full);
-  advance_without_record : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~gate_advance | (gate_valid & gate_announced));
-  pop_undecided : assert property (@(posedge clk) disable iff (rst !== 1'b0) ~head_pop | head_valid);
+  write_into_full : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) ~write_valid | ~full);
+  advance_without_record : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) ~gate_advance | (gate_valid & gate_announced));
+  pop_undecided : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) ~head_pop | head_valid);
 
 endmodule

@@ -3,6 +3,7 @@ module top_pair_add (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        port_open,  // checks only: low until the reset stages have filled
 
   input  logic        pwr2_valid,
   input  logic [8:0]  pwr2_index,
@@ -113,6 +114,6 @@ module top_pair_add (
   end
 
   // The partitions run in lockstep, so their streams must agree word by word
-  pair_streams_agree: assert property (@(posedge clk) disable iff (rst !== 1'b0) !((valid2 | valid3)) || (!mismatch));
+  pair_streams_agree: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !((valid2 | valid3)) || (!mismatch));
 
 endmodule

@@ -3,6 +3,7 @@ module top_search (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        port_open,  // checks only: low until the reset stages have filled
 
   input  logic        noise_valid,
   input  logic [7:0]  noise_tag,
@@ -840,9 +841,9 @@ module top_search (
   // CHECKS
   // Each judge compares only neighbour zones, and the lower half's last zone always
   // finds the border zone at the end.
-  lower_neighbours: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lower_close & lower_wait_valid) || (lower_current_zone + 6'd1 == lower_wait_zone));
-  upper_neighbours: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(upper_close & upper_wait_valid) || (upper_current_zone + 6'd1 == upper_wait_zone));
-  split_merged: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(merge_step & split_valid) || lower_current_valid);
-  border_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push_step & lower_wait_valid) || border_valid);
+  lower_neighbours: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(lower_close & lower_wait_valid) || (lower_current_zone + 6'd1 == lower_wait_zone));
+  upper_neighbours: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(upper_close & upper_wait_valid) || (upper_current_zone + 6'd1 == upper_wait_zone));
+  split_merged: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(merge_step & split_valid) || lower_current_valid);
+  border_kept: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(push_step & lower_wait_valid) || border_valid);
 
 endmodule
