@@ -214,3 +214,23 @@ bench:
 
 check-layout: $(ANT)/place/place.odb $(TOP)/place/place.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/check_layout.tcl
+
+# POWER
+
+STA ?= sta
+VERILATOR ?= verilator
+YOSYS ?= yosys
+POWER := build/power
+POWER_SCRIPTS := $(wildcard scripts/power/*)
+
+$(POWER)/workload.saif: $(ANT)/synth/synth.v $(TOP)/synth/synth.v $(POWER_SCRIPTS) tb/prach_tb.sv
+	VERILATOR=$(VERILATOR) YOSYS=$(YOSYS) scripts/power/activity.sh idle workload
+
+power: $(POWER)/workload.saif
+	$(STA) -no_init -no_splash -exit scripts/power/power.tcl
+
+power-rtl:
+	POWER_SIM=rtl POWER_DIR=$(POWER)/rtl VERILATOR=$(VERILATOR) scripts/power/activity.sh
+	POWER_ANT_NETLIST=$(POWER)/rtl/netlist/prach_ant.v POWER_TOP_NETLIST=$(POWER)/rtl/netlist/prach_top.v \
+	  POWER_IDLE=$(POWER)/rtl/idle.saif POWER_WORKLOAD=$(POWER)/rtl/workload.saif POWER_REPORT=$(POWER)/rtl/power.txt \
+	  $(STA) -no_init -no_splash -exit scripts/power/power.tcl
