@@ -126,7 +126,7 @@ $(ANT)/scan/scan.odb: $(ANT)/scan/inputs.sha256
 	$(call laypnr,flow/ant/scan.tcl,$(ANT)/scan/scan.log)
 
 $(ANT)/place/inputs.sha256: $(ANT)/scan/scan.odb FORCE
-	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/place.tcl flow/sdc/prach_ant.func.sdc $(ANT)/scan/scan.odb)
+	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/place.tcl flow/ant/spares.tcl flow/sdc/prach_ant.func.sdc $(ANT)/scan/scan.odb)
 
 $(ANT)/place/place.odb: $(ANT)/place/inputs.sha256
 	$(call laypnr,flow/ant/place.tcl,$(ANT)/place/place.log)
