@@ -2,15 +2,15 @@ name,figure,value
 prach_ant,bench_cycles,39874
 prach_ant,bench_latency_cycles,6902
 prach_ant,bench_occasion_cycles,5744
-prach_ant,cell_area_um2,211336
+prach_ant,cell_area_um2,214676
 prach_ant,core_area_um2,821470
 prach_ant,die_area_um2,860693
 prach_ant,excepted_endpoints,0
 prach_ant,exceptions,2
-prach_ant,hold_slack_ns,0.132163
+prach_ant,hold_slack_ns,0.135133
 prach_ant,period_ns,8.333
-prach_ant,power_mw,21.0856
-prach_ant,setup_slack_ns,1.05101
+prach_ant,power_mw,21.1815
+prach_ant,setup_slack_ns,1.01787
 prach_ant,synth_cells,11577
 prach_ant,timed_endpoints,5601
-prach_ant,wire_length_um,788434
+prach_ant,wire_length_um,786747

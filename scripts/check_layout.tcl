@@ -251,11 +251,15 @@ proc box_text {box} {
 # A scan flip-flop is any cell with a scan data pin (SCD): the mux-D flip-flop of the swap, also
 # where timing repair has resized it. A flip-flop left unswapped has a clock pin (CLK) but no
 # scan data pin; the clock gate cells, which also have CLK, are told apart by their gated clock
-# output (GCLK).
+# output (GCLK). Spare flip-flops (spare_*) are left out: their clock is tied off until an
+# engineering change links one into the logic and a chain.
 
 proc scan_flops {block} {
     set flops {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {![[$inst getMaster] isBlock] && [$inst findITerm SCD] ne "NULL"} {
             lappend flops $inst
         }

@@ -2,12 +2,13 @@
 #
 # Global placement by timing, the two scan chains linked by location, a buffer on each port,
 # buffering against the Liberty limits (which gives scan_en and the other wide nets their buffer
-# trees), a first timing repair, legal placement, and the timing at the slow corner with the
-# func SDC.
+# trees), a first timing repair, the spare cells for a late change (spares.tcl), legal
+# placement, and the timing at the slow corner with the func SDC.
 
 source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
+source flow/ant/spares.tcl
 
 set out build/prach_ant/place
 file mkdir $out
@@ -38,8 +39,13 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0.0
+
+# SPARE CELLS
+# Added after the repairs, which therefore count no spare, and placed legally with the rest
+add_spare_cells
 detailed_placement
 check_placement
+report_spare_cells $out/spares.txt
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement

@@ -1,46 +1,43 @@
 Antenna partition prach_ant: routed layout
-=========================================
+==========================================
 
 The partition runs from synthesis to GDS through the stages of ``flow/ant/`` (``make final-ant``;
-hand-off views by ``make abstract-ant``), with fixed seeds and four threads. The sign-off run is
-``signoff run signoff/prach_ant.toml --out build/signoff/prach_ant.full``.
+hand-off views by ``make abstract-ant``), with fixed seeds and four threads. The place stage
+also adds the spare cells for a late change of the energy detector (``flow/ant/spares.tcl``). The
+sign-off run is ``signoff run signoff/prach_ant.toml --record --out build/signoff/prach_ant.full``.
 
 Verdict
 -------
 
-``SIGNOFF FAIL``: 27 checks passed; 2 failed, both listed in ``signoff/pending``:
-
-- ``gatesim`` (24 of 24 items): the top's assertion ``emission_for_head`` in
-  ``rtl/top/top_report.sv`` fails at the first clock edge in the gate runs that start from random
-  and all-ones states. Only the top's reset register disables it, and that register starts at 0
-  there, while the partition's ``det_valid`` register starts at 1 and the partition's own reset
-  stage follows a cycle later. The runs from x (RTL) pass. This is for the top's RTL.
-- ``record``: ``runs/signoff.csv`` has no row for the partition until a run with ``--record``
-  is committed.
+``SIGNOFF PASS``: 28 checks passed; frozen, rebuilt, levels, goals and faults have nothing to
+judge, and record is not compared in a run with ``--record``, which wrote the figures to
+``runs/signoff.csv``. ``signoff/pending`` holds no row for the partition.
 
 Every layout check passed: placement, macros, grid, routing (0 router violations), antenna,
 DRC (0), LVS, parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions,
-power (21.1 mW) and IR drop (0.11% of the supply).
+power (21.2 mW) and IR drop (0.11% of the supply); so did structure, equiv, rtl and gatesim
+with the spare cells in the netlist.
 
 Figures
 -------
 
 =====================================  ==========================================
 Cells at synthesis                     11,577 (11,161 logic cells, 1,326 registers)
-Cells after routing                    14,199 without fillers, 211,336 um2
+Cells after routing                    14,403 without fillers, 214,676 um2, of them
+                                       140 spare cells and 50 tie cells for them
 Die                                    889.44 x 967.68 um (core 869.28 x 945.00 um)
 Utilization at the floorplan           51.6% (cell area at synthesis over the core
                                        free of SRAMs and halos, 313,140 um2)
-Utilization after routing              67.5% of the same free area; 80.7% with the
+Utilization after routing              68.6% of the same free area; 81.1% with the
                                        SRAMs over the whole core
-Local density after routing            ingest band 66.6%, butterfly gap 66.5%,
-                                       logic column 69.3%
-Clock insertion delay (slow)           1.554 ns at the registers
-Clock skew                             0.118 ns; at port registers 0.074 ns
+Local density after routing            ingest band 68.5%, butterfly gap 66.2%,
+                                       logic column 74.6% (cells by their centre)
+Clock insertion delay (slow)           1.410 ns at the registers
+Clock skew                             0.127 ns; at port registers 0.061 ns
 Clock slew at register pins            56 ps
-Clock buffers                          420 from the tree, plus one for the SRAMs' branch
+Clock buffers                          450 from the tree, plus one for the SRAMs' branch
 Router violations, DRC, antennas       0, 0, 0
-Wire                                   788 mm, 106,103 vias, Metal1 to Metal5 only
+Wire                                   787 mm, 106,664 vias, Metal1 to Metal5 only
 =====================================  ==========================================
 
 Slack by mode and corner (sign-off, extracted wires, ns; TNS is 0 in every case)
@@ -48,30 +45,100 @@ Slack by mode and corner (sign-off, extracted wires, ns; TNS is 0 in every case)
 ========  ==============  ===========  ============
 Mode      Corner          Setup WNS    Hold WNS
 ========  ==============  ===========  ============
-func      slow            1.051        0.372
-func      typical         3.255        0.224
-func      fast            3.943        0.132
-shift     slow            22.267       0.421
-shift     typical         23.521       0.252
-shift     fast            24.209       0.148
+func      slow            1.018        0.402
+func      typical         3.201        0.241
+func      fast            3.922        0.135
+shift     slow            22.188       0.420
+shift     typical         23.467       0.241
+shift     fast            24.189       0.137
 ========  ==============  ===========  ============
 
 Worst paths
 -----------
 
-Setup (func, slow): ``u_seq.result_power`` to ``u_bfly.bank0_wr_data[31]``, 1.051 ns: the
-butterfly's adder chain behind the sequencer's control bit, 6.6 ns of logic. The next ones are the
-butterfly's own paths, ``u_bfly.coefficient[2][2]`` to ``u_bfly.product_low[2][23]`` (1.075 ns)
-and ``u_bfly.product_low[3][1]`` to ``u_bfly.bank1_wr_data[15]`` (1.076 ns).
+Setup (func, slow): ``u_bfly.product_low[3][0]`` to ``u_bfly.bank1_wr_data[15]``, 1.018 ns: the
+butterfly's sum of partial products into the bank's write data. The next ones end at
+``u_bfly.bank0_wr_data[15]`` (1.052 ns) and ``u_bfly.bank1_wr_data[29]`` (1.075 ns).
 
-Hold (func, fast): ``u_ingest.mem_wdata[59]`` to the ingest buffer's data input
-(``u_ingest_mem.u_sram``), 0.132 ns, against the SRAM's hold time of 0.372 ns.
+Hold (func, fast): ``u_ingest.mem_wdata[36]`` to the ingest buffer's data input
+(``u_ingest_mem.u_sram``), 0.135 ns, against the SRAM's hold time; the next one is
+``u_ingest.load_zero`` to ``u_pwr.pwr_lo[22]`` (0.138 ns).
 
-The SRAM read paths, which bound the placement, now have 1.48 ns (bank 0), 1.49 ns (bank 1)
-and 1.58 ns (ingest buffer) at the slow corner; the paths into the SRAMs have 5.66 ns or more.
+The SRAM read paths, which bound the placement, have 1.36 ns (bank 0), 1.39 ns (bank 1) and
+1.49 ns (ingest buffer) at the slow corner on extracted wires; the paths into the SRAMs have
+5.68 ns or more. The paths into the energy detector's registers have 0.93 ns.
 
-Changes and their effect
-------------------------
+Spare cells
+-----------
+
+The place stage adds them after the repairs of the placement and before legal placement, so
+that the clock tree, the repairs and the routes are built around them. They
+are kept for the expected late change of the detector: a floor per occasion from a new
+descriptor field, and its decision held over two occasions.
+
+- Count: 10 groups of 14, that is 140 spare cells, 1.0% of the 14,403 standard cells after
+  routing (the script takes 1% of the 13,361 cells at placement, in whole groups), and 50 tie
+  cells that drive their inputs: 2,540 um2 in all, 1.2% of the cell area.
+- Kinds in each group: 2 NAND2, 2 NOR2, A21OI, O21AI, A22OI, XOR2, XNOR2, 2 MUX2, an inverter
+  and a buffer of drive 4, and one scan flip-flop of the design's kind (``sg13g2_sdfrbp_1``).
+  Over the partition: 20 NAND2, 20 NOR2, 10 each of A21OI, O21AI, A22OI, XOR2, XNOR2, inverter
+  and buffer, 20 MUX2 and 10 flip-flops.
+- Where: the registers that the change touches (``u_energy.energy*``, ``u_energy.hit``,
+  ``u_energy.done``, ``u_ingest.ann_floor*``, ``u_ingest.det_hit``) are sorted from south to
+  north and parted into ten runs; each group is laid out about the mean place of its run and
+  then placed legally. The groups lie between x = 720 and 877 um and y = 677 and 847 um: the
+  east end of the ingest band, where the detector's sum sits, and the logic column beside
+  it, where the decision and the floor registers sit. Each group fits in about 40 x 15 um.
+- Connections: every input tied low by a tie cell of its group, at most 8 inputs a tie cell
+  (the Liberty fanout limit); the outputs have no net. The gates and tie cells are dont_touch.
+  The flip-flops are not, since a dont_touch flip-flop stops the tree builder; their CLK is tied
+  low with the other inputs, so they are no clock sinks, and their RESET_B too, so their outputs
+  are 0 in simulation. The repairs after the tree left them as they were.
+- Names: ``spare_<group>_<kind>_<index>`` (kind nand2, nor2, a21oi, o21ai, a22oi, xor2, xnor2,
+  mux2, inv, buf or flop), tie cells ``spare_<group>_tie_<index>`` on the nets
+  ``spare_<group>_low_<index>``; ``build/prach_ant/place/spares.txt`` lists each with its place
+  and mark.
+- Use in a change: lift dont_touch from the gate and its tie cell (``unset_dont_touch``), move
+  its inputs from the tie net to the new nets and connect its output. A flip-flop takes CLK from
+  the leaf net of the clock gate of the registers beside it (``u_energy.u_sum_gate`` in the
+  detector), RESET_B from the net of those registers' RESET_B, D and Q from the new logic, and
+  SCD and SCE from a scan chain, or SCE from ``scan_en`` with SCD tied. Then the touched nets
+  are routed again (incremental global route, detailed route).
+- Sign-off: structure, electrical, clocks, constrained, equiv, rtl, gatesim and LVS passed with
+  the spares as they are; none needs an entry.
+
+The spares' legal placement moved 2,181 of the 13,361 placed cells, by 3.3 um on average and
+23 um at most, against the same placement without them. From there the clock tree and the
+repairs differ a little. Before and after, both runs from the same synthesis and seeds:
+
+=================================  ============================  ============================
+What                               Without spares                With spares
+=================================  ============================  ============================
+Standard cells after routing       14,199                        14,403: 190 spare and tie
+                                                                 cells, 30 more clock
+                                                                 buffers, 46 more hold
+                                                                 buffers, 62 fewer others
+Cell area after routing            211,336 um2                   214,676 um2
+Utilization after routing          67.5% of the free area        68.6%
+Local density (cells by centre)    ingest band 66.1%,            68.5%, 66.2%, 74.6%
+                                   butterfly gap 66.1%,
+                                   logic column 71.7%
+Setup WNS, func slow (sign-off)    1.051 ns                      1.018 ns
+Hold WNS, func fast (sign-off)     0.132 ns                      0.135 ns
+Paths into the energy detector     0.998 ns                      0.930 ns
+SRAM read slack, slow              1.48, 1.49, 1.58 ns           1.36, 1.39, 1.49 ns
+Clock insertion delay, slow        1.554 ns                      1.410 ns
+Clock skew; at port registers      0.118 ns; 0.074 ns            0.127 ns; 0.061 ns
+Wire and vias                      788 mm, 106,103               787 mm, 106,664
+Power; IR drop                     21.09 mW; 0.106%              21.18 mW; 0.108%
+Router violations, DRC, antennas   0, 0, 0                       0, 0, 0
+=================================  ============================  ============================
+
+The hand-off views keep their names, outline, pins and obstructions; only the pins' antenna
+figures in the LEF and the Liberty timing follow the new routes.
+
+Earlier changes and their effect
+--------------------------------
 
 =============================  ===================================  ===================================
 What                           Before                               After
@@ -99,10 +166,14 @@ Sign-off setup WNS (slow)      0.926 ns                             1.051 ns
 Open
 ----
 
-- ``gatesim`` and ``record`` as above.
-- ``rtl``: equivalence passes, but 197 of 4,987 compare points (butterfly write data) rest on
+- ``rtl``: equivalence passes, but 185 of 4,987 compare points (butterfly write data) rest on
   random cycles rather than a proof.
 - The DRC run leaves out density (the sign-off's note); the SRAMs are checked as black boxes.
+- No change has used the spare cells yet: connecting one by the steps above is untried.
+- ``make check-layout`` fails two of its 47 checks on the placed partition: the ten spare
+  flip-flops have a scan data pin but lie on no chain, and ``scan_en`` does not reach them.
+  They can't shift while their clock is tied low, so the check needs to leave out cells named
+  ``spare_*``.
 
-Pictures: ``runs/prach_ant/placed.png`` (placement) and ``runs/prach_ant/routed.png`` (routed,
-without fillers and supply nets).
+Pictures: ``runs/prach_ant/placed.png`` (placement, with the spare cells) and
+``runs/prach_ant/routed.png`` (routed, without fillers and supply nets).
