@@ -1,4 +1,4 @@
-# Picture of a level, drawn by OpenROAD from the DEF that laypnr wrote, without the GUI.
+# Picture of a level, drawn by OpenROAD from the DEF that the router wrote, without the GUI.
 # Environment: PICTURE_DEF (the DEF), PICTURE_PNG (the picture), PICTURE_LEVEL (a title);
 # PICTURE_LEFS (further LEF views) and PICTURE_HIDE (a Tcl list of display controls to turn off)
 # are optional.

@@ -1,4 +1,4 @@
-# Scan insertion by database edits: laypnr has no scan commands.
+# Scan insertion by database edits: the router has no scan commands.
 #
 # swap_scan_flops replaces every flip-flop of synthesis by the mux-D scan flip-flop, in place and
 # under the same name, with its scan enable on the scan_en port. stitch_scan_chains then links
