@@ -234,3 +234,28 @@ power-rtl:
 	POWER_ANT_NETLIST=$(POWER)/rtl/netlist/prach_ant.v POWER_TOP_NETLIST=$(POWER)/rtl/netlist/prach_top.v \
 	  POWER_IDLE=$(POWER)/rtl/idle.saif POWER_WORKLOAD=$(POWER)/rtl/workload.saif POWER_REPORT=$(POWER)/rtl/power.txt \
 	  $(STA) -no_init -no_splash -exit scripts/power/power.tcl
+
+# MEASUREMENTS OF THE PROJECT'S OWN
+
+# The flat timing script runs one router session for each mode and corner
+export ROUTER := $(LAYPNR) -exit -no_splash -threads 1
+
+ANT_SIGNOFF := build/signoff/prach_ant.full
+TOP_SIGNOFF := build/signoff/prach_top.full
+
+measure-flat-ant:
+	python3 scripts/measure/flat_timing.py --ant-netlist $(ANT_SIGNOFF)/layout/final.v --ant-spef $(ANT_SIGNOFF)/parasitics \
+	  --signoff $(ANT_SIGNOFF)/timing --corners slow typical fast --out build/measure/flat_ant
+
+measure-flat:
+	python3 scripts/measure/flat_timing.py --top-netlist $(TOP_SIGNOFF)/layout/final.v --top-spef $(TOP_SIGNOFF)/parasitics \
+	  --ant-netlist $(ANT_SIGNOFF)/layout/final.v --ant-spef $(ANT_SIGNOFF)/parasitics --out build/measure/flat_top
+
+measure-scan:
+	python3 scripts/measure/scan_flush.py --netlist $(ANT)/final/final.v --top prach_ant --out build/measure/scan_ant
+	python3 scripts/measure/scan_flush.py --netlist $(TOP)/final/final.v --partition $(ANT)/final/final.v --top prach_top \
+	  --out build/measure/scan_top
+
+measure-em:
+	python3 scripts/measure/em_check.py --def $(ANT_SIGNOFF)/layout/final.def --ir $(ANT_SIGNOFF)/ir \
+	  --spef $(ANT_SIGNOFF)/parasitics/slow_1p08V_125C.spef --out build/measure/em_ant
