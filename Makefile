@@ -7,6 +7,7 @@ include tools/flow.mk
 .PHONY: all synth-ant floorplan-ant grid-ant scan-ant place-ant cts-ant grt-ant route-ant final-ant
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
+.PHONY: measure-flat-ant measure-flat measure-scan measure-em
 
 all: abstract-ant synth-top
 
