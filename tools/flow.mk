@@ -105,6 +105,30 @@ $(ANT)/equiv/verdict.txt: $(ANT)/synth/synth.v
 	cd $(ANT_EQUIV) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 > verdict.txt; cat verdict.txt; exit $$status
 
+# The routed partition's netlist against its RTL, with scan held off and the scan outputs, which
+# the RTL ties low and the netlist drives from the chains, left out on both sides
+ANT_EQUIV_FINAL = $(realpath build)/prach_ant/equiv_final
+
+$(ANT)/equiv_final/verdict.txt: $(ANT)/final/final.odb scripts/equiv/drop_outputs.py
+	rm -rf $(ANT_EQUIV_FINAL) && mkdir -p $(ANT_EQUIV_FINAL)/in
+	$(GATESYN) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) --remove-port scan_out -o $(ANT_EQUIV_FINAL)/in/ref.v \
+	  --findings $(ANT_EQUIV_FINAL)/in/findings.txt $$(cat $(ANT)/synth/sources.txt) > $(ANT_EQUIV_FINAL)/ref.log 2>&1
+	python3 scripts/equiv/drop_outputs.py $(ANT)/final/final.v $(ANT_EQUIV_FINAL)/in/final.v scan_out
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/final.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'prach_ant'" \
+	  "verilog_design2_top: 'prach_ant'" \
+	  "liberty_files: [$$(printf "'%s', " $(KIT_LIBERTY) | sed 's/, $$//')]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "budget_wall_s: 900" > $(ANT_EQUIV_FINAL)/job.yaml
+	cd $(ANT_EQUIV_FINAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 > verdict.txt; cat verdict.txt; exit $$status
+
 # PARTITION STAGES
 
 $(ANT)/floorplan/inputs.sha256: $(ANT)/synth/synth.v FORCE
