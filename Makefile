@@ -7,7 +7,7 @@ include tools/flow.mk
 .PHONY: all synth-ant floorplan-ant grid-ant scan-ant place-ant cts-ant grt-ant route-ant final-ant
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
-.PHONY: measure-flat-ant measure-flat measure-scan measure-em
+.PHONY: measure-flat-ant measure-flat measure-scan measure-em equiv-ant-final
 
 all: abstract-ant synth-top
 
@@ -24,6 +24,7 @@ abstract-ant: $(ANT)/abstract/prach_ant.lef
 picture-ant: runs/prach_ant/placed.png runs/prach_ant/routed.png
 synth-top: $(TOP)/synth/synth.v
 equiv-ant: $(ANT)/equiv/verdict.txt
+equiv-ant-final: $(ANT)/equiv_final/verdict.txt
 
 # The routed partition's whole sign-off, both modes
 signoff-ant: $(ANT)/final/final.odb
