@@ -1,9 +1,9 @@
 # Floorplan figures of the top for the design review: channel widths between the partitions,
 # the die's aspect ratio, and the standard-cell utilization of both levels.
 #
-# Run in laypnr or openroad from the project's root:
+# Run in the router or in OpenROAD from the project's root (make floorplan-report-top):
 #   REPORT_DB=build/prach_top/place/place.odb REPORT_ANT_DEF=build/prach_ant/place/placed.def \
-#     laypnr -exit scripts/floorplan_report.tcl
+#     <router> -exit scripts/floorplan_report.tcl
 # Utilization is the standard-cell area over the area of the placement rows, which are already
 # cut around macros and their halos. REPORT_ANT_DEF is optional.
 
@@ -95,28 +95,42 @@ foreach a $partitions {
 }
 lappend lines ""
 
-# STRIPS
+# STRIPS AND SHOULDERS
+# The strips lie above and below the partition array, the shoulders beside it; the channels
+# run between the partitions.
+set array_x0 [tcl::mathfunc::min {*}[lmap name $partitions {lindex $places($name) 0}]]
+set array_x1 [tcl::mathfunc::max {*}[lmap name $partitions {lindex $places($name) 2}]]
 set north_y0 [tcl::mathfunc::max {*}[lmap name $partitions {lindex $places($name) 3}]]
 set south_y1 [tcl::mathfunc::min {*}[lmap name $partitions {lindex $places($name) 1}]]
+set middle_y [expr {($north_y0 + $south_y1) / 2}]
 lappend lines [format "north strip        %8.2f um tall" [expr {$core_y1 - $north_y0}]]
 lappend lines [format "south strip        %8.2f um tall" [expr {$south_y1 - $core_y0}]]
+lappend lines [format "west shoulder      %8.2f um wide" [expr {$array_x0 - $core_x0}]]
+lappend lines [format "east shoulder      %8.2f um wide" [expr {$core_x1 - $array_x1}]]
 lappend lines ""
 
 # UTILIZATION OF THE TOP
-lappend lines [format "%-22s %12s %12s %8s" "top area" "cells um2" "rows um2" "use"]
+# Each area is one or two rectangles: a shoulder area counts the west and the east shoulder.
+lappend lines [format "%-26s %12s %12s %8s" "top area" "cells um2" "rows um2" "use"]
 set total_cells 0.0
 set total_rows 0.0
-foreach {label x0 y0 x1 y1} [list \
-    "north strip" $core_x0 $north_y0 $core_x1 $core_y1 \
-    "south strip" $core_x0 $core_y0 $core_x1 $south_y1 \
-    "channels" $core_x0 $south_y1 $core_x1 $north_y0] {
-  set cells [cell_area $block $x0 $y0 $x1 $y1]
-  set rows [row_area $block $x0 $y0 $x1 $y1]
+foreach {label boxes} [list \
+    "north strip" [list [list $core_x0 $north_y0 $core_x1 $core_y1]] \
+    "north-row shoulders" [list [list $core_x0 $middle_y $array_x0 $north_y0] [list $array_x1 $middle_y $core_x1 $north_y0]] \
+    "south-row shoulders" [list [list $core_x0 $south_y1 $array_x0 $middle_y] [list $array_x1 $south_y1 $core_x1 $middle_y]] \
+    "south strip" [list [list $core_x0 $core_y0 $core_x1 $south_y1]] \
+    "channels" [list [list $array_x0 $south_y1 $array_x1 $north_y0]]] {
+  set cells 0.0
+  set rows 0.0
+  foreach box $boxes {
+    set cells [expr {$cells + [cell_area $block {*}$box]}]
+    set rows [expr {$rows + [row_area $block {*}$box]}]
+  }
   set total_cells [expr {$total_cells + $cells}]
   set total_rows [expr {$total_rows + $rows}]
-  lappend lines [format "%-22s %12.0f %12.0f %7.1f%%" $label $cells $rows [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
+  lappend lines [format "%-26s %12.0f %12.0f %7.1f%%" $label $cells $rows [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
 }
-lappend lines [format "%-22s %12.0f %12.0f %7.1f%%" "top level" $total_cells $total_rows [expr {100.0 * $total_cells / $total_rows}]]
+lappend lines [format "%-26s %12.0f %12.0f %7.1f%%" "top level" $total_cells $total_rows [expr {100.0 * $total_cells / $total_rows}]]
 
 # UTILIZATION OF THE PARTITION
 # Read from the partition's placed DEF: component masters and rows.
@@ -142,7 +156,7 @@ if {[info exists ::env(REPORT_ANT_DEF)] && [file exists $::env(REPORT_ANT_DEF)]}
     }
   }
   close $def
-  lappend lines [format "%-22s %12.0f %12.0f %7.1f%%" "partition" $cells $rows [expr {100.0 * $cells / $rows}]]
+  lappend lines [format "%-26s %12.0f %12.0f %7.1f%%" "partition" $cells $rows [expr {100.0 * $cells / $rows}]]
 } else {
   lappend lines "partition              no placed DEF given"
 }

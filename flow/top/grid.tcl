@@ -1,3 +1,6 @@
+# Power grid of the top: rails and straps of the strips, TopMetal2 straps that join the partitions'
+# supply pins, and the straps that reach the profile memories' supply pins.
+
 source flow/common/kit.tcl
 
 set build $::env(TOP_BUILD)/grid
@@ -29,12 +32,13 @@ define_pdn_grid -name partitions -macro -cells prach_ant -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # PROFILE MEMORIES
-# The memories' supply pins run north to south on Metal4. Metal5 straps cross them and reach
-# up to the strip grid's TopMetal1 straps.
+# The memories stand upright, so their supply pins run east to west on Metal4. TopMetal1 straps
+# cross them, joined through Metal5 by stacked vias, and the strip grid's TopMetal2 straps
+# reach these straps in turn.
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist} -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -pitch 15.12 -offset 5.0
-add_pdn_connect -grid memories -layers {Metal4 Metal5}
-add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid memories -layer TopMetal1 -width 2.2 -pitch 15.12 -offset 5.0
+add_pdn_connect -grid memories -layers {Metal4 TopMetal1}
+add_pdn_connect -grid memories -layers {TopMetal1 TopMetal2}
 
 pdngen
 

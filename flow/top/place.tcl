@@ -2,6 +2,8 @@ source flow/common/kit.tcl
 source flow/common/reports.tcl
 source flow/common/scan.tcl
 source flow/top/strips.tcl
+source flow/top/fences.tcl
+source flow/top/corners.tcl
 
 set build $::env(TOP_BUILD)/place
 set abstract $::env(ANT_ABSTRACT)
@@ -11,37 +13,107 @@ read_kit_liberty slow [list $abstract/prach_ant_slow.lib]
 read_db $::env(TOP_BUILD)/scan/scan.odb
 read_sdc flow/sdc/prach_top.func.sdc
 
-# WIRE VALUES
-# TopMetal1 carries the strip-to-strip wires. Its values are the LEF's sheet values, with the
-# margin that the kit's flow puts on Metal5.
-set_kit_wire_rc
-set_layer_rc -layer TopMetal1 -resistance 1.7e-05 -capacitance 1.0e-04
+set_top_wire_rc
+set_top_rules
 
-# No stage adds clock gates or flops; decap and fill cells wait for routing.
-set_dont_use [concat $kit_dont_use {sg13g2_decap_* sg13g2_fill_*}]
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
-
-# SOUTH STRIP
-# The south strip's cells are fenced below the south-row partitions. The fence also keeps
-# every other cell out; the soft channel blockages then leave those the north strip.
+# STRIP FENCES
+# The south fence holds the south strip's cells below the south-row partitions. The north fence
+# holds every other cell of the netlist in the north strip and the shoulders beside the
+# north-row partitions, so that the occasion table and the gate, which serve all four
+# partitions, do not drift halfway between the two pin rows. The shoulders beside
+# the south-row partitions stay outside both fences, as the rows where the placer puts cells of
+# no fence (port buffers and repair buffers) before they join the fence that they stand in.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set south_top [expr {min([[[find_one_macro u_ant2] getBBox] yMin], [[[find_one_macro u_ant3] getBBox] yMin])}]
-set region [odb::dbRegion_create $block south_strip]
-odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $south_top
+set ant_boxes [lmap index {0 1 2 3} {[find_one_macro u_ant$index] getBBox}]
+set array_x0 [tcl::mathfunc::min {*}[lmap box $ant_boxes {$box xMin}]]
+set array_x1 [tcl::mathfunc::max {*}[lmap box $ant_boxes {$box xMax}]]
+set south_top [expr {min([[lindex $ant_boxes 2] yMin], [[lindex $ant_boxes 3] yMin])}]
+set north_bottom [expr {min([[lindex $ant_boxes 0] yMin], [[lindex $ant_boxes 1] yMin])}]
+set north_top [expr {max([[lindex $ant_boxes 0] yMax], [[lindex $ant_boxes 1] yMax])}]
+
+set south_region [odb::dbRegion_create $block south_strip]
+odb::dbBox_create $south_region [$core xMin] [$core yMin] [$core xMax] $south_top
 set south_cells [south_strip_cells]
 foreach inst $south_cells {
-  $region addInst $inst
+  $south_region addInst $inst
 }
 puts "south strip fence: [llength $south_cells] cells"
 
+# CAPTURE FENCES
+# The registers that take a memory's read data stand in the column between the memory and the
+# partition beside it, at the memory's pins, where the RTL puts them; timing-driven placement
+# would else pull them toward the search logic that reads them, and the memory's weak outputs
+# would drive the long wires. The north fence takes the shoulder only below the memory.
+set capture_regions {}
+set capture_places {}
+set memory_y0 [$core yMax]
+foreach memory [find_macros *prof*_mem*] {
+  set box [$memory getBBox]
+  set memory_y0 [expr {min($memory_y0, [$box yMin])}]
+  set name [lindex [split [$memory getName] .] 0]
+  set capture [odb::dbRegion_create $block ${name}_capture]
+  if {[$box xMax] <= $array_x0} {
+    odb::dbBox_create $capture [$box xMax] [$box yMin] $array_x0 $north_top
+  } else {
+    odb::dbBox_create $capture $array_x1 [$box yMin] [$box xMin] $north_top
+  }
+  set captured 0
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$inst findITerm SCD] ne "NULL" && [$inst getRegion] eq "NULL"} {
+        $capture addInst $inst
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend capture_places [list $inst $pin_x $pin_y]
+        incr captured
+      }
+    }
+  }
+  lappend capture_regions $capture
+  puts "capture fence of $name: $captured registers"
+}
+
+set north_region [odb::dbRegion_create $block north_strip]
+odb::dbBox_create $north_region [$core xMin] $north_top [$core xMax] [$core yMax]
+odb::dbBox_create $north_region [$core xMin] $north_bottom $array_x0 $memory_y0
+odb::dbBox_create $north_region $array_x1 $north_bottom [$core xMax] $memory_y0
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    $north_region addInst $inst
+  }
+}
+
 # GLOBAL PLACEMENT
-# The strips are sized for 52% of their rows; a target density just above that spreads the
-# logic evenly along them, toward the partition pin fields and the port pins.
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+# The strips are sized for 55% of their rows; a target density just above that keeps each
+# unit together and spreads the logic along the strips toward the partition pin fields and
+# the port pins. Where the global routes crowd (the capture columns beside the memories, the
+# partitions' pin fields), the cells swell and spread. The seed is fixed so that a rerun gives
+# the same placement.
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1 -random_seed 1
+
+# CAPTURE REGISTERS AT THE MEMORY PINS
+# A memory's read data come 6.4 ns after its clock at the slow corner, so its outputs drive no
+# more than the wire to a register beside the pin. Each capture register moves next to its pin,
+# is legalized there and stays for the later steps.
+foreach place $capture_places {
+  lassign $place inst pin_x pin_y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$pin_x < ($array_x0 + $array_x1) / 2 ? $pin_x + [dbu 2.0] : $pin_x - [dbu 2.0] - $width}]
+  $inst setLocation $x $pin_y
+}
+detailed_placement
+foreach place $capture_places {
+  [lindex $place 0] setPlacementStatus FIRM
+}
 
 # SCAN STITCHING BY LOCATION
 source flow/top/scan_stitch.tcl
+
+# WIRES ACROSS THE ARRAY
+route_crossing_nets_high
 
 # REPAIR
 # Every port gets a buffer next to its pin; then slew, load and fanout are repaired,
@@ -58,17 +130,7 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 repair_timing -setup
 
 # DETAILED PLACEMENT
-# Cells that global placement and repair left in the south strip, or over the lower half of
-# the south-row partitions, join the south fence. Outside it, legalization would take them to
-# the nearest row outside the fence, in the middle channel up to a millimetre away.
-set south_reach [expr {($south_top + [[[find_one_macro u_ant2] getBBox] yMax]) / 2}]
-foreach inst [$block getInsts] {
-  if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  if {$y < $south_reach} {
-    $region addInst $inst
-  }
-}
+join_fences [list $south_region {*}$capture_regions $north_region]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

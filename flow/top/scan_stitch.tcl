@@ -27,7 +27,8 @@ set south {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   lassign [inst_centre $inst] x y
-  if {[$inst getRegion] eq "NULL"} {
+  set region [$inst getRegion]
+  if {$region eq "NULL" || [$region getName] ne "south_strip"} {
     lappend north [list $x $inst]
   } else {
     lappend south [list $x $inst]

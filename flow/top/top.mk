@@ -1,47 +1,84 @@
 # Physical stages of the top prach_top, included by the Makefile.
 #
-# The partition enters as its abstract (LEF and slow Liberty). While the partition is not yet
-# hardened, TOP_NETLIST and ANT_ABSTRACT can name other files on the command line.
+# The partition enters as its abstract (LEF, slow and fast Liberty) and, for the GDS, its layout.
+# TOP_NETLIST, ANT_ABSTRACT and ANT_GDS can name other files on the command line.
 
 TOP_NETLIST ?= $(TOP)/synth/synth.v
 ANT_ABSTRACT ?= $(ANT)/abstract
+ANT_GDS ?= $(ANT)/final/final.gds
 TOP_BUILD ?= $(TOP)
-export TOP_NETLIST ANT_ABSTRACT TOP_BUILD
+export TOP_NETLIST ANT_ABSTRACT ANT_GDS TOP_BUILD
 
 TOP_VIEWS := $(ANT_ABSTRACT)/prach_ant.lef $(ANT_ABSTRACT)/prach_ant_slow.lib
+# Every corner's view of the partition, for the stages from the clock tree on
+TOP_CORNER_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
+TOP_TIMING := flow/common/kit.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/fences.tcl flow/sdc/prach_top.func.sdc
 
-.PHONY: floorplan-top grid-top scan-top place-top picture-top floorplan-report-top
+.PHONY: floorplan-top grid-top scan-top place-top cts-top groute-top route-top gds-top picture-top floorplan-report-top
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 grid-top: $(TOP_BUILD)/grid/grid.odb
 scan-top: $(TOP_BUILD)/scan/scan.odb
 place-top: $(TOP_BUILD)/place/place.odb
-picture-top: runs/prach_top/placed.png
+cts-top: $(TOP_BUILD)/cts/cts.odb
+groute-top: $(TOP_BUILD)/groute/groute.odb
+route-top: $(TOP_BUILD)/route/route.odb
+gds-top: $(TOP_BUILD)/final/final.gds
+picture-top: runs/prach_top/placed.png runs/prach_top/routed.png
 floorplan-report-top: $(TOP_BUILD)/place/floorplan_report.txt
 
-$(TOP_BUILD)/floorplan/inputs.sha256: FORCE | $(TOP_NETLIST) $(TOP_VIEWS)
-	$(call checksums,tools/flow.mk flow/top/top.mk $(FLOW_COMMON) flow/top/floorplan.tcl flow/top/strips.tcl flow/sdc/prach_top.func.sdc $(TOP_NETLIST) $(TOP_VIEWS))
+# The partition's views come from its own flow, which the top's stages do not run; their
+# checksums bring the top up to date when they change.
+$(TOP_BUILD)/floorplan/inputs.sha256: FORCE | $(TOP_NETLIST)
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/top/floorplan.tcl flow/top/strips.tcl flow/sdc/prach_top.func.sdc $(TOP_NETLIST) $(TOP_VIEWS))
 
 $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha256
 	$(call laypnr,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
 
 $(TOP_BUILD)/grid/inputs.sha256: FORCE | $(TOP_BUILD)/floorplan/floorplan.odb
-	$(call checksums,tools/flow.mk $(FLOW_COMMON) flow/top/grid.tcl $(TOP_BUILD)/floorplan/floorplan.odb)
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/top/grid.tcl $(TOP_BUILD)/floorplan/floorplan.odb)
 
 $(TOP_BUILD)/grid/grid.odb: $(TOP_BUILD)/grid/inputs.sha256
 	$(call laypnr,flow/top/grid.tcl,$(TOP_BUILD)/grid/grid.log)
 
 $(TOP_BUILD)/scan/inputs.sha256: FORCE | $(TOP_BUILD)/grid/grid.odb
-	$(call checksums,tools/flow.mk $(FLOW_COMMON) flow/top/scan.tcl $(TOP_BUILD)/grid/grid.odb)
+	$(call checksums,tools/flow.mk $(FLOW_SCAN) flow/top/scan.tcl $(TOP_BUILD)/grid/grid.odb)
 
 $(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/scan/inputs.sha256
 	$(call laypnr,flow/top/scan.tcl,$(TOP_BUILD)/scan/scan.log)
 
 $(TOP_BUILD)/place/inputs.sha256: FORCE | $(TOP_BUILD)/scan/scan.odb
-	$(call checksums,tools/flow.mk $(FLOW_COMMON) flow/top/place.tcl flow/top/strips.tcl flow/top/scan_stitch.tcl flow/sdc/prach_top.func.sdc $(TOP_BUILD)/scan/scan.odb)
+	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/top/place.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/corners.tcl flow/top/scan_stitch.tcl flow/sdc/prach_top.func.sdc $(TOP_BUILD)/scan/scan.odb)
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.sha256
 	$(call laypnr,flow/top/place.tcl,$(TOP_BUILD)/place/place.log)
+
+# The clock tree against the partitions' insertion delay, then setup and hold repair
+$(TOP_BUILD)/cts/inputs.sha256: FORCE | $(TOP_BUILD)/place/place.odb
+	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/cts.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/place/place.odb)
+
+$(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.sha256
+	$(call laypnr,flow/top/cts.tcl,$(TOP_BUILD)/cts/cts.log)
+
+# Antenna cells at the partitions' pins, global routes and the timing on them
+$(TOP_BUILD)/groute/inputs.sha256: FORCE | $(TOP_BUILD)/cts/cts.odb
+	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/groute.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/cts/cts.odb)
+
+$(TOP_BUILD)/groute/groute.odb: $(TOP_BUILD)/groute/inputs.sha256
+	$(call laypnr,flow/top/groute.tcl,$(TOP_BUILD)/groute/groute.log)
+
+$(TOP_BUILD)/route/inputs.sha256: FORCE | $(TOP_BUILD)/groute/groute.odb
+	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/route.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/groute/groute.odb)
+
+$(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.sha256
+	$(call laypnr,flow/top/route.tcl,$(TOP_BUILD)/route/route.log)
+
+# Fill, the GDS merged with the partitions' (where it exists) and the routed timing
+$(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_BUILD)/route/route.odb
+	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/final.tcl $(TOP_CORNER_VIEWS) $(wildcard $(ANT_GDS)) $(TOP_BUILD)/route/route.odb)
+
+$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/inputs.sha256
+	$(call laypnr,flow/top/final.tcl,$(TOP_BUILD)/final/final.log)
 
 # Channel widths, aspect ratio and utilization of both levels, for the design review's record
 $(TOP_BUILD)/place/floorplan_report.txt: $(TOP_BUILD)/place/place.odb scripts/floorplan_report.tcl
@@ -54,3 +91,9 @@ runs/prach_top/placed.png: $(TOP_BUILD)/place/place.odb flow/common/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_LEVEL=prach_top PICTURE_DEF=$(TOP_BUILD)/place/placed.def PICTURE_LEFS=$(ANT_ABSTRACT)/prach_ant.lef \
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
+
+# Picture of the routed top
+runs/prach_top/routed.png: $(TOP_BUILD)/final/final.gds flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEVEL=prach_top PICTURE_DEF=$(TOP_BUILD)/final/final.def PICTURE_LEFS=$(ANT_ABSTRACT)/prach_ant.lef \
+	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1

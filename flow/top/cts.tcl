@@ -1,0 +1,97 @@
+# Clock tree of the top, balanced against the partitions' clock insertion delay, and timing
+# repair behind it: setup at the slow corner, hold at the fast corner.
+
+source flow/common/kit.tcl
+source flow/common/reports.tcl
+source flow/top/fences.tcl
+source flow/top/corners.tcl
+
+set build $::env(TOP_BUILD)/cts
+set abstract $::env(ANT_ABSTRACT)
+file mkdir $build
+
+read_top_corners $abstract
+read_db $::env(TOP_BUILD)/place/place.odb
+read_sdc flow/sdc/prach_top.func.sdc
+set_top_wire_rc
+set_top_rules
+
+set block [ord::get_db_block]
+set fences [top_fences]
+set partitions [lmap index {0 1 2 3} {find_one_macro u_ant$index}]
+
+# PARTITION CLOCK PINS
+# Each partition's Liberty view gives the insertion delay of its own tree as the
+# max_clock_tree_path and min_clock_tree_path arcs of its clk pin. The tree builder takes that
+# delay as the sink's own, so the top's tree reaches a partition's clock pin earlier by that much
+# than it reaches the top's registers.
+# The first entry of the view's table, at the sharpest clock edge
+proc view_insertion_delay {view} {
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set at [string first "timing_type : max_clock_tree_path;" $text]
+  if {$at < 0 || ![regexp {values\("([0-9.]+)} [string range $text $at end] -> delay]} {
+    return 0.0
+  }
+  return $delay
+}
+
+# CLOCK TREE
+# The skew bound keeps the registers on the port paths within the sign-off's 2% of the period
+# of the mean arrival, with room for routing.
+clock_tree_synthesis -max_skew 0.15
+set ::clock_tree_built 1
+
+# The port budgets follow the tree: the constraints are read again now that it stands.
+read_sdc flow/sdc/prach_top.func.sdc
+estimate_parasitics -placement
+proc rising_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    return 0.0
+  }
+  expr {($early + $late) / 2}
+}
+set record [open $build/partition_clock.txt w]
+puts $record "Clock arrival in ns, midway between early and late: the tree's at each partition's clock pin,"
+puts $record "the partition's own insertion delay from its view, their sum, and the mean at the top's registers."
+puts $record [format "%-8s %-6s %8s %8s %8s %8s" partition corner tree view sum registers]
+foreach corner {slow fast} {
+  set registers [mean_clock_arrival clk $corner]
+  foreach partition $partitions {
+    set tree [rising_arrival [get_pins [$partition getName]/clk] $corner]
+    set view [view_insertion_delay $abstract/prach_ant_$corner.lib]
+    puts $record [format "%-8s %-6s %8.3f %8.3f %8.3f %8.3f" [$partition getName] $corner $tree $view \
+      [expr {$tree + $view}] $registers]
+  }
+}
+close $record
+puts [read [open $build/partition_clock.txt]]
+join_fences $fences
+detailed_placement
+
+# REPAIR
+# Setup at the slow corner first, then hold at the fast corner, with a small hold margin for
+# the difference between estimated and extracted wires.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+
+# Hold cells in front of the SRAMs can stand far from them; their long wires are buffered again
+# for slew, and hold is checked once more behind that.
+repair_design
+repair_timing -hold -hold_margin 0.03
+join_fences $fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# TIMING AFTER THE TREE
+estimate_parasitics -placement
+report_level_timing $build prach_top
+report_corner_slack $build/corners.txt "after the clock tree, estimated wires of the placement"
+report_clock_skew > $build/clock_skew.rpt
+
+write_db $build/cts.odb

@@ -1,0 +1,34 @@
+# Detailed routing of the top on the global routes, with the router's count of rule violations.
+
+source flow/common/kit.tcl
+source flow/top/corners.tcl
+
+set build $::env(TOP_BUILD)/route
+set abstract $::env(ANT_ABSTRACT)
+file mkdir $build
+
+read_top_corners $abstract
+read_db $::env(TOP_BUILD)/groute/groute.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/prach_top.func.sdc
+set_top_wire_rc
+set_top_rules
+
+# DETAILED ROUTE
+# The seed is fixed. A route that has not closed after 40 minutes stops with its violations
+# left, for a look at the global routes rather than more iterations.
+detailed_route -output_drc $build/drc.rpt -or_seed 1 -droute_time_limit 2400 -verbose 1
+
+# REPAIR ON THE ROUTED WIRES
+# Setup, hold and the slew limits on extracted wires, in two rounds that route the changed nets
+# again and are undone where they lose, within a quarter of an hour of routing. The global routes left some long nets between the
+# strips slower than their estimate.
+repair_routed_timing -rounds 2 -hold_margin 0.02 \
+  -extract_args [list -ext_model_file $kit_platform/rcx_patterns.rules] \
+  -route_args [list -or_seed 1 -droute_time_limit 900]
+
+# The router's own check of the final wires, and the antenna rules
+detailed_route -check_only -output_drc $build/drc.rpt
+check_antennas -report_file $build/antenna.rpt
+
+write_db $build/route.odb
