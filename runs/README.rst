@@ -1,0 +1,83 @@
+Runs
+====
+
+One row per layout run that decided something, newest last. Slack is at the slow
+corner for setup and the fast corner for hold, in ns; area is standard-cell area in
+um2. Each level's folder holds its pictures and the record of its runs
+(``implementation.rst``) with the sign-off verdict (``signoff.txt``).
+``measurements.rst`` holds the project's own measurements beside the sign-off, and
+``signoff.csv`` the figures that the sign-off's record check holds later runs to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Note
+   * - prach_ant
+     - 3eb0672
+     - placed
+     - +0.788
+     - 0
+     - -0.69 (ideal clock)
+     - not routed
+     - not run
+     - 198,254
+     - first outline, 1,082 x 1,036 um, 28.5% starting utilization
+   * - prach_ant
+     - 87ae239
+     - routed, sign-off
+     - +1.051
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 211,336
+     - outline from 52% (889 x 968 um); gate runs failed on a top assertion
+   * - prach_ant
+     - 79e5901
+     - routed, sign-off
+     - +1.051
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 211,336
+     - SIGNOFF PASS, 29 checks
+   * - prach_ant
+     - 5c8922e
+     - routed, sign-off
+     - +1.018
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 214,676
+     - 140 spare cells for the late change; SIGNOFF PASS, 28 checks
+   * - prach_top
+     - 3eb0672
+     - placed
+     - +0.62
+     - 0
+     - -0.32 (ideal clock)
+     - not routed
+     - not run
+     - 446,000 (synthesis)
+     - stand-in partition view; die 2,153 x 2,880 um, aspect 0.748
+   * - prach_top
+     - fcbbcba
+     - routed
+     - -0.246
+     - -0.584
+     - +0.033
+     - 13 gcell edges
+     - 92
+     - 468,484
+     - near-square (2,346 x 2,347 um); 228 antenna nets; sign-off not run
