@@ -99,12 +99,12 @@ module prach_top #(
   logic [3:0]       det_missing;
   logic [3:0]       det_mismatch;
 
-  logic             go_valid;
+  logic [3:0]       go_valid;
   logic [3:0]       go_ready;
-  logic [7:0]       go_tag;
-  logic             go_run;
+  logic [3:0][7:0]  go_tag;
+  logic [3:0]       go_run;
   logic [3:0]       go_zero;
-  logic [9:0]       go_uinv;
+  logic [3:0][9:0]  go_uinv;
 
   logic [3:0]       pwr_valid;
   logic [3:0][8:0]  pwr_index;
@@ -149,12 +149,12 @@ module prach_top #(
     .det_hit      (det_hit[0]),
     .det_missing  (det_missing[0]),
     .det_mismatch (det_mismatch[0]),
-    .go_valid     (go_valid),
+    .go_valid     (go_valid[0]),
     .go_ready     (go_ready[0]),
-    .go_tag       (go_tag),
-    .go_run       (go_run),
+    .go_tag       (go_tag[0]),
+    .go_run       (go_run[0]),
     .go_zero      (go_zero[0]),
-    .go_uinv      (go_uinv),
+    .go_uinv      (go_uinv[0]),
     .pwr_valid    (pwr_valid[0]),
     .pwr_index    (pwr_index[0]),
     .pwr_lo       (pwr_lo[0]),
@@ -183,12 +183,12 @@ module prach_top #(
     .det_hit      (det_hit[1]),
     .det_missing  (det_missing[1]),
     .det_mismatch (det_mismatch[1]),
-    .go_valid     (go_valid),
+    .go_valid     (go_valid[1]),
     .go_ready     (go_ready[1]),
-    .go_tag       (go_tag),
-    .go_run       (go_run),
+    .go_tag       (go_tag[1]),
+    .go_run       (go_run[1]),
     .go_zero      (go_zero[1]),
-    .go_uinv      (go_uinv),
+    .go_uinv      (go_uinv[1]),
     .pwr_valid    (pwr_valid[1]),
     .pwr_index    (pwr_index[1]),
     .pwr_lo       (pwr_lo[1]),
@@ -217,12 +217,12 @@ module prach_top #(
     .det_hit      (det_hit[2]),
     .det_missing  (det_missing[2]),
     .det_mismatch (det_mismatch[2]),
-    .go_valid     (go_valid),
+    .go_valid     (go_valid[2]),
     .go_ready     (go_ready[2]),
-    .go_tag       (go_tag),
-    .go_run       (go_run),
+    .go_tag       (go_tag[2]),
+    .go_run       (go_run[2]),
     .go_zero      (go_zero[2]),
-    .go_uinv      (go_uinv),
+    .go_uinv      (go_uinv[2]),
     .pwr_valid    (pwr_valid[2]),
     .pwr_index    (pwr_index[2]),
     .pwr_lo       (pwr_lo[2]),
@@ -251,12 +251,12 @@ module prach_top #(
     .det_hit      (det_hit[3]),
     .det_missing  (det_missing[3]),
     .det_mismatch (det_mismatch[3]),
-    .go_valid     (go_valid),
+    .go_valid     (go_valid[3]),
     .go_ready     (go_ready[3]),
-    .go_tag       (go_tag),
-    .go_run       (go_run),
+    .go_tag       (go_tag[3]),
+    .go_run       (go_run[3]),
     .go_zero      (go_zero[3]),
-    .go_uinv      (go_uinv),
+    .go_uinv      (go_uinv[3]),
     .pwr_valid    (pwr_valid[3]),
     .pwr_index    (pwr_index[3]),
     .pwr_lo       (pwr_lo[3]),

@@ -61,7 +61,9 @@ module top_combine (
 );
 
   logic        capture_clk;
+  logic        south_clk;
   logic        align_clk;
+  logic        held_clk;
   logic        shift_clk;
   logic        sum_clk;
   logic        run_clk;
@@ -96,6 +98,24 @@ module top_combine (
   logic [29:0] align_hi0;
   logic [29:0] align_lo1;
   logic [29:0] align_hi1;
+
+  // antennas 0 and 1 held one cycle to meet the captured pair
+  logic        held_valid;
+  logic        held_error;
+  logic [8:0]  held_index;
+  logic [4:0]  held_exp;
+  logic [29:0] held_lo0;
+  logic [29:0] held_hi0;
+  logic [29:0] held_lo1;
+  logic [29:0] held_hi1;
+
+  // capture of the pair stream from the south strip
+  logic        south_valid;
+  logic        south_error;
+  logic [8:0]  south_index;
+  logic [30:0] south_lo;
+  logic [30:0] south_hi;
+  logic [4:0]  south_exp;
 
   // all four aligned to the common exponent
   logic [5:0]  diff_single;
@@ -198,23 +218,70 @@ module top_combine (
     align_hi1   <= hi1 >> {shift1, 1'b0};
   end
 
+  // DELAY OF ANTENNAS 0 AND 1
+  clk_gate u_held_gate (
+    .clk     (clk),
+    .enable  (align_valid | held_valid),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= align_valid;
+    end
+    held_error <= align_error;
+    held_index <= align_index;
+    held_exp   <= align_exp;
+    held_lo0   <= align_lo0;
+    held_hi0   <= align_hi0;
+    held_lo1   <= align_lo1;
+    held_hi1   <= align_hi1;
+  end
+
+  // CAPTURE OF THE PAIR STREAM
+  // The pair sum crosses the partitions from the south strip, so it is registered
+  // on arrival with no logic before the register.
+  clk_gate u_south_gate (
+    .clk     (clk),
+    .enable  (pair_valid | south_valid),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (south_clk)
+  );
+
+  always_ff @(posedge south_clk) begin
+    if (rst) begin
+      south_valid <= 1'b0;
+      south_error <= 1'b0;
+    end else begin
+      south_valid <= pair_valid;
+      south_error <= pair_error;
+    end
+    south_index <= pair_index;
+    south_lo    <= pair_lo;
+    south_hi    <= pair_hi;
+    south_exp   <= pair_exp;
+  end
+
   // ALIGNMENT OF ALL FOUR
-  // The pair sum comes from the south strip with no second register, so only the
-  // exponent compare and the shift follow it in this stage.
-  assign diff_single  = {1'b0, align_exp} - {1'b0, pair_exp};
-  assign diff_pair    = pair_exp - align_exp;
+  assign diff_single  = {1'b0, held_exp} - {1'b0, south_exp};
+  assign diff_pair    = south_exp - held_exp;
   assign pair_larger  = diff_single[5];
   assign shift_single = pair_larger ? diff_pair : 5'd0;
   assign shift_pair   = pair_larger ? 5'd0 : diff_single[4:0];
 
-  assign mismatch_all = align_error
-                      | pair_error
-                      | (align_valid ^ pair_valid)
-                      | (align_valid & (align_index != pair_index));
+  assign mismatch_all = held_error
+                      | south_error
+                      | (held_valid ^ south_valid)
+                      | (held_valid & (held_index != south_index));
 
   clk_gate u_shift_gate (
     .clk     (clk),
-    .enable  (align_valid | pair_valid | comb_next_valid),
+    .enable  (held_valid | south_valid | comb_next_valid),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (shift_clk)
@@ -224,17 +291,17 @@ module top_combine (
     if (rst) begin
       comb_next_valid <= 1'b0;
     end else begin
-      comb_next_valid <= align_valid | pair_valid;
+      comb_next_valid <= held_valid | south_valid;
     end
     shift_error     <= mismatch_all;
-    comb_next_index <= align_index;
-    shift_exp       <= pair_larger ? pair_exp : align_exp;
-    shift_lo0       <= align_lo0 >> {shift_single, 1'b0};
-    shift_hi0       <= align_hi0 >> {shift_single, 1'b0};
-    shift_lo1       <= align_lo1 >> {shift_single, 1'b0};
-    shift_hi1       <= align_hi1 >> {shift_single, 1'b0};
-    shift_lo_pair   <= pair_lo >> {shift_pair, 1'b0};
-    shift_hi_pair   <= pair_hi >> {shift_pair, 1'b0};
+    comb_next_index <= held_index;
+    shift_exp       <= pair_larger ? south_exp : held_exp;
+    shift_lo0       <= held_lo0 >> {shift_single, 1'b0};
+    shift_hi0       <= held_hi0 >> {shift_single, 1'b0};
+    shift_lo1       <= held_lo1 >> {shift_single, 1'b0};
+    shift_hi1       <= held_hi1 >> {shift_single, 1'b0};
+    shift_lo_pair   <= south_lo >> {shift_pair, 1'b0};
+    shift_hi_pair   <= south_hi >> {shift_pair, 1'b0};
   end
 
   // SUM
@@ -376,7 +443,7 @@ module top_combine (
   // CHECKS
   // The partitions run in lockstep, so the four streams must agree word by word
   single_streams_agree: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !((valid0 | valid1)) || (!mismatch01));
-  all_streams_agree: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !((align_valid | pair_valid)) || (!mismatch_all));
+  all_streams_agree: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !((held_valid | south_valid)) || (!mismatch_all));
   run_reserved_free: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(run_valid) || (prof_free[run_prof] && queue_count != 2'd2));
   // A run's queue entry is freed in the cycle after its last word, so the next
   // run's words must not be in the last two stages in that cycle. The partitions

@@ -13,13 +13,13 @@ module top_gate (
   input  logic [3:0]      det_missing,
   input  logic [3:0]      det_mismatch,
 
-  // decision to the partitions
-  output logic            go_valid,
+  // decision to the partitions, one copy for each
+  output logic [3:0]      go_valid,
   input  logic [3:0]      go_ready,
-  output logic [7:0]      go_tag,
-  output logic            go_run,
+  output logic [3:0][7:0] go_tag,
+  output logic [3:0]      go_run,
   output logic [3:0]      go_zero,
-  output logic [9:0]      go_uinv,
+  output logic [3:0][9:0] go_uinv,
 
   // occasion at the gate position
   input  logic            gate_valid,
@@ -90,6 +90,7 @@ module top_gate (
   logic        hit_any;
   logic        memory_ok;
   logic        send;
+  logic        sent;
 
   // RESULT RECEIVERS
   assign push       = det_valid & det_ready;
@@ -225,16 +226,16 @@ module top_gate (
   assign gate_mismatch = gate_mask & answered & mismatch;
 
   // SEND
-  // go_valid is a single-cycle pulse: it is raised only while all four go_ready are high,
+  // A decision is a single-cycle pulse: it is raised only while all four go_ready are high,
   // and a partition lowers go_ready only after taking a decision.
   assign memory_ok = ~gate_run | (|prof_free);
-  assign send      = decided & ~go_valid & gate_announced & memory_ok & all_go_ready;
+  assign send      = decided & ~sent & gate_announced & memory_ok & all_go_ready;
 
-  assign gate_advance = go_valid;
+  assign gate_advance = sent;
 
   clk_gate u_gate_send (
     .clk     (clk),
-    .enable  (send | go_valid),
+    .enable  (send | sent),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (gclk_send)
@@ -242,29 +243,57 @@ module top_gate (
 
   always_ff @(posedge gclk_send) begin
     if (rst) begin
-      go_valid  <= 1'b0;
-      go_run    <= 1'b0;
-      go_zero   <= '0;
+      sent      <= 1'b0;
       run_valid <= 1'b0;
     end else begin
-      go_valid  <= send;
-      go_run    <= gate_run;
-      go_zero   <= ~gate_mask | gate_missing;
+      sent      <= send;
       run_valid <= send & gate_run;
     end
   end
 
   always_ff @(posedge gclk_send) begin
-    go_tag     <= gate_tag;
-    go_uinv    <= gate_uinv;
     run_tag    <= gate_tag;
     run_prof   <= ~prof_free[0];
     run_ncs    <= gate_ncs;
     run_factor <= gate_factor;
   end
 
+  // DECISION COPIES
+  // The partitions lie far apart, so each takes the decision from a copy of its own
+  // that can be placed near it.
+  for (genvar A = 0; A < 4; A++) begin : g_decision
+    logic       decision_valid;
+    logic       decision_run;
+    logic       decision_zero;
+    logic [7:0] decision_tag;
+    logic [9:0] decision_uinv;
+
+    always_ff @(posedge gclk_send) begin
+      if (rst) begin
+        decision_valid <= 1'b0;
+        decision_run   <= 1'b0;
+        decision_zero  <= 1'b0;
+      end else begin
+        decision_valid <= send;
+        decision_run   <= gate_run;
+        decision_zero  <= ~gate_mask[A] | gate_missing[A];
+      end
+    end
+
+    always_ff @(posedge gclk_send) begin
+      decision_tag  <= gate_tag;
+      decision_uinv <= gate_uinv;
+    end
+
+    assign go_valid[A] = decision_valid;
+    assign go_run[A]   = decision_run;
+    assign go_zero[A]  = decision_zero;
+    assign go_tag[A]   = decision_tag;
+    assign go_uinv[A]  = decision_uinv;
+  end
+
   // CHECKS
   // They stay off while the reset stages still hold unknown values after power-up
-  go_not_taken : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) ~go_valid | (&go_ready));
+  go_not_taken : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) ~sent | (&go_ready));
 
 endmodule

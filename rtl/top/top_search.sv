@@ -140,6 +140,7 @@ module top_search (
   logic        lower_stay;
   logic        lower_merge;
   logic [31:0] lower_candidate;
+  logic [31:0] lower_compared;
   logic [9:0]  lower_candidate_index;
   logic [5:0]  lower_enter_zone;
   logic [3:0]  lower_enter_first;
@@ -492,7 +493,8 @@ module top_search (
   assign lower_enter           = (pipe2_valid & lower_in_zone & lower_start) | (flush_step & border_valid);
   assign lower_stay            = pipe2_valid & lower_in_zone & ~lower_start;
   assign lower_merge           = merge_step & split_valid;
-  assign lower_update          = lower_enter | ((lower_stay | lower_merge) & (lower_candidate > lower_current_peak));
+  assign lower_compared        = merge_step ? split_peak : lower_sample;
+  assign lower_update          = lower_enter | ((lower_stay | lower_merge) & (lower_compared > lower_current_peak));
   assign lower_finish          = lower_current_valid & ((pipe2_valid & ~lower_stay) | flush_step | push_step);
   assign lower_close           = lower_finish & (lower_current_zone != 6'd0);
   assign lower_ta              = lower_current_index[3:0] - lower_current_first;
@@ -532,17 +534,21 @@ module top_search (
     end
   end
 
+  // The peak compare is too late for a clock gate's enable, so the gate opens in
+  // every cycle that may update the peak and the compare selects the data.
   clk_gate u_lower_peak_gate (
     .clk     (clk),
-    .enable  (advance & lower_update),
+    .enable  (advance & (pipe2_valid | merge_step | flush_step)),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (lower_peak_clk)
   );
 
   always_ff @(posedge lower_peak_clk) begin
-    lower_current_peak  <= lower_candidate;
-    lower_current_index <= lower_candidate_index;
+    if (lower_update) begin
+      lower_current_peak  <= lower_candidate;
+      lower_current_index <= lower_candidate_index;
+    end
   end
 
   clk_gate u_lower_zone_gate (
@@ -589,17 +595,20 @@ module top_search (
     end
   end
 
+  // As in the lower tracker, the compare selects the data and not the clock
   clk_gate u_upper_peak_gate (
     .clk     (clk),
-    .enable  (advance & upper_update),
+    .enable  (advance & (pipe2_valid | flush_step)),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (upper_peak_clk)
   );
 
   always_ff @(posedge upper_peak_clk) begin
-    upper_current_peak  <= upper_candidate;
-    upper_current_index <= upper_candidate_index;
+    if (upper_update) begin
+      upper_current_peak  <= upper_candidate;
+      upper_current_index <= upper_candidate_index;
+    end
   end
 
   clk_gate u_upper_zone_gate (
