@@ -1,6 +1,7 @@
 # Which cells of the top belong to the south strip. Named cells go by the hierarchy in their
 # names: the bin ports of antennas 2 and 3 and the pair adder of their power streams are south;
-# every other unit is north. The occasion offers to partitions 2 and 3 stay north with the
+# so are the gate's decision registers of partitions 2 and 3, which then drive short wires
+# into those partitions; every other unit is north. The occasion offers to partitions 2 and 3 stay north with the
 # table, whose records they select, and drive one registered wire each across the partitions. Synthesis leaves
 # most logic gates unnamed, so these take the strip of their neighbours: both strips grow in
 # rounds from the named cells, ports and macros, and a gate that both reach in the same round
@@ -9,6 +10,8 @@ set south_strip_units {
   g_antenna[2].
   g_antenna[3].
   u_pair.
+  u_gate.g_decision[2].
+  u_gate.g_decision[3].
 }
 set south_strip_macros {u_ant2 u_ant3}
 set south_strip_ports {bin2_* bin3_*}
