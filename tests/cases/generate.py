@@ -695,6 +695,15 @@ def case_zones():
     cycle += BEST + 600
     occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(rng), ncs=8)
     case.all_bursts(occasion, cycle, [(36, 3, RATIO), (32, 0, RATIO)])
+    tag += 1
+    cycle += BEST + 600
+
+    # With Ncs of 6, zone 48 spans index 512 and zone 47 follows it in the upper half.
+    # Preamble 46 at delay 0 throws a lobe above the threshold into zone 47, which
+    # only zone 46 explains. Preamble 1 in the middle of zone 1 keeps zone 1's peak
+    # more than 4 indices from zone 2's.
+    occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(rng), ncs=6)
+    case.all_bursts(occasion, cycle, [(46, 0, RATIO), (1, 3, RATIO)])
     return case
 
 
