@@ -7,6 +7,8 @@ module prach_tb;
   localparam int EXPECT_DEPTH = 1 << 18;
   localparam int PORTS = 5;                   // bin ports 0 to 3, descriptor port 4
   localparam int DESC_PORT = 4;
+  localparam int HOLD_PORT = 13;               // rpt_ready held low from a cycle for a number of cycles
+  localparam int MAX_HOLDS = 16;
   localparam int RESET_PORT = 14;
   localparam int END_PORT = 15;
   localparam int MAX_RESETS = 64;
@@ -73,6 +75,9 @@ module prach_tb;
   logic [63:0] expect_words [EXPECT_DEPTH];
   int expect_count;
   int segment_first [MAX_RESETS + 1][PORTS];  // first word of each port after each reset
+  int hold_cycle [MAX_HOLDS];
+  int hold_length [MAX_HOLDS];
+  int hold_count;
   int reset_cycle [MAX_RESETS];
   int reset_length [MAX_RESETS];
   int reset_count;
@@ -283,6 +288,7 @@ module prach_tb;
 
     // stimulus chains per port, split at reset entries
     reset_count = 0;
+    hold_count = 0;
     end_cycle = NONE;
     found_end = 1'b0;
     previous_end = -4;
@@ -317,6 +323,14 @@ module prach_tb;
             last_seen[p] = NONE;
             segment_first[reset_count][p] = NONE;
           end
+        end
+      end else if (port == HOLD_PORT) begin
+        if (hold_count == MAX_HOLDS) begin
+          stop_failed("too many back-pressure entries");
+        end else begin
+          hold_cycle[hold_count] = earliest(word);
+          hold_length[hold_count] = int'(word[31:0]);
+          hold_count = hold_count + 1;
         end
       end else if (port == END_PORT) begin
         end_cycle = earliest(word);
@@ -584,6 +598,16 @@ module prach_tb;
         1: rpt_ready <= 1'b0;
         default: rpt_ready <= random_state[0];
       endcase
+    end
+
+    // back-pressure windows of the case, over the random pattern
+    if (!random_ready) begin
+      rpt_ready <= 1'b1;
+    end
+    for (int h = 0; h < hold_count; h++) begin
+      if (upcoming >= hold_cycle[h] && upcoming < hold_cycle[h] + hold_length[h]) begin
+        rpt_ready <= 1'b0;
+      end
     end
   end
 endmodule

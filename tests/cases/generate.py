@@ -18,6 +18,7 @@ TIMEOUT = 600
 RATED = 6400
 BEST = 5846
 PORT_DESC = 4
+PORT_HOLD = 13
 PORT_RESET = 14
 PORT_END = 15
 END_MARKER = 0xFFFFFFFFFFFFFFFF
@@ -231,6 +232,10 @@ class Case:
                 continue
             end = max(end, self.deliver(occasion, antenna, cycle + antenna * skew, bins[antenna], gap=gap))
         return end
+
+    def hold_reports(self, cycle, length):
+        """rpt_ready held low from cycle for length cycles, over the bench's random pattern."""
+        self.add(PORT_HOLD, 0, cycle, length)
 
     def reset(self, cycle, lost_from, length=20):
         """Reset entry: occasions from index lost_from on and uncounted drops are lost."""
@@ -722,6 +727,20 @@ def case_backpressure():
         else:
             gaps = rng.integers(0, 2, size=L)
             case.all_bursts(occasion, start, preambles, gap=gaps)
+
+    # A run, an occasion with LBT not clear and a run, with the reports held back from
+    # before the first run's words until after the second run's noise floor. The first
+    # run's four detections and summary just fill the report queue (four entries and the
+    # output register), so its search ends while the skipped occasion's summary waits:
+    # the second run's search must wait until that summary has gone out.
+    start = 200 + 4500 * 8 + 30000
+    first = case.descriptor(start - DESC_LEAD, 0xB0, u=random_root(rng), ncs=4)
+    busy = case.descriptor(start - DESC_LEAD + 10, 0xB1, lbt=0, u=random_root(rng), ncs=4)
+    second = case.descriptor(start - DESC_LEAD + 20, 0xB2, u=random_root(rng), ncs=4)
+    end = case.all_bursts(first, start, pick_preambles(rng, 4, 4))
+    end = case.all_bursts(busy, end + 1, (), check=False)
+    case.all_bursts(second, end + 1, pick_preambles(rng, 4, 6))
+    case.hold_reports(start + 571 + 5000, 9000)
     return case
 
 
@@ -816,6 +835,8 @@ def main():
     ]
     for case in cases:
         extra = 40000 if case.name in ("backpressure", "random1", "random2") else 0
+        if case.name == "backpressure":
+            extra += 9000
         if case.name in ("throughput", "backpressure"):
             extra += len(case.occasions) * BEST
         if case.name == "config":
