@@ -46,23 +46,26 @@ assertions live in the RTL and fire in every run.
      - passes
    * - DR-9
      - idle-to-full-load power script on the ``idle`` and ``workload`` runs
-     - script being written; not yet measured
+       (``make power``)
+     - 4.2% of full load on the synthesized netlists (estimate, wire-load model);
+       every unit group within its budget; not yet on the routed netlists
    * - DR-10
      - cell counts at synthesis
-     - partition 11,734 cells (plan 17,000); top 20,584 of its own (plan 13,000,
-       limit 26,000): over plan, see the README
+     - partition 11,577 cells (plan 17,000); top 14,500 of its own at
+       ``OCC_RECORDS`` = 8 (plan 13,000, limit 26,000)
    * - DR-11
-     - floorplan report script (channel widths, aspect ratio, utilization)
-     - channels 39.4 and 39.1 um; aspect ratio not yet near-square
+     - floorplan report script and the layout check in CI (channel widths, aspect
+       ratio, utilization)
+     - channels 39.8 and 37.8 um; aspect ratio 0.999
    * - DR-12
      - ``latency`` with one antenna missing, ``FIGURE latency_cycles``
-     - 6,968 cycles of 7,200
+     - 6,903 cycles of 7,200
    * - DR-13
      - ``fullscale`` (a full-scale occasion ahead of the checked one)
      - passes
    * - DR-14
-     - placed timing of the partition: bank output to capture register
-     - +0.84 ns at placement; signed-off timing not yet run
+     - signed-off timing of the partition: bank output to capture register
+     - +1.36 ns or more at the slow corner (sign-off of ``prach_ant``)
    * - R1
      - ``zones``: strong preamble 0 and preamble 1 at delay 0 for Ncs 8, 3 and 1;
        the generator checks reports against the transmitted preambles
