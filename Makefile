@@ -7,7 +7,7 @@ include tools/flow.mk
 .PHONY: all synth-ant floorplan-ant grid-ant scan-ant place-ant cts-ant grt-ant route-ant final-ant
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
-.PHONY: measure-flat-ant measure-flat measure-scan measure-em equiv-ant-final
+.PHONY: measure-flat-ant measure-flat measure-scan measure-em measure-em-top equiv-ant-final signoff power-final
 
 all: abstract-ant synth-top
 
@@ -30,12 +30,45 @@ equiv-ant-final: $(ANT)/equiv_final/verdict.txt
 signoff-ant: $(ANT)/final/final.odb
 	$(SIGNOFF) run signoff/prach_ant.toml --out build/signoff/prach_ant.full
 
+# The whole sign-off from a clean checkout: the partition to GDS and its views, the top to GDS
+# on them, the partition's sign-off, then the top's, which needs the partition's run to have
+# passed on the same GDS and RTL, and last the project's own measurements on the signed-off
+# layouts: flat timing of both levels, the scan chain flush, current density and power.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	$(MAKE) final-ant
+	$(MAKE) abstract-ant
+	$(MAKE) gds-top picture-top
+	status=0; \
+	$(SIGNOFF) run signoff/prach_ant.toml --record --out $(ANT_SIGNOFF) || status=1; \
+	$(SIGNOFF) run signoff/prach_top.toml --record --out $(TOP_SIGNOFF) || status=1; \
+	$(MAKE) -k measure-flat-ant measure-flat measure-scan measure-em measure-em-top power-final || status=1; \
+	exit $$status
+
 # Constraints of both levels held to their limits before routing
 early: early-ant early-top
 
 # What continuous integration runs: the bench with coverage and mutants, the partition's
 # equivalence, both levels' constraints, and the placed levels against the floorplan targets
 ci: bench equiv-ant early check-layout
+
+# MEASUREMENTS of the routed levels besides those in tools/flow.mk
+
+# Power of the routed levels: the bench's idle and workload runs on the final netlists, with the
+# extracted wires of the typical corner from both sign-off runs
+power-final:
+	POWER_DIR=$(POWER)/final POWER_ANT_NETLIST=$(ANT)/final/final.v POWER_TOP_NETLIST=$(TOP)/final/final.v \
+	  VERILATOR=$(VERILATOR) YOSYS=$(YOSYS) scripts/power/activity.sh
+	POWER_ANT_NETLIST=$(POWER)/final/netlist/prach_ant.v POWER_TOP_NETLIST=$(POWER)/final/netlist/prach_top.v \
+	  POWER_IDLE=$(POWER)/final/idle.saif POWER_WORKLOAD=$(POWER)/final/workload.saif \
+	  POWER_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef POWER_ANT_SPEF=$(ANT_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  POWER_REPORT=$(POWER)/final/power.txt $(STA) -no_init -no_splash -exit scripts/power/power.tcl
+
+# Current density of the routed top, as measure-em judges the partition's
+measure-em-top:
+	python3 scripts/measure/em_check.py --def $(TOP_SIGNOFF)/layout/final.def --ir $(TOP_SIGNOFF)/ir \
+	  --spef $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef --lib $(ANT)/abstract/prach_ant_slow.lib \
+	  --macro-lef $(ANT)/abstract/prach_ant.lef --out build/measure/em_top
 
 clean-ant:
 	rm -rf $(ANT)

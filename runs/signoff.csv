@@ -1,6 +1,6 @@
 name,figure,value
-prach_ant,bench_cycles,39874
-prach_ant,bench_latency_cycles,6902
+prach_ant,bench_cycles,39875
+prach_ant,bench_latency_cycles,6903
 prach_ant,bench_occasion_cycles,5744
 prach_ant,cell_area_um2,214676
 prach_ant,core_area_um2,821470
@@ -9,7 +9,7 @@ prach_ant,excepted_endpoints,0
 prach_ant,exceptions,2
 prach_ant,hold_slack_ns,0.135133
 prach_ant,period_ns,8.333
-prach_ant,power_mw,21.1815
+prach_ant,power_mw,21.1806
 prach_ant,setup_slack_ns,1.01787
 prach_ant,synth_cells,11577
 prach_ant,timed_endpoints,5601

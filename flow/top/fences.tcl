@@ -5,7 +5,8 @@
 # fence join it, since the legalizer would else take them out to the nearest row outside all
 # fences. Cells over a partition join the nearer strip's fence (the south strip's, the first of
 # the regions, or the north strip's, the last), where they can stand near their place. Cells in
-# the channels and in the south shoulders stay free. Called before every legalization.
+# the channels and in the shoulders outside the capture columns stay free. Called before every
+# legalization.
 proc join_fences {regions} {
   lassign $regions south_region
   set block [ord::get_db_block]

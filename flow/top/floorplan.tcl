@@ -111,10 +111,11 @@ set south_strip [snap_up [expr {max(1.1 * $south_pins * $pin_pitch + 2 * $die_ma
 
 # A shoulder holds an upright memory against the die's edge, its halo and the capture column.
 # The north strip deepens, and the shoulders widen with it to keep the core square, until the
-# strip and the rows of the shoulders beside the north-row partitions hold the north cells at
-# the starting utilization.
+# strip alone holds the north cells at the starting utilization. The rows of the shoulders hold
+# no north logic: every wire from there to the north strip climbs the capture column beside the
+# memory, which the memory's own buses already fill, and the global routes overflowed there
+# when the shoulders below the memories held logic.
 set least_shoulder [snap_up [expr {$prof_height + $memory_halo + $capture_column}] $site_width]
-set memory_blocked [expr {($prof_width + $memory_halo) * ($prof_height + $memory_halo)}]
 set north_needed [expr {$north_area / $utilization}]
 
 # The strip is at least as deep as the pins of two bin ports on its west edge and the report pins
@@ -126,7 +127,7 @@ while 1 {
   set core_height [expr {$array_height + $north_strip + $south_strip}]
   set shoulder [snap_up [expr {max($least_shoulder, ($core_height - $array_width) / 2.0)}] $site_width]
   set core_width [expr {$array_width + 2 * $shoulder}]
-  set north_rows [expr {$core_width * $north_strip + 2 * ($shoulder * $ant_height - $memory_blocked)}]
+  set north_rows [expr {$core_width * $north_strip}]
   if {$north_rows >= $north_needed} break
   set north_strip [expr {$north_strip + $row_height}]
 }
@@ -227,7 +228,7 @@ puts $record [format "profile memory               %10.2f x %.2f um (LEF)" $prof
 puts $record [format "north strip cells after scan %10.0f um2" $north_area]
 puts $record [format "south strip cells after scan %10.0f um2" $south_area]
 puts $record [format "north rows needed at %.0f%%     %10.0f um2" [expr {100 * $utilization}] $north_needed]
-puts $record [format "north strip and shoulders    %10.0f um2" $north_rows]
+puts $record [format "north strip rows             %10.0f um2" $north_rows]
 puts $record [format "channels                     %10.2f um (x), %.2f um (y)" $channel_x $channel_y]
 puts $record [format "north strip                  %10.2f um tall" $north_strip]
 puts $record [format "south strip                  %10.2f um tall" $south_strip]

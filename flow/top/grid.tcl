@@ -34,9 +34,11 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # PROFILE MEMORIES
 # The memories stand upright, so their supply pins run east to west on Metal4. TopMetal1 straps
 # cross them, joined through Metal5 by stacked vias, and the strip grid's TopMetal2 straps
-# reach these straps in turn.
+# reach these straps in turn. Five straps a memory, at half the strip grid's pitch, feed it;
+# TopMetal1 over the memory is the shoulder's second north-south layer beside the capture
+# column, so the straps leave it most of the tracks, and their vias most of Metal5.
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist} -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid memories -layer TopMetal1 -width 2.2 -pitch 15.12 -offset 5.0
+add_pdn_stripe -grid memories -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 5.0
 add_pdn_connect -grid memories -layers {Metal4 TopMetal1}
 add_pdn_connect -grid memories -layers {TopMetal1 TopMetal2}
 

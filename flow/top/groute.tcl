@@ -82,19 +82,23 @@ global_route -start_incremental
 global_route -end_incremental
 
 # TIMING ON THE GLOBAL ROUTES
-# Judged here before detailed routing. A miss is repaired once on these wires and the routes
+# Judged here before detailed routing. The long wires between the strips and down the capture
+# columns to the memories' address and data pins take their final length here: they are
+# buffered for slew and load with a third of each limit in hand, since detailed routing and its
+# diodes lengthen them again. A timing miss is then repaired once on these wires, and the routes
 # are mended incrementally.
 estimate_parasitics -global_routing
 report_corner_slack $build/corners_before_repair.txt "global routes, before repair"
+global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 20
 if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0.0
   repair_timing -hold -hold_margin 0.02
-  join_fences $fences
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
 }
+join_fences $fences
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_level_timing $build prach_top
 report_corner_slack $build/corners.txt "global routes"
 

@@ -18,18 +18,17 @@ set_top_rules
 
 # STRIP FENCES
 # The south fence holds the south strip's cells below the south-row partitions. The north fence
-# holds every other cell of the netlist in the north strip and the shoulders beside the
-# north-row partitions, so that the occasion table and the gate, which serve all four
-# partitions, do not drift halfway between the two pin rows. The shoulders beside
-# the south-row partitions stay outside both fences, as the rows where the placer puts cells of
-# no fence (port buffers and repair buffers) before they join the fence that they stand in.
+# holds every other cell of the netlist in the north strip above the partitions, so that the
+# occasion table and the gate, which serve all four partitions, do not drift halfway between
+# the two pin rows, and so that no logic stands in the shoulders, whose wires to the north strip
+# would climb the capture columns beside the memories. The shoulders stay outside every fence, as
+# the rows where the placer puts cells of no fence (port buffers and repair buffers).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set ant_boxes [lmap index {0 1 2 3} {[find_one_macro u_ant$index] getBBox}]
 set array_x0 [tcl::mathfunc::min {*}[lmap box $ant_boxes {$box xMin}]]
 set array_x1 [tcl::mathfunc::max {*}[lmap box $ant_boxes {$box xMax}]]
 set south_top [expr {min([[lindex $ant_boxes 2] yMin], [[lindex $ant_boxes 3] yMin])}]
-set north_bottom [expr {min([[lindex $ant_boxes 0] yMin], [[lindex $ant_boxes 1] yMin])}]
 set north_top [expr {max([[lindex $ant_boxes 0] yMax], [[lindex $ant_boxes 1] yMax])}]
 
 set south_region [odb::dbRegion_create $block south_strip]
@@ -44,13 +43,11 @@ puts "south strip fence: [llength $south_cells] cells"
 # The registers that take a memory's read data stand in the column between the memory and the
 # partition beside it, at the memory's pins, where the RTL puts them; timing-driven placement
 # would else pull them toward the search logic that reads them, and the memory's weak outputs
-# would drive the long wires. The north fence takes the shoulder only below the memory.
+# would drive the long wires.
 set capture_regions {}
 set capture_places {}
-set memory_y0 [$core yMax]
 foreach memory [find_macros *prof*_mem*] {
   set box [$memory getBBox]
-  set memory_y0 [expr {min($memory_y0, [$box yMin])}]
   set name [lindex [split [$memory getName] .] 0]
   set capture [odb::dbRegion_create $block ${name}_capture]
   if {[$box xMax] <= $array_x0} {
@@ -78,8 +75,6 @@ foreach memory [find_macros *prof*_mem*] {
 
 set north_region [odb::dbRegion_create $block north_strip]
 odb::dbBox_create $north_region [$core xMin] $north_top [$core xMax] [$core yMax]
-odb::dbBox_create $north_region [$core xMin] $north_bottom $array_x0 $memory_y0
-odb::dbBox_create $north_region $array_x1 $north_bottom [$core xMax] $memory_y0
 foreach inst [$block getInsts] {
   if {[$inst getRegion] eq "NULL" && ![[$inst getMaster] isBlock]} {
     $north_region addInst $inst

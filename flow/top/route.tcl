@@ -15,9 +15,18 @@ set_top_wire_rc
 set_top_rules
 
 # DETAILED ROUTE
-# The seed is fixed. A route that has not closed after 40 minutes stops with its violations
-# left, for a look at the global routes rather than more iterations.
-detailed_route -output_drc $build/drc.rpt -or_seed 1 -droute_time_limit 2400 -verbose 1
+# The seed is fixed. A route that has not closed after 50 minutes stops with its violations
+# left, for a look at the global routes rather than more iterations. The router's own antenna
+# cure comes at the end of the route and leaves 10 minutes of the limit to the steps after it;
+# a route that its limit stops never reaches that cure.
+detailed_route -output_drc $build/drc.rpt -or_seed 1 -droute_time_limit 3000 -leave_time 600 -verbose 1
+
+# ANTENNAS
+# What the router's cure left gets diodes, with a tenth of each ratio in hand, and is routed again.
+if {[check_antennas] > 0} {
+  repair_antennas $kit_diode -ratio_margin 10
+  detailed_route -output_drc $build/drc.rpt -or_seed 1 -droute_time_limit 900 -verbose 1
+}
 
 # REPAIR ON THE ROUTED WIRES
 # Setup, hold and the slew limits on extracted wires, in two rounds that route the changed nets

@@ -92,8 +92,10 @@ runs/prach_top/placed.png: $(TOP_BUILD)/place/place.odb flow/common/picture.tcl
 	PICTURE_LEVEL=prach_top PICTURE_DEF=$(TOP_BUILD)/place/placed.def PICTURE_LEFS=$(ANT_ABSTRACT)/prach_ant.lef \
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(TOP_BUILD)/place/picture.log 2>&1
 
-# Picture of the routed top
+# Picture of the routed top, without the fillers and the supply straps, so that the cells and
+# signal wires show
 runs/prach_top/routed.png: $(TOP_BUILD)/final/final.gds flow/common/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_LEVEL=prach_top PICTURE_DEF=$(TOP_BUILD)/final/final.def PICTURE_LEFS=$(ANT_ABSTRACT)/prach_ant.lef \
+	  PICTURE_HIDE="{Instances/Physical/Fill cell} Nets/Power Nets/Ground" \
 	  PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1
