@@ -266,16 +266,22 @@ Partition, in the frame of ``u_ant0`` with its pins on the north edge:
 - Pins lie on the north edge, in the east half, next to the top's centre channel.
 - The outline comes from 52% starting utilization at the first synthesis.
 
-Top, near-square, about 2,640 um on each side:
+Top, near-square (2,391 x 2,393 um as built):
 
 - The four partitions stand 2 x 2 (R0, MY, MX, R180) with 40 um channels both ways,
   so every partition's pins face its strip next to the centre channel.
-- The north strip (about 340 um) holds both profile memories with their pins facing
-  south, the decoder, table, gate, combiner, noise, search and report, and the bin
-  port registers of antennas 0 and 1 at its west end.
-- The south strip (about 100 um) holds the bin port registers of antennas 2 and 3,
-  their partition interfaces and the pair adder. Its signals to the north strip cross
-  the north-row partitions on TopMetal1.
+- The north strip (246 um) holds the decoder, table, gate, combiner, noise, search and
+  report, and the bin port registers of antennas 0 and 1 at its west end.
+- The two profile memories stand upright in shoulders beside the north-row partitions,
+  their pins facing the partitions across a column of capture registers. With the
+  memories in the north strip, as first drawn, the strip had to be about 630 um deep and
+  the die came to an aspect ratio of 0.75; the shoulders keep it square. The shoulders
+  beside the south row hold only buffer rows.
+- The south strip (151 um, set by the 70 pins of antennas 2 and 3) holds their bin port
+  registers, the pair adder, and the decision registers of partitions 2 and 3. Its
+  signals to the north strip cross the north-row partitions on Metal5 and TopMetal1,
+  between the partitions' TopMetal1 straps, and the combiner captures them in registers
+  on the north side.
 - Bin ports are on the west edge, descriptors on the north edge, reports on the east
   edge.
 

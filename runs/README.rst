@@ -81,3 +81,14 @@ um2. Each level's folder holds its pictures and the record of its runs
      - 92
      - 468,484
      - near-square (2,346 x 2,347 um); 228 antenna nets; sign-off not run
+   * - prach_top
+     - c1d9eef
+     - routed, sign-off
+     - -0.572 (sign-off); +0.124 (flow)
+     - -1.169 (sign-off)
+     - -0.019 (sign-off); +0.036 (flow)
+     - 0.2% of the die above 100%
+     - 0
+     - 472,891
+     - shoulders hold only the memories; 0 antennas; sign-off fails on slew, slack,
+       port skew, gate runs and scan-input equivalence (signoff/pending)
