@@ -49,8 +49,9 @@ signoff:
 early: early-ant early-top
 
 # What continuous integration runs: the bench with coverage and mutants, the partition's
-# equivalence, both levels' constraints, and the placed levels against the floorplan targets
-ci: bench equiv-ant early check-layout
+# equivalence, both levels' constraints, and the placed levels against the floorplan targets.
+# The top's floorplan reads the partition's views, which come from its routed layout.
+ci: bench equiv-ant early abstract-ant check-layout
 
 # MEASUREMENTS of the routed levels besides those in tools/flow.mk
 
