@@ -167,14 +167,15 @@ the occasion's enable mask disables read zero.
 Reset
 -----
 
-``rst_n`` is registered twice at the top (stages r1 and r2); r2 drives the partitions,
-which register it once more (stage r3). Let E be the first rising edge at which
-``rst_n`` is sampled low and R the first later edge at which it is sampled high.
+``rst_n`` is registered twice at the top (stages r1 and r2). The partitions take the AND
+of ``rst_n``, r1 and r2, which falls with ``rst_n`` and rises with r2, and register it once
+more (stage r3). Let E be the first rising edge at which ``rst_n`` is sampled low and R
+the first later edge at which it is sampled high.
 
 - From edge E on, every ready output and ``rpt_valid`` are low. A transfer that
   happens at edge E itself is discarded.
-- The top's logic is in reset from the edge after E until edge R + 1; the
-  partitions' logic until edge R + 2.
+- The partitions' logic is in reset from edge E until edge R + 2, the top's logic
+  from the edge after E until edge R + 1.
 - Every ready output rises at the earliest after edge R + 3, so the first transfer
   that can be accepted happens at edge R + 4. ``rpt_valid`` stays low until a
   report exists.
@@ -400,7 +401,7 @@ two-entry skid buffer, so every ready output comes from a flip-flop.
 Port                Dir    Width  Use
 ==================  =====  =====  ===================================================
 ``clk``             in     1
-``rst_n``           in     1      from the top's stage r2
+``rst_n``           in     1      low with the top's ``rst_n``, high with its stage r2
 ``bin_valid``       in     1      the antenna's bin stream, headers already checked
 ``bin_ready``       out    1
 ``bin_data``        in     32

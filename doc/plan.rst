@@ -172,9 +172,12 @@ Reset
 -----
 
 ``rst_n`` is synchronous to ``clk``. It is registered twice at the top and once more in
-each partition, and must be held low for at least 16 cycles. From the first edge at
-which it is sampled low, every ready output and ``rpt_valid`` are low, and a
-transfer at that edge is discarded. The top's logic leaves reset one edge after the
+each partition, and must be held low for at least 16 cycles. A partition's stage takes
+``rst_n`` low at once (through an AND with the top's two stages), so that the partitions'
+checks, which are held off while that input or the stage is low, judge no state from
+before reset at any level, also in a gate-level run that starts from random state. From
+the first edge at which it is sampled low, every ready output and ``rpt_valid`` are low,
+and a transfer at that edge is discarded. The top's logic leaves reset one edge after the
 partitions' input stage does, and every ready rises at the earliest after the third
 edge at which ``rst_n`` is sampled high, so the first transfer is accepted at the
 fourth. The document "Interface and data formats" gives the edges.
@@ -241,7 +244,11 @@ partition inputs and outputs           3.0 ns
 The partition budget leaves 5.3 ns inside the partition for each port path, which
 ends or starts at a register next to the pin, and 5.3 ns at the top for the wire
 between the partition pin and the top's register, which crosses up to 2.7 mm for the
-south-strip signals.
+south-strip signals. The partitions' ``rst_n`` is the one exception: it comes from the
+top's ``rst_n`` port through one AND gate (see Reset), so it arrives after the top's
+4.2 ns input budget and its wire, later than the partition budget. Inside the partition
+it ends at stage r3 next to the pin; the top's timing reads the whole path through the
+partition's timing view.
 
 Scan
 ----

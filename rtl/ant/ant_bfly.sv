@@ -2,6 +2,7 @@
 module ant_bfly (
   input  logic        clk,
   input  logic        rst,
+  input  logic        checks_open,  // checks only: low until the partition's reset stage has filled
   input  logic        scan_en,
 
   // load stream
@@ -240,16 +241,16 @@ module ant_bfly (
   assign level_huge  = |above_huge;
 
   // OVERFLOW CHECKS
-  sum_fits : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  sum_fits : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1))
     !((operand_enable & ~operand_load)) ||
     ((sum_re[16] == sum_re[15]) & (sum_im[16] == sum_im[15]) &
       (dif_re[16] == dif_re[15]) & (dif_im[16] == dif_im[15])));
 
-  rotation_fits : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  rotation_fits : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1))
     !((result_enable & ~result_load & ~result_power)) ||
     ((real_full[31] == real_full[30]) & (imag_full[31] == imag_full[30])));
 
-  power_fits : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  power_fits : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1))
     !((result_enable & result_power)) ||
     ((real_full[31:30] == 2'b00) & (imag_full[31:30] == 2'b00)));
 

@@ -2,6 +2,7 @@
 module ant_fft_seq (
   input  logic        clk,
   input  logic        rst,
+  input  logic        checks_open,  // checks only: low until the partition's reset stage has filled
   input  logic        scan_en,
 
   // load stream
@@ -267,11 +268,11 @@ module ant_fft_seq (
   end
 
   // BANK ACCESS CHECK
-  bank0_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  bank0_apart : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1))
     !((bank_rd_en & bank0_wr_en)) ||
     ((bank0_rd_addr != bank0_wr_addr)));
 
-  bank1_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  bank1_apart : assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1))
     !((bank_rd_en & bank1_wr_en)) ||
     ((bank1_rd_addr != bank1_wr_addr)));
 

@@ -2,6 +2,7 @@
 module ant_ingest (
   input  logic        clk,
   input  logic        rst,
+  input  logic        checks_open,  // checks only: low until the partition's reset stage has filled
   input  logic        scan_en,
 
   // Bin stream
@@ -801,12 +802,12 @@ module ant_ingest (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(read_request) || (phase));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(load_start) || (load_ready));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) used_words <= BUFFER_WORDS);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(occ_accept) || (!hold_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((close_by_det && open_full)) || (!stored_valid));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((go_pending && match_open && run_data)) || ((read_pointer == open_base)));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !((go_pending && run_data)) || ((used_words >= {1'b0, OCCASION_WORDS})));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(read_request) || (phase));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(load_start) || (load_ready));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) used_words <= BUFFER_WORDS);
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(occ_accept) || (!hold_valid));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((close_by_det && open_full)) || (!stored_valid));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && match_open && run_data)) || ((read_pointer == open_base)));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && run_data)) || ((used_words >= {1'b0, OCCASION_WORDS})));
 
 endmodule

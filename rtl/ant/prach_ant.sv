@@ -48,6 +48,7 @@ module prach_ant (
   logic        gclk_reset;
   logic        rst_n_r3;
   logic        rst;
+  logic        checks_open;
 
   // ingest memory
   logic        ingest_mem_enable;
@@ -126,6 +127,11 @@ module prach_ant (
 
   assign rst = ~rst_n_r3;
 
+  // Checks only: low from the first edge while rst_n is low, and until the reset stage has
+  // taken rst_n high. The top drives rst_n low from its own rst_n port at once, so that the
+  // checks judge no state that reset has not yet set.
+  assign checks_open = rst_n & rst_n_r3;
+
   // Scan chains are stitched after placement
   assign scan_out = 2'b00;
 
@@ -133,6 +139,7 @@ module prach_ant (
   ant_ingest u_ingest (
     .clk           (clk),
     .rst           (rst),
+    .checks_open   (checks_open),
     .scan_en       (scan_en),
     .bin_valid     (bin_valid),
     .bin_ready     (bin_ready),
@@ -213,6 +220,7 @@ module prach_ant (
   ant_fft_seq u_seq (
     .clk              (clk),
     .rst              (rst),
+    .checks_open      (checks_open),
     .scan_en          (scan_en),
     .load_ready       (load_ready),
     .load_start       (load_start),
@@ -246,6 +254,7 @@ module prach_ant (
   ant_bfly u_bfly (
     .clk              (clk),
     .rst              (rst),
+    .checks_open      (checks_open),
     .scan_en          (scan_en),
     .load_bin         (load_bin),
     .load_ref         (load_ref),

@@ -44,6 +44,7 @@ module prach_top #(
   logic reset_r3;
   logic rst;
   logic port_open;
+  logic ant_rst_n;
 
   clk_gate u_reset_gate (
     .clk     (clk),
@@ -62,6 +63,10 @@ module prach_top #(
   // Ready outputs close at the first edge that samples rst_n low and open after the partitions leave reset
   assign rst       = ~reset_r2;
   assign port_open = rst_n & reset_r1 & reset_r2 & reset_r3;
+
+  // The partitions enter reset at the first edge that samples rst_n low, and leave it one edge
+  // after the top's logic, as before. Their checks are then held off from the first edge.
+  assign ant_rst_n = rst_n & reset_r1 & reset_r2;
 
   assign scan_out = 8'h00;
 
@@ -133,7 +138,7 @@ module prach_top #(
 
   prach_ant u_ant0 (
     .clk          (clk),
-    .rst_n        (reset_r2),
+    .rst_n        (ant_rst_n),
     .bin_valid    (bin_valid[0]),
     .bin_ready    (bin_ready[0]),
     .bin_data     (bin_data[0]),
@@ -167,7 +172,7 @@ module prach_top #(
 
   prach_ant u_ant1 (
     .clk          (clk),
-    .rst_n        (reset_r2),
+    .rst_n        (ant_rst_n),
     .bin_valid    (bin_valid[1]),
     .bin_ready    (bin_ready[1]),
     .bin_data     (bin_data[1]),
@@ -201,7 +206,7 @@ module prach_top #(
 
   prach_ant u_ant2 (
     .clk          (clk),
-    .rst_n        (reset_r2),
+    .rst_n        (ant_rst_n),
     .bin_valid    (bin_valid[2]),
     .bin_ready    (bin_ready[2]),
     .bin_data     (bin_data[2]),
@@ -235,7 +240,7 @@ module prach_top #(
 
   prach_ant u_ant3 (
     .clk          (clk),
-    .rst_n        (reset_r2),
+    .rst_n        (ant_rst_n),
     .bin_valid    (bin_valid[3]),
     .bin_ready    (bin_ready[3]),
     .bin_data     (bin_data[3]),
