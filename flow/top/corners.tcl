@@ -25,12 +25,58 @@ proc report_corner_slack {out title} {
   puts [read [open $out]]
 }
 
-# Wire values: the kit's, and its extraction rules, so that estimates on placed cells and global
-# routes foretell the extraction of the routed wires that the final timing reads.
+# Wire values: the kit's, and the extraction rules of the kit's own flow, so that estimates on
+# placed cells and global routes foretell the extraction of the routed wires that the final
+# timing reads. The platform's wire file sets every via to a tenth of the resistance that the
+# technology LEF gives it, and the database keeps that value; the LEF's values are set again, as
+# the sign-off extracts with them, so that the clock tree's many vias count in full.
 proc set_top_wire_rc {} {
-  global kit_platform
   set_kit_wire_rc
-  set_extraction_rules_file $kit_platform/rcx_patterns.rules
+  set tech [ord::get_db_tech]
+  dict for {name ohms} [technology_cut_resistances] {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  set_extraction_rules_file [top_extraction_rules]
+}
+
+# The resistance of one cut of each via layer, as the technology LEF states it
+proc technology_cut_resistances {} {
+  global kit_platform
+  set channel [open $kit_platform/lef/sg13g2_tech.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set resistances [dict create]
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    } elseif {[regexp {^END\s} $line]} {
+      set cut 0
+    }
+  }
+  if {![dict exists $resistances Via1] || ![dict exists $resistances TopVia2]} {
+    error "technology_cut_resistances: no via resistance read from the technology LEF"
+  }
+  return $resistances
+}
+
+proc top_extraction_rules {} {
+  global kit_platform
+  return $kit_platform/IHP_rcx_patterns.rules
+}
+
+# Timing as a sign-off by the Liberty tables on extracted wires reads it, with the resistance
+# within the cells' pins: set on top of the constraints, after they are read; the database keeps
+# it for the later stages. The sign-off's slow and fast corners take the wires about 11% from
+# nominal, which this leaves out: the repairs keep a margin for it.
+proc aim_at_signoff {} {
+  set_signoff_aim -plain
 }
 
 # The top's own placement rules: no stage adds clock gates or flops, and decap and fill cells wait

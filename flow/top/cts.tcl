@@ -14,6 +14,7 @@ read_top_corners $abstract
 read_db $::env(TOP_BUILD)/place/place.odb
 read_sdc flow/sdc/prach_top.func.sdc
 set_top_wire_rc
+aim_at_signoff
 set_top_rules
 
 set block [ord::get_db_block]
@@ -45,6 +46,7 @@ set ::clock_tree_built 1
 
 # The port budgets follow the tree: the constraints are read again now that it stands.
 read_sdc flow/sdc/prach_top.func.sdc
+aim_at_signoff
 estimate_parasitics -placement
 proc rising_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -72,17 +74,17 @@ join_fences $fences
 detailed_placement
 
 # REPAIR
-# Setup at the slow corner first, then hold at the fast corner, with a small hold margin for
-# the difference between estimated and extracted wires.
+# Setup at the slow corner first, then hold at the fast corner, with a hold margin for the
+# difference between estimated and extracted wires and for the sign-off's wire scaling.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 
 # Hold cells in front of the SRAMs can stand far from them; their long wires are buffered again
 # for slew, and hold is checked once more behind that.
 repair_design
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 join_fences $fences
 detailed_placement
 optimize_mirroring

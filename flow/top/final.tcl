@@ -11,10 +11,11 @@ set ant_gds $::env(ANT_GDS)
 file mkdir $build
 
 read_top_corners $abstract
-read_db $::env(TOP_BUILD)/route/route.odb
+read_db $::env(TOP_BUILD)/eco/eco.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/prach_top.func.sdc
 set_top_wire_rc
+aim_at_signoff
 
 # FILL
 # Filler cells alone: the kit's decap cells break rule M1.b beside the routed wires.
@@ -43,6 +44,6 @@ write_gds -tech $kit_platform/sg13g2.lyt -cells $cells -allow_empty $empty $buil
 
 # ROUTED TIMING
 # Extracted wires, slow corner for setup and fast corner for hold.
-extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file [top_extraction_rules]
 report_level_timing $build prach_top
 report_corner_slack $build/corners.txt "routed, extracted wires"

@@ -15,6 +15,7 @@ read_db $::env(TOP_BUILD)/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/prach_top.func.sdc
 set_top_wire_rc
+aim_at_signoff
 set_top_rules
 
 set block [ord::get_db_block]
@@ -90,10 +91,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_corner_slack $build/corners_before_repair.txt "global routes, before repair"
 global_route -start_incremental
+
+# The clock nets take their routed length here: in the crowded north strip they come out longer
+# than the placement's estimate that the tree was balanced on, and the registers there later
+# than those of the south strip. The tree is evened out again on the global routes, within the
+# skew bound of the tree.
+repair_clock_tree -max_skew 0.15
 repair_design -slew_margin 30 -cap_margin 20
 if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
   repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin 0.02
+  repair_timing -hold -hold_margin 0.05
 }
 join_fences $fences
 detailed_placement

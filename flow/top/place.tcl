@@ -14,6 +14,7 @@ read_db $::env(TOP_BUILD)/scan/scan.odb
 read_sdc flow/sdc/prach_top.func.sdc
 
 set_top_wire_rc
+aim_at_signoff
 set_top_rules
 
 # STRIP FENCES
@@ -111,13 +112,16 @@ source flow/top/scan_stitch.tcl
 route_crossing_nets_high
 
 # REPAIR
-# Every port gets a buffer next to its pin; then slew, load and fanout are repaired,
-# which also builds the scan enable's buffer tree.
+# Every constant input gets a tie cell of its own beside it first: synthesis leaves one tie cell
+# for each value, whose net reaches the fixed inputs of all fourteen memories, and repair would
+# else buffer that net across the die, where the timer sees no slew on a constant. Then every
+# port gets a buffer next to its pin, and slew, load and fanout are repaired, which also builds
+# the scan enable's buffer tree.
 estimate_parasitics -placement
-buffer_ports
-repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+buffer_ports
+repair_design
 
 # Setup repair on the placement, so that the paths that the layout lengthens (the pair adder
 # between two partition pin fields, the reset into far ready registers) start the clock tree

@@ -12,6 +12,7 @@ read_db $::env(TOP_BUILD)/groute/groute.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/prach_top.func.sdc
 set_top_wire_rc
+aim_at_signoff
 set_top_rules
 
 # DETAILED ROUTE
@@ -28,12 +29,22 @@ if {[check_antennas] > 0} {
   detailed_route -output_drc $build/drc.rpt -or_seed 1 -droute_time_limit 900 -verbose 1
 }
 
+# CLOCK TREE ON THE ROUTED WIRES
+# The routed clock nets are extracted and the tree evened out once more, so that the registers
+# on the port paths stay within the sign-off's bound of the mean arrival.
+repair_clock_tree -max_skew 0.15 \
+  -extract_args [list -ext_model_file [top_extraction_rules]] \
+  -route_args [list -or_seed 1 -droute_time_limit 900]
+
 # REPAIR ON THE ROUTED WIRES
-# Setup, hold and the slew limits on extracted wires, in two rounds that route the changed nets
-# again and are undone where they lose, within a quarter of an hour of routing. The global routes left some long nets between the
-# strips slower than their estimate.
-repair_routed_timing -rounds 2 -hold_margin 0.02 \
-  -extract_args [list -ext_model_file $kit_platform/rcx_patterns.rules] \
+# Setup, hold and the slew and load limits on extracted wires, in rounds that route the changed
+# nets again and are undone where they lose. The margins stand for the sign-off's wire scaling
+# at its slow and fast corners (about 11%), which the flow's extraction does not apply: 0.15 ns
+# of setup on the long wires between the strips, 0.05 ns of hold, and a sixth of each slew and
+# load limit.
+repair_routed_timing -rounds 3 -setup_margin 0.15 -hold_margin 0.05 \
+  -design_args [list -slew_margin 15 -cap_margin 15] \
+  -extract_args [list -ext_model_file [top_extraction_rules]] \
   -route_args [list -or_seed 1 -droute_time_limit 900]
 
 # The router's own check of the final wires, and the antenna rules
