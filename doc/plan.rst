@@ -286,9 +286,13 @@ Top, near-square (2,391 x 2,393 um as built):
   beside the south row hold only buffer rows.
 - The south strip (151 um, set by the 70 pins of antennas 2 and 3) holds their bin port
   registers, the pair adder, and the decision registers of partitions 2 and 3. Its
-  signals to the north strip cross the north-row partitions on Metal5 and TopMetal1,
-  between the partitions' TopMetal1 straps, and the combiner captures them in registers
-  on the north side.
+  signals to the north strip cross the north-row partitions on TopMetal1, between the
+  partitions' TopMetal1 straps, and the combiner captures them in registers on the north
+  side.
+- No cell stands in the channels between the partitions: wires between the strips come
+  down to their cells only in the strips. Repeaters in the centre channel took via
+  stacks down from TopMetal1 at the channel's edges, beside the partitions' pins, where
+  the router left shorts that its rounds did not resolve.
 - Bin ports are on the west edge, descriptors on the north edge, reports on the east
   edge.
 

@@ -184,12 +184,15 @@ foreach inst [list $prof0_mem $prof1_mem] {
 }
 
 # CHANNELS
-# Logic stays out of the channels between the partitions, but repair buffers on the
-# strip-to-strip wires may use them. The shoulders beside them are free rows.
+# No cell stands in the channels between the partitions. The wires between the strips cross
+# the partitions on TopMetal1 and come down only in the strips: repeaters in a channel took
+# via stacks from TopMetal1 down at the channel's edges, beside the partitions' pins, where
+# the router left shorts on TopMetal1 that its rounds did not resolve. The shoulders beside
+# the channels are free rows.
 set channel_x0 [expr {$west_x + $ant_width}]
 set channel_y0 [expr {$south_row_y + $ant_height}]
-create_blockage -soft -region [list $channel_x0 $south_row_y $east_x $north_y0]
-create_blockage -soft -region [list $west_x $channel_y0 [expr {$east_x + $ant_width}] $north_row_y]
+create_blockage -region [list $channel_x0 $south_row_y $east_x $north_y0]
+create_blockage -region [list $west_x $channel_y0 [expr {$east_x + $ant_width}] $north_row_y]
 
 # PINS
 # Bin streams on the west edge: antennas 0 and 1 level with the north strip, 2 and 3 with the

@@ -14,7 +14,7 @@ TOP_VIEWS := $(ANT_ABSTRACT)/prach_ant.lef $(ANT_ABSTRACT)/prach_ant_slow.lib
 TOP_CORNER_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
 TOP_TIMING := flow/common/kit.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/fences.tcl flow/sdc/prach_top.func.sdc
 
-.PHONY: floorplan-top grid-top scan-top place-top cts-top groute-top route-top gds-top picture-top floorplan-report-top
+.PHONY: floorplan-top grid-top scan-top place-top cts-top groute-top route-top eco-top gds-top picture-top floorplan-report-top
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 grid-top: $(TOP_BUILD)/grid/grid.odb
@@ -23,6 +23,7 @@ place-top: $(TOP_BUILD)/place/place.odb
 cts-top: $(TOP_BUILD)/cts/cts.odb
 groute-top: $(TOP_BUILD)/groute/groute.odb
 route-top: $(TOP_BUILD)/route/route.odb
+eco-top: $(TOP_BUILD)/eco/eco.odb
 gds-top: $(TOP_BUILD)/final/final.gds
 picture-top: runs/prach_top/placed.png runs/prach_top/routed.png
 floorplan-report-top: $(TOP_BUILD)/place/floorplan_report.txt
@@ -73,9 +74,16 @@ $(TOP_BUILD)/route/inputs.sha256: FORCE | $(TOP_BUILD)/groute/groute.odb
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.sha256
 	$(call laypnr,flow/top/route.tcl,$(TOP_BUILD)/route/route.log)
 
+# The router violations that the route stage leaves, mended on the routed database
+$(TOP_BUILD)/eco/inputs.sha256: FORCE | $(TOP_BUILD)/route/route.odb
+	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/eco.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/drc.rpt)
+
+$(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.sha256
+	$(call laypnr,flow/top/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+
 # Fill, the GDS merged with the partitions' (where it exists) and the routed timing
-$(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_BUILD)/route/route.odb
-	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/final.tcl $(TOP_CORNER_VIEWS) $(wildcard $(ANT_GDS)) $(TOP_BUILD)/route/route.odb)
+$(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_BUILD)/eco/eco.odb
+	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/final.tcl $(TOP_CORNER_VIEWS) $(wildcard $(ANT_GDS)) $(TOP_BUILD)/eco/eco.odb)
 
 $(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/inputs.sha256
 	$(call laypnr,flow/top/final.tcl,$(TOP_BUILD)/final/final.log)

@@ -1,0 +1,155 @@
+# ECO on the routed top: the last misses of the route stage, mended on the routed database.
+#
+# Two kinds of miss were left in the runs of this stage's introduction, each seen in the route
+# stage's own reports and in sign-off runs on its layout:
+# - hold delay cells in front of a memory input that stand in the free rows up to 400 um from
+#   the memory's pin, whose weak output then breaks the memory's slew limit;
+# - outputs over their load limit on the long wires that cross the partitions on TopMetal1,
+#   which the sign-off's extraction loads more than the flow's default one.
+# The router's violations, if any are left, are mended last. Only the cells and wires that
+# these touch change.
+
+source flow/common/kit.tcl
+source flow/top/corners.tcl
+source flow/top/fences.tcl
+
+set build $::env(TOP_BUILD)/eco
+set abstract $::env(ANT_ABSTRACT)
+file mkdir $build
+
+read_top_corners $abstract
+read_db $::env(TOP_BUILD)/route/route.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/prach_top.func.sdc
+set_top_wire_rc
+aim_at_signoff
+set_top_rules
+
+set block [ord::get_db_block]
+set fences [top_fences]
+set records {}
+
+# HOLD DELAY CELLS AT THE MEMORY PINS
+# A delay cell that drives one memory input is moved to that pin (the legalizer takes it to the
+# nearest free site beside the memory), so that it drives a short wire; the strong cell in
+# front of it takes the long one. Both nets are routed again.
+set moved_nets {}
+set moved 0
+foreach memory [find_macros *_mem*] {
+  foreach iterm [$memory getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {![string match sg13g2_dlygate* [[$cell getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$cell getLocation] cell_x cell_y
+    if {abs($pin_x - $cell_x) + abs($pin_y - $cell_y) < [dbu 40]} continue
+    $cell setLocation $pin_x $pin_y
+    foreach cell_iterm [$cell getITerms] {
+      set cell_net [$cell_iterm getNet]
+      if {$cell_net ne "NULL" && ![$cell_net isSpecial] && $cell_net ni $moved_nets} {
+        lappend moved_nets $cell_net
+      }
+    }
+    incr moved
+  }
+}
+puts "eco: $moved delay cells moved to the memory pins that they drive"
+lappend records "delay cells moved to memory pins: $moved"
+if {$moved > 0} {
+  global_route -start_incremental
+  join_fences $fences
+  detailed_placement
+  foreach net $moved_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/drc_moves.rpt -or_seed 1 -droute_time_limit 1200 -verbose 1
+}
+
+# LONG WIRES
+# The sign-off's extraction loads the longest wires over the partitions more than the flow's:
+# 315 fF where the flow read 290 fF on one of them, and up to 380 fF where the flow read
+# 350 fF. Load is repaired to a quarter under each limit and slew to a tenth under it, with
+# every net extracted exactly in each round: with the quick reading of the nets far from the
+# limits, a trial of this stage kept hold buffers on a path from a south-row partition to the
+# north strip that the exact reading then found 0.28 ns over its setup limit. Setup and hold
+# keep 0.05 ns in hand. The repair rounds route what they change and keep a round only where
+# it gains.
+repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.05 \
+  -design_args [list -slew_margin 10 -cap_margin 25] \
+  -extract_args [list -ext_model_file [top_extraction_rules] -exact] \
+  -route_args [list -or_seed 1 -droute_time_limit 900]
+
+# ROUTER VIOLATIONS
+# A further call of the router goes on from the routed wires. Where it leaves violations, the
+# wires of the nets that they name are taken out and those nets are routed again on their
+# global routes, up to twice. Antennas are checked after each route.
+proc report_violations {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  return [regexp -all {violation type:} $text]
+}
+
+proc report_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc route_again {build round} {
+  detailed_route -output_drc $build/drc_$round.rpt -or_seed 1 -droute_time_limit 1200 -verbose 1
+  detailed_route -check_only -output_drc $build/drc_$round.rpt
+  if {[check_antennas] > 0} {
+    repair_antennas $::kit_diode -ratio_margin 10
+    detailed_route -output_drc $build/drc_$round.rpt -or_seed 1 -droute_time_limit 900 -verbose 1
+    detailed_route -check_only -output_drc $build/drc_$round.rpt
+  }
+  set left [report_violations $build/drc_$round.rpt]
+  puts "eco: round $round leaves $left router violations"
+  return $left
+}
+
+detailed_route -check_only -output_drc $build/drc_0.rpt
+set left [report_violations $build/drc_0.rpt]
+puts "eco: $left router violations before the router's rounds"
+lappend records "router violations before its rounds: $left"
+set round 0
+set report $build/drc_0.rpt
+while {$left > 0 && $round < 3} {
+  incr round
+  if {$round > 1} {
+    set names [report_nets $report]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: round $round routes [llength $names] nets again"
+  }
+  set left [route_again $build $round]
+  set report $build/drc_$round.rpt
+  lappend records "router round $round: $left violations"
+}
+file copy -force $report $build/drc.rpt
+check_antennas -report_file $build/antenna.rpt
+
+set channel [open $build/eco.txt w]
+puts $channel [join $records "\n"]
+close $channel
+
+write_db $build/eco.odb
