@@ -86,10 +86,71 @@ repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.05 \
   -extract_args [list -ext_model_file [top_extraction_rules] -exact] \
   -route_args [list -or_seed 1 -droute_time_limit 900]
 
+# STRONGER DRIVERS
+# Read as the sign-off loads the wires over the partitions (their obstructions taken for
+# grounded metal), every buffer or inverter of drive 1 or 2 whose output carries over 85% of
+# its load limit, or over 100 fF on a path with under 0.1 ns of setup slack, takes the drive-4
+# cell of its kind, whose limit is four times higher. Such wires cross a partition with no
+# place for a repeater; the sign-off read up to 8% more load on them than the flow. The cells
+# are legalized, and their nets routed again.
+set_signoff_aim -plain -cover 0.99
+extract_parasitics -for_timing -exact -ext_model_file [top_extraction_rules]
+proc drive_4 {master} {
+  if {[regexp {^(sg13g2_(buf|inv))_(1|2)$} $master -> kind]} {
+    return ${kind}_4
+  }
+  return ""
+}
+set weak [dict create]
+set_max_capacitance 0.255 [current_design]
+with_output_to_variable report {report_check_types -max_capacitance -violators -corner slow}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)/(X|Y)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> name]} {
+    dict set weak $name load
+  }
+}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.1 -group_path_count 100 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [get_property $net capacitance] < 0.1} continue
+    dict set weak [get_full_name [get_cells -of_objects $pin]] setup
+  }
+}
+set upsized_nets {}
+set upsized 0
+global_route -start_incremental
+dict for {name why} $weak {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set stronger [drive_4 [[$inst getMaster] getName]]
+  if {$stronger eq ""} continue
+  replace_cell $name $stronger
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $upsized_nets} {
+      lappend upsized_nets $net
+    }
+  }
+  incr upsized
+}
+puts "eco: $upsized buffers and inverters take the drive-4 cell"
+lappend records "drivers of long wires made stronger: $upsized"
+join_fences $fences
+detailed_placement
+foreach net $upsized_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/drc_drivers.rpt -or_seed 1 -droute_time_limit 1200 -verbose 1
+
 # ROUTER VIOLATIONS
-# A further call of the router goes on from the routed wires. Where it leaves violations, the
-# wires of the nets that they name are taken out and those nets are routed again on their
-# global routes, up to twice. Antennas are checked after each route.
+# Antenna violations get diodes and a route first. A further call of the router goes on from
+# the routed wires. Where it leaves violations, the wires of the nets that they name are taken
+# out and those nets are routed again on their global routes, up to twice. Antennas are checked
+# after each route.
 proc report_violations {report} {
   set channel [open $report]
   set text [read $channel]
@@ -124,6 +185,11 @@ proc route_again {build round} {
 }
 
 detailed_route -check_only -output_drc $build/drc_0.rpt
+if {[check_antennas] > 0} {
+  repair_antennas $::kit_diode -ratio_margin 10
+  detailed_route -output_drc $build/drc_0.rpt -or_seed 1 -droute_time_limit 900 -verbose 1
+  detailed_route -check_only -output_drc $build/drc_0.rpt
+}
 set left [report_violations $build/drc_0.rpt]
 puts "eco: $left router violations before the router's rounds"
 lappend records "router violations before its rounds: $left"
