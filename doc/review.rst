@@ -47,11 +47,14 @@ assertions live in the RTL and fire in every run.
    * - DR-9
      - idle-to-full-load power script on the ``idle`` and ``workload`` runs
        (``make power``)
-     - 4.2% of full load on the synthesized netlists (estimate, wire-load model);
-       every unit group within its budget; not yet on the routed netlists
+     - 4.2% of full load on the synthesized netlists (estimate, wire-load model),
+       every unit group within its budget; 10.84% on the final netlists with the
+       sign-off's typical SPEF (``make power-final``), where the clock roots and
+       always-on gates take 7.69% against their 3% budget; on the final netlists the
+       script's activity check fails (see ``runs/measurements.rst``)
    * - DR-10
      - cell counts at synthesis
-     - partition 11,577 cells (plan 17,000); top 14,500 of its own at
+     - partition 11,577 cells (plan 17,000); top 14,256 of its own at
        ``OCC_RECORDS`` = 8 (plan 13,000, limit 26,000)
    * - DR-11
      - floorplan report script and the layout check in CI (channel widths, aspect

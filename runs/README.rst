@@ -92,3 +92,36 @@ um2. Each level's folder holds its pictures and the record of its runs
      - 472,891
      - shoulders hold only the memories; 0 antennas; sign-off fails on slew, slack,
        port skew, gate runs and scan-input equivalence (signoff/pending)
+   * - prach_top
+     - 446f50e, with a trial of the ECO stage
+     - routed, ECO, partial sign-off
+     - -0.113 (sign-off); +0.180 (flow)
+     - -0.219 (sign-off)
+     - +0.073 (sign-off); +0.051 (flow)
+     - 0.0% of the die above 100%
+     - 10 after the route, 4 after the ECO
+     - not recorded
+     - vias at the LEF's resistance: port skew and gate runs pass; repeaters in the
+       channels; shorts on TopMetal1 at the centre channel's edges; 4 loads over the
+       limit; not kept
+   * - prach_top
+     - 18c0661
+     - routed, ECO, partial sign-off
+     - -0.092 (sign-off); +0.166 (flow)
+     - -0.164 (sign-off)
+     - +0.080 (sign-off); +0.052 (flow)
+     - 0.2% of the die above 100%
+     - 0
+     - 460,660
+     - no cells in the channels; 5 antenna nets and 4 loads over the limit at the
+       sign-off; its whole run was stopped for the next layout
+   * - prach_top
+     - 68946d8
+     - routed, ECO, sign-off
+     - +0.114 (sign-off); +0.158 (flow)
+     - 0
+     - +0.014 (sign-off); -0.049 (flow)
+     - 0.2% of the die above 100%
+     - 0
+     - 461,511
+     - 173 long-wire drivers made stronger and antennas repaired in the ECO; sign-off in progress, 21 checks passed, none failed

@@ -83,7 +83,7 @@ gds = "build/prach_ant/final/final.gds"
 lib = { slow = "build/prach_ant/abstract/prach_ant_slow.lib", typical = "build/prach_ant/abstract/prach_ant_typical.lib", fast = "build/prach_ant/abstract/prach_ant_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_ant*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and linked into chains after global placement"
+reason = "the scan flip-flops are swapped in after the floorplan and linked into chains after global placement, through the partitions' own chains, whose scan inputs the stitching joins to the top's chains; in functional mode, with scan_en low, a partition's scan inputs are read by nothing"

@@ -3,7 +3,8 @@ Top prach_top: routed layout
 
 The top runs from its synthesized netlist to GDS through the stages of ``flow/top/``
 (``make gds-top``; pictures by ``make picture-top``), on the partition's abstract and layout from
-its own flow, with fixed seeds and four threads. The sign-off run is
+its own flow, with fixed seeds and four threads: floorplan, grid, scan, place, clock tree, global
+route, detailed route, ECO on the routed database, and fill with the GDS. The sign-off run is
 ``signoff run signoff/prach_top.toml --record --out build/signoff/prach_top.full``, after the
 partition's run on the same GDS and RTL. ``make signoff`` does all of it from a clean checkout:
 both levels to GDS, both sign-off runs (partition first), then the project's own measurements.
@@ -11,47 +12,17 @@ both levels to GDS, both sign-off runs (partition first), then the project's own
 Verdict
 -------
 
-The top's sign-off run (``signoff run signoff/prach_top.toml --record --out
-build/signoff/prach_top.full``, started at 17:22 after the partition's run had passed again on
-the same GDS and RTL, 7.5 minutes) had not ended when this record was written (18:37): routing,
-ir, lvs, drc, rtl, mutants and levels were still running, DRC not yet started. Of the 24 checks
-that had ended, 17 passed, 5 failed and 2 had nothing to judge (frozen, rebuilt); each failing
-item stands in ``signoff/pending`` with its figure and reason, so the verdict can be no better
-than ``SIGNOFF OPEN``.
-``runs/prach_top/signoff.txt`` holds the lines as printed.
-
-Failed:
-
-- electrical: 50 pins over their slew limit at the slow corner (worst u_prof1_mem A_BM[37],
-  1.712 ns against 0.595), all of them constant inputs of the profile memories (A_BM tied
-  high, A_BIST_BM and A_BIST_DIN tied low in the wrapper), driven over up to 1.4 mm by
-  repeaters of the constant that stand in the free rows of the shoulders. The place stage
-  runs repair_design before repair_tie_fanout, which is the likely way the constant nets were
-  buffered as large nets; the flow's timer gives constant nets no slew, so no later repair saw
-  them. Two outputs are 0.5% and 4.6% over their load limit.
-- slack: setup -0.572 ns at the slow corner on three bits of the occasion offer to u_ant3;
-  hold -0.019 ns at the fast corner on six endpoints. The flow timed the same paths at
-  +0.124 ns and +0.036 ns: it reads wires at nominal capacitance, while the sign-off takes
-  1.12 times it at the slow corner and 0.88 times it at the fast one.
-- clocks: port skew 0.720 ns against 0.5 at the slow corner: the bin port registers of
-  antenna 2, at the far end of the south strip, are clocked 0.72 ns before the mean of the
-  port registers. The tree is balanced on the placement's estimates and not again on the
-  routed clock wires.
-- gatesim: every test on the synthesized and on the final netlist stops at [4000] on the
-  partition's own assertion ant_ingest.sv:806 (an occasion accepted while one is held) in
-  u_ant0. The RTL bench passes in the same run and the partition's gate-level runs pass in its
-  own; since the synthesized netlist fails the same way, the layout is not the cause. Not
-  found; it is for the owners of the top's RTL and synthesis.
-- equiv: 8 of 916 partition inputs differ from the synthesized netlist, the scan_in[0] and
-  scan_in[1] of each partition, which the scan stitching joins to the top's chains after
-  synthesis; ``[[inserted]]`` in ``signoff/prach_top.toml`` names only the top's own scan
-  ports.
-
-Passed: lock, design, size, structure, bench, placement, crossings, grid, antenna, parasitics,
-corners, macros, coverage, exceptions, constrained, sdc, power.
+The top's sign-off run on the layout of commit 68946d8 (``signoff run signoff/prach_top.toml
+--record --out build/signoff/prach_top.full``, started at 00:23 after the partition's run had
+passed at 23:44 on the same partition GDS and the same RTL) had passed 21 checks, with none failed, when these records were written (01:01), and was still running: mutants, gatesim, routing, power, ir, drc, lvs, levels, goals, faults, record.
+``runs/prach_top/signoff.txt`` holds the lines as printed. ``signoff/pending`` is empty: every
+check that had ended passed.
 
 Figures
 -------
+
+Layout of commit 68946d8 (``make gds-top``). Its stages up to the route are those of commit
+18c0661, whose layout came out the same in two runs of the flow from the floorplan.
 
 =====================================  ==========================================
 Die                                    2,390.88 x 2,392.74 um, aspect 0.999 (width over
@@ -59,151 +30,107 @@ Die                                    2,390.88 x 2,392.74 um, aspect 0.999 (wid
 North strip, south strip               245.70 um and 151.20 um tall
 Shoulders                              276.00 um wide, each with an upright profile
                                        memory and its capture column
-Channels between the partitions        39.84 um (x), 37.80 um (y)
-Standard cells after routing           25,823 without fillers, 472,891 um2
-Antenna cells at the partition pins    714, before global routing
-Global routes                          2,119 gcell edges over the reduced capacity by
-                                       2,547 tracks, none over the real tracks; 0.2% of
-                                       the die above 100%, the tightest place 122%
-Router violations, antennas            0, 0 (the router's own check and check_antennas)
-Routed timing in the flow              setup +0.124 ns at the slow corner (TNS 0), hold
-                                       +0.036 ns at the fast corner (TNS 0), on the flow's
-                                       extraction at nominal capacitance
-Pins over limits in the flow           0 (the sign-off finds 52, see above)
-Time, floorplan to GDS                 23 minutes (detailed route 20 minutes, repair on
-                                       extracted wires 2.5 minutes)
+Channels between the partitions        39.84 um (x), 37.80 um (y), with no cells
+Standard cells after routing           25,512 without fillers, 461,511 um2
+Global routes                          3,425 gcell edges over the reduced capacity by
+                                       4,083 tracks, none over the real tracks; 0.2% of
+                                       the die above 100%, the tightest place 133%
+Router violations, antennas            0 after the route stage; 0 and 0 after the ECO
+ECO                                    1 hold delay cell moved to its memory pin, load and
+                                       slew repair in 5 rounds, 173 buffers and inverters
+                                       given the drive-4 cell
+Routed timing in the flow              setup +0.158 ns at the slow corner (TNS 0), hold
+                                       -0.049 ns at the fast corner on one endpoint
+                                       (``g_antenna[1].u_bin_port.bin_data[26]`` into
+                                       ``u_ant1``), on the flow's extraction with the
+                                       partitions' obstructions read as grounded metal;
+                                       the sign-off reads hold +0.014 ns there
+Clock arrival at the port registers    2.46 to 2.71 ns (bin ports, descriptor decoder,
+                                       report queue; slow corner, flow's extraction, layout
+                                       of 18c0661), against 2.17 to 3.28 ns at the
+                                       previous sign-off
+Time, floorplan to GDS                 about 30 minutes: floorplan to global routes 1,
+                                       route stage 14, ECO and fill 14
 =====================================  ==========================================
-
-Worst paths
------------
-
-From the sign-off's timing on its own extraction, which takes 1.12 times the nominal wire
-capacitance at the slow corner and 0.88 times it at the fast one; the flow's own figures, on
-nominal capacitance, follow in brackets.
-
-Setup (func, slow): ``u_table.g_announce[3].offer_tag[1]`` to ``u_ant3/occ_tag[1]``,
--0.572 ns (+0.124 ns in the flow): the occasion offer of partition 3 leaves the table in the
-north strip and crosses both rows of partitions on TopMetal1, about 2 mm, to the pins of u_ant3
-on its south edge, through a chain of eight buf_1 repeaters, the last of which drives 268 fF.
-The next ones are the offer's ``offer_floor`` bits into the same partition. 3 of 8,336
-endpoints miss, by 1.169 ns in all.
-
-Hold (func and shift, fast): ``u_ant1/det_mismatch`` to ``u_gate.entry1[11]``, -0.019 ns
-(+0.036 ns in the flow); 6 endpoints miss, by 0.084 ns in all. In the flow the worst hold path
-is ``bin0_data[23]`` to ``g_antenna[0].u_bin_port.entry1[23]`` (+0.036 ns).
 
 What changed, and why
 ---------------------
 
-The routed top of the last commit left 92 router violations, 228 antenna nets and 19 pins over
-their slew limits. Read by place and layer, they came from three causes.
+The sign-off of the previous layout (commit c1d9eef) failed on five checks. Each was traced to
+its cause before the next run.
 
-- The shoulders beside the north-row partitions were crowded north to south. The router's
-  shorts lay on Metal5 and TopMetal1 at the edges of the north-row partitions and at the
-  bottom corners of the memories, and the global routes' overflow was almost all vertical in
-  those shoulders (7,305 tracks in the east one, 5,160 in the west one, of 13,846 over the
-  die). The north fence took in the shoulders below the memories, where search, table and
-  reset logic then stood, and every wire from there to the north strip climbed the capture
-  column beside the memory, which the memory's own buses already fill. The pin fields of the
-  partitions were not crowded (1 to 3 tracks over the reduced capacity, on a few gcells).
-- The memories' TopMetal1 straps stood every 15.12 um, twelve or thirteen a memory, and with
-  their stacked vias took most of the shoulder's second north-south layer and of Metal5 over
-  the memories; the router named the wires over u_prof1_mem as the most crowded.
-- The detailed route was stopped by its 40-minute limit at 94 violations, after it had moved
-  between 76 and 108 for its last ten minutes, and the router's own cure of antenna violations,
-  which comes at the end of a route, was never reached.
+- Clock skew at the port registers (0.72 ns against 0.5). The platform's wire file sets every
+  via to 2 ohm, a tenth of the 20 ohm that the technology LEF gives Via1 to Via4; the database
+  keeps that value, so every estimate and extraction of the flow read the clock tree's vias at
+  a tenth of their resistance. The tree was balanced on those estimates; on the routed wires
+  the flow then saw the south strip 0.55 ns early, where the sign-off saw 0.72 ns. Every stage
+  of the top now sets the LEF's cut resistances again (``flow/top/corners.tcl``, read from the
+  LEF by query), and the tree built on those estimates stays within 0.24 ns on the routed
+  wires. ``repair_clock_tree`` on the global and the detailed routes changed nothing: the tree
+  counts the partitions' clock pins, which it reaches earlier on purpose, as skew.
+- Slew on the constant inputs of the profile memories (50 pins). Synthesis leaves one tie
+  cell for each value, whose net reaches all fourteen memories' fixed inputs; repair then
+  buffered that net across the die before the tie cells were split. The tie cells are now
+  split first, before any repair (``flow/top/place.tcl``).
+- Setup and hold at the sign-off. The flow now aims its timing at a sign-off by tables on
+  extracted wires (``set_signoff_aim -plain``), keeps 0.05 ns of hold in every repair, and
+  repairs the routed wires with 0.15 ns of setup and a sixth of each slew and load limit in
+  hand (``flow/top/route.tcl``).
+- The gate runs. The partitions' checks were held off only by the partition's own reset stage,
+  which a random start leaves out of reset; the RTL now takes the partitions into reset at the
+  first edge that samples ``rst_n`` low, and holds their checks off while their ``rst_n`` is
+  low (post-freeze change, see the README).
+- The equivalence of the partitions' scan inputs, which the stitching rewires: ``[[inserted]]``
+  now holds ``u_ant*/scan_in*`` at 0, since nothing reads them in functional mode.
 
-The memory input slews (u_prof1_mem A_ADDR up to 1.44 ns) were on wires that run the length of
-the capture column; in the trial runs of this change the same misses came from hold buffers in
-front of the memory inputs that stand in the free rows below the memory, up to 800 um from the
-pins. Global routing had no slew repair, and the repairs after routing did not reach them.
+Two changes came from the first run with these fixes:
 
-========================================  ====================  ====================
-Item                                      Before (fcbbcba)      After
-========================================  ====================  ====================
-Die                                       2,345.76 x 2,347.38   2,390.88 x 2,392.74
-North strip                               200.34 um             245.70 um
-Shoulders                                 253.44 um             276.00 um
-Memory TopMetal1 straps                   every 15.12 um        every 37.8 um
-Global routes: edges over reduced cap.    5,368 (14,549 tr.)    2,119 (2,547 tr.)
-Global routes: die above 100%, tightest   2.3%, 137%            0.2%, 122%
-Setup at global routes, after repair      -0.790 ns             +0.793 ns
-Detailed route                            stopped at 40 min,    closed in 20 min
-                                          94 violations
-Router violations at the end              92                    0
-check_antennas (nets, pins)               228, 238              0, 0
-Routed setup WNS (TNS), slow, flow        -0.246 (-0.584) ns    +0.124 (0) ns
-Routed hold WNS, fast, flow               +0.033 ns             +0.036 ns
-Pins over slew limits, flow               19 (worst 1.44 ns)    0
-Setup, hold and slew at sign-off          not run               -0.572 ns, -0.019 ns,
-                                                                50 constant pins
-========================================  ====================  ====================
+- The route stage left 10 shorts on TopMetal1 at the edges of the centre channel, beside the
+  partitions' pins, where repeaters in the channel took via stacks down from TopMetal1; three
+  more rounds of the router and two rounds of routing the named nets again left 4. With hard
+  blockages over both channels (``flow/top/floorplan.tcl``), the wires between the strips come
+  down only in the strips, and the route closed with 0 violations.
+- An ECO stage on the routed database (``flow/top/eco.tcl``, ``make eco-top``): a hold delay
+  cell that drives a memory input 400 um from the pin is moved to the pin (one memory input
+  over its slew limit at the sign-off); slew and load are repaired to a tenth and a quarter
+  under each limit on exact extraction, with 0.05 ns of setup and hold in hand; router
+  violations, if any are left, are mended last.
 
-The RTL also changed between the two runs (the pair stream captured on the north side, peak
-updates off the clock gate enables, a decision register copy for each partition, and those of
-partitions 2 and 3 in the south strip), which took the two failing setup paths of the old run
-away; the layout changes below took the routing, the antennas and the slews.
-
-Changes in ``flow/top/``:
-
-- ``floorplan.tcl``: the north strip alone holds the north logic at 55%, without counting the
-  shoulders' rows, so it deepens from 200 to 246 um, and the shoulders widen with it to keep the
-  die square (aspect 0.999).
-- ``place.tcl``: the north fence is the north strip alone; the shoulders hold only the memories,
-  their capture columns and the free rows for port and repair buffers.
-- ``grid.tcl``: five TopMetal1 straps a memory (pitch 37.8 um, half the strip grid's), in place
-  of thirteen.
-- ``groute.tcl``: on the global routes, slew and load are repaired with 30% and 20% of each
-  limit in hand before the timing repair, since detailed routing lengthens the long wires.
-- ``route.tcl``: a route limit of 50 minutes, with 10 minutes of it left after the router's
-  antenna cure; what that cure leaves gets diodes and is routed again (not needed in this run:
-  the route closed in 20 minutes and its cure left no violation). Only a comment of this file
-  changed after the run, so the next ``make gds-top`` routes again, to the same result.
-- ``top.mk``: the routed picture leaves out fillers and supply straps.
+The sign-off of that layout (commit 18c0661; run stopped after its antenna check, then the
+quick checks below) still found 5 antenna nets, 4 outputs over their load limit (worst 324 fF
+against 300) and -0.092 ns of setup on 2 endpoints, all on wires that cross a north-row
+partition on TopMetal1, where no repeater can stand. The ECO stage of commit 68946d8 therefore
+also repairs antennas whether or not the router left violations, and gives the drive-4 cell to
+every buffer or inverter of drive 1 or 2 whose output carries over 85% of its load limit (with
+the partitions' obstructions read as grounded metal, which reads the longest of these wires
+above the sign-off), or over 100 fF on a path with under 0.1 ns of setup slack. A sign-off run
+of the antenna, electrical, slack, clock and routing checks on its layout passed all five:
+setup +0.114 ns, hold +0.014 ns.
 
 Tried and not kept
 ------------------
 
-Each judged at global route, 50 seconds a try from the floorplan, in scratch folders:
+Each judged by a sign-off run of the slack, electrical, clock and routing checks on its layout
+(2 to 4 minutes; with antennas 9 minutes), in scratch folders:
 
-- Cells over a memory joining its capture fence, and the capture fences removed after the
-  capture registers are fixed: the hold buffers still went below the memories (the repair puts
-  them in the nearest free row itself), and without fences the legalizer moved cells up to
-  935 um (setup -0.70 ns, hold -0.69 ns at global routes).
-- Moving the buffer chains in front of the memory inputs back to the pins: 1,076 buffers moved,
-  and their inputs then broke the slew limits (3.7 ns). The slew repair on the global routes
-  removed the misses that the flow's timer sees without moving them.
-- Hard placement blockages over both channels: the crossing wires then run over the
-  partitions on TopMetal1 without repeaters in the channels. It routed to 0 violations in 6
-  minutes of detailed routing (20 in the kept run), setup +0.19 and hold +0.045 ns, but left
-  2 antenna nets and 3 pins over their limits; worth taking up for the next change.
+- Repeaters allowed in the channels, with the ECO stage's router rounds: 4 shorts left, setup
+  -0.113 ns on the offer of partition 2, four outputs over their load limit.
+- A flow-only slew target of 0.75 ns on every net in the ECO: 761 nets to repair, most rounds
+  undone for routing, and the load misses were not reached.
+- The partitions' obstructions read as grounded metal in the ECO's extraction
+  (``set_signoff_aim -cover 0.99``): the load misses were mended, but the hold repair on that
+  reading put delay cells on a path from partition 2 to the gate that the exact reading found
+  0.28 ns over its setup limit (sign-off -0.436 ns).
 
-Not changed:
+What is open
+------------
 
-- The partition's pins: they sit in 54 um of its north edge beside the centre channel, and
-  spreading them over more of the half-edge was proposed. The global routes show no crowding
-  there that decides the route (before and after, the pin fields have a few gcells at 1 to 3
-  tracks over the reduced capacity, against thousands in the shoulders before), and spreading
-  would put most of the pins above the partition's ingest memory, whose wires to the logic
-  column would then share the partition's 20 um band between its edge and that memory.
-  ``flow/ant/floorplan.tcl`` is unchanged, and the partition's flow was not rerun; its
-  sign-off was run again on the current tree, for the top's levels check, and passed.
-
-What was not run
-----------------
-
-- The end of the top's sign-off run (routing, ir, lvs, drc, rtl, mutants, levels); it was
-  left running, and writes its verdict to ``build/signoff/prach_top.full/report.json``.
-- A second layout run with the fixes that the failures point to: repair_tie_fanout before
-  repair_design in the place stage (tie cells at the memory pins, no repeaters of constants);
-  the sign-off's capacitance scale at each corner in the flow's estimates and extraction, or
-  set_signoff_aim, so that repair aims at the sign-off's slack; a stronger repeater chain for
-  the offers to the south-row partitions; repair_clock_tree on the routed clock wires; the
-  partitions' scan inputs under ``[[inserted]]``.
-- ``make signoff`` was started from a clean copy of the working tree at 17:25: both levels
-  reached GDS in 22 minutes (the partition under a minute of that), the partition's sign-off
-  took 7.5 minutes, and the top's sign-off and the measurements had not ended at 18:37; the
-  top's sign-off alone runs over an hour. The clean copy gave the same layout (setup +0.124 ns,
-  hold +0.036 ns in the flow), so the flow repeats itself.
-- measure-flat, measure-scan, measure-em, measure-em-top and power-final: they need the top's
-  sign-off folder and were not run on this layout.
+- the top's whole run had not ended when this was written; the checks still running were mutants, gatesim, routing, power, ir, drc, lvs, levels, goals, faults, record. Its verdict is written to ``build/signoff/prach_top.full/report.json``.
+- The ECO stage's flow reading of hold (-0.049 ns on one path into ``u_ant1``) is more
+  pessimistic than the sign-off's (+0.014 ns there), since it keeps the partitions'
+  obstructions as grounded metal, which takes load off early wires.
+- The registers behind the gate's send clock gate are clocked 1.6 ns after the mean of the
+  top's registers (``runs/measurements.rst``); hold buffers on the paths into that branch cost
+  setup on the path from ``u_ant2/go_ready``, which a trial of the ECO stage broke.
+- ``repair_clock_tree`` in the global-route and route stages changes nothing on this tree;
+  it stays in the scripts, and the balance comes from the via resistances.
