@@ -14,7 +14,7 @@ Verdict
 
 The top's sign-off run on the layout of commit 68946d8 (``signoff run signoff/prach_top.toml
 --record --out build/signoff/prach_top.full``, started at 00:23 after the partition's run had
-passed at 23:44 on the same partition GDS and the same RTL) had passed 21 checks, with none failed, when these records were written (01:01), and was still running: mutants, gatesim, routing, power, ir, drc, lvs, levels, goals, faults, record.
+passed at 23:44 on the same partition GDS and the same RTL) had passed 22 checks, with none failed, when these records were written (01:35), and was still running: mutants, routing, power, ir, drc, lvs, levels, goals, faults, record.
 ``runs/prach_top/signoff.txt`` holds the lines as printed. ``signoff/pending`` is empty: every
 check that had ended passed.
 
@@ -125,7 +125,7 @@ Each judged by a sign-off run of the slack, electrical, clock and routing checks
 What is open
 ------------
 
-- the top's whole run had not ended when this was written; the checks still running were mutants, gatesim, routing, power, ir, drc, lvs, levels, goals, faults, record. Its verdict is written to ``build/signoff/prach_top.full/report.json``.
+- the top's whole run had not ended when this was written; the checks still running were mutants, routing, power, ir, drc, lvs, levels, goals, faults, record. Its verdict is written to ``build/signoff/prach_top.full/report.json``.
 - The ECO stage's flow reading of hold (-0.049 ns on one path into ``u_ant1``) is more
   pessimistic than the sign-off's (+0.014 ns there), since it keeps the partitions'
   obstructions as grounded metal, which takes load off early wires.
