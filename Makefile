@@ -55,6 +55,11 @@ ci: bench equiv-ant early abstract-ant check-layout
 
 # MEASUREMENTS of the routed levels besides those in tools/flow.mk
 
+# Flat timing runs in OpenSTA, whose port-budget helpers are those of the sign-off's timing
+# sessions (the layout tool gets a different version of them). The ROUTER setting in
+# tools/flow.mk is no longer read.
+export FLAT_TIMER := $(STA) -no_init -no_splash -exit
+
 # Power of the routed levels: the bench's idle and workload runs on the final netlists, with the
 # extracted wires of the typical corner from both sign-off runs
 power-final:

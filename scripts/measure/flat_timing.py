@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Flat timing of the routed levels at every mode and corner, one router session each.
+"""Flat timing of the routed levels at every mode and corner, one timer session each.
 
-Runs scripts/measure/flat_timing.tcl in the router (command in $ROUTER, set by tools/flow.mk) once for each mode and corner, at
-most four sessions at a time, and prints one table. Exits 1 when a session fails (negative
+Runs scripts/measure/flat_timing.tcl in the timer (OpenSTA; command in $FLAT_TIMER, set by the
+Makefile) once for each mode and corner, at most four sessions at a time, and prints one table. Exits 1 when a session fails (negative
 slack, a missing file, drivers without parasitics above the limit, any error) or when the
 partition alone differs from the sign-off's slack by more than the tolerance.
 
@@ -71,7 +71,7 @@ def run_session(arguments, mode, corner, out):
         environment["FLAT_TOP_NETLIST"] = arguments.top_netlist
         environment["FLAT_TOP_SPEF"] = str(corner_spef(arguments.top_spef, corner, out))
     full_environment = dict(os.environ, **environment)
-    command = os.environ["ROUTER"].split() + [str(SCRIPT)]
+    command = os.environ["FLAT_TIMER"].split() + [str(SCRIPT)]
     with open(folder / "session.log", "w") as log:
         finished = subprocess.run(command, env=full_environment, stdout=log, stderr=subprocess.STDOUT)
     figures = {}
@@ -90,7 +90,7 @@ def run_session(arguments, mode, corner, out):
             message = line.partition(": ")[2]
     if finished.returncode != 0:
         verdict = "FAIL"
-        message = message or f"router exited with {finished.returncode}"
+        message = message or f"timer exited with {finished.returncode}"
     return mode, corner, verdict, message, figures
 
 

@@ -67,6 +67,62 @@ proc partition_instances {} {
     return $found
 }
 
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival in the
+# sign-off's helpers, which the SDC sources). In the level's own sign-off session the helpers
+# leave out the SRAMs and the hardened partitions, which that session knows as blocks. This
+# timer has no layout database, so the helpers would count the SRAMs and, in the flat top, the
+# partitions' registers too, and choose another reference than the sign-off. The SDC is
+# therefore read with one step added after the helpers: their register list drops the clock
+# pins of SRAMs and of cells inside a partition instance. The helpers themselves are unchanged.
+proc source_constraints {sdc design instances} {
+    set helpers "source /opt/signoff/sdc.tcl"
+    set text [read [set channel [open $sdc]]]
+    close $channel
+    set lines [split $text "\n"]
+    set found [lsearch -all -exact $lines $helpers]
+    if {[llength $found] != 1} {
+        error "$sdc: expected one line '$helpers', found [llength $found]"
+    }
+    set ::flat_skipped_cells $::sram_names
+    set ::flat_skipped_prefixes [lmap instance $instances {string cat $instance /}]
+    set lines [linsert $lines [expr {[lindex $found 0] + 1}] skip_blocks_in_arrival]
+    uplevel #0 [join $lines "\n"]
+    set ::flat_reference [lsort [array names ::clock_arrival::chosen]]
+}
+
+# Drops the SRAMs' and the partitions' clock pins from the helpers' register list (see above)
+proc skip_blocks_in_arrival {} {
+    if {[info commands ::clock_arrival::latencies] eq ""} {
+        error "the sign-off's helpers define no ::clock_arrival::latencies"
+    }
+    if {[info commands ::clock_arrival::latencies_of_all] ne ""} {
+        rename ::clock_arrival::latencies_of_all ""
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_of_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set all [latencies_of_all [concat $skip $::flat_skipped_cells]]
+        set kept {}
+        dict for {clock pins} $all {
+            dict for {pin corners} $pins {
+                set name [sta::get_full_name $pin]
+                set inside 0
+                foreach prefix $::flat_skipped_prefixes {
+                    if {[string match $prefix* $name]} {
+                        set inside 1
+                    }
+                }
+                if {!$inside} {
+                    dict set kept $clock $pin $corners
+                }
+            }
+        }
+        if {![dict size $kept]} {
+            error "no register is left to measure the mean clock arrival from"
+        }
+        return $kept
+    }
+}
+
 proc read_parasitics {top_spef ant_spef instances} {
     if {$top_spef eq ""} {
         read_spef $ant_spef
@@ -81,8 +137,9 @@ proc read_parasitics {top_spef ant_spef instances} {
 # A driver counts when its net has a load: outputs left open (Q_N, unread SRAM bits) and
 # leftover buffers have no wire to annotate.
 proc loaded {pin} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    # The pin's own net; an output that drives nothing has none
+    set net [$pin net]
+    if {$net eq "NULL"} {
         return 0
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -144,22 +201,26 @@ proc annotation {file} {
 # Worst slack of the paths through a set of pins, and the path itself in a report
 proc worst_through {pins delay file} {
     set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    # The slack is read before the report, which frees the paths found here
+    set slack ""
+    if {[llength $paths]} {
+        set slack [expr {[get_property [lindex $paths 0] slack]}]
+    }
     report_checks -through $pins -path_delay $delay -group_path_count 3 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 > $file
-    if {![llength $paths]} {
-        return ""
-    }
-    return [expr {[get_property [lindex $paths 0] slack]}]
+    return $slack
 }
 
 proc worst_between {from to delay file} {
     set paths [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    # The slack is read before the report, which frees the paths found here
+    set slack ""
+    if {[llength $paths]} {
+        set slack [expr {[get_property [lindex $paths 0] slack]}]
+    }
     report_checks -from $from -to $to -path_delay $delay -group_path_count 3 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 > $file
-    if {![llength $paths]} {
-        return ""
-    }
-    return [expr {[get_property [lindex $paths 0] slack]}]
+    return $slack
 }
 
 # Arrival of the rising clock edge at a clock pin, early and late, as the timer reports it
@@ -286,7 +347,7 @@ if {[catch {
     # arrival, and again after them, so that the loads that the constraints set reach every net.
     read_parasitics $top_spef $ant_spef $instances
     set ::clock_tree_built 1
-    source $sdc
+    source_constraints $sdc $design $instances
     foreach clock [all_clocks] {
         set_propagated_clock $clock
     }
@@ -357,6 +418,7 @@ if {[catch {
     puts $channel "mode $mode"
     puts $channel "corner $corner"
     puts $channel "partitions [llength $instances]"
+    puts $channel "reference [join $::flat_reference { }]"
     puts $channel "setup [figure $setup]"
     puts $channel "hold [figure $hold]"
     puts $channel "into_setup [figure $into_setup]"

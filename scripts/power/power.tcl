@@ -268,7 +268,9 @@ proc cell_group {name} {
 }
 
 # ACTIVITY CHECK
-# Outputs that the activity file must cover: registers, clock gates and the top's inputs. The
+# Outputs that the activity file must cover: registers, clock gates and the top's inputs, where
+# they drive a net: the scan flip-flops' inverted outputs and the spare flip-flops' outputs drive
+# none, and a simulation records no value there. The
 # analysis takes no activity on SRAM outputs (it reports them unknown even when annotated), so
 # they are left out of the check; the registers that capture them are annotated.
 proc annotation_share {} {
@@ -288,6 +290,9 @@ proc annotation_share {} {
         lappend sources [sta::get_port_pin $port]
     }
     foreach pin [lsort -unique $sources] {
+        if {[$pin net] eq "NULL"} {
+            continue
+        }
         set origin [lindex [get_property $pin activity] 2]
         if {$origin eq "constant"} {
             continue
