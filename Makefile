@@ -8,6 +8,7 @@ include tools/flow.mk
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
 .PHONY: measure-flat-ant measure-flat measure-scan measure-em measure-em-top equiv-ant-final signoff power-final
+.PHONY: measure-antenna
 
 all: abstract-ant synth-top
 
@@ -33,7 +34,8 @@ signoff-ant: $(ANT)/final/final.odb
 # The whole sign-off from a clean checkout: the partition to GDS and its views, the top to GDS
 # on them, the partition's sign-off, then the top's, which needs the partition's run to have
 # passed on the same GDS and RTL, and last the project's own measurements on the signed-off
-# layouts: flat timing of both levels, the scan chain flush, current density and power.
+# layouts: flat timing of both levels, the scan chain flush, current density, antennas in the
+# merged GDS and power.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) final-ant
@@ -42,7 +44,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/prach_ant.toml --record --out $(ANT_SIGNOFF) || status=1; \
 	$(SIGNOFF) run signoff/prach_top.toml --record --out $(TOP_SIGNOFF) || status=1; \
-	$(MAKE) -k measure-flat-ant measure-flat measure-scan measure-em measure-em-top power-final || status=1; \
+	$(MAKE) -k measure-flat-ant measure-flat measure-scan measure-em measure-em-top measure-antenna power-final || status=1; \
 	exit $$status
 
 # Constraints of both levels held to their limits before routing
@@ -75,6 +77,12 @@ measure-em-top:
 	python3 scripts/measure/em_check.py --def $(TOP_SIGNOFF)/layout/final.def --ir $(TOP_SIGNOFF)/ir \
 	  --spef $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef --lib $(ANT)/abstract/prach_ant_slow.lib \
 	  --macro-lef $(ANT)/abstract/prach_ant.lef --out build/measure/em_top
+
+# Antennas in each level's merged GDS, with the kit's antenna deck made stricter (no credit for a
+# diode that only a higher metal joins). The top's takes about ten minutes.
+measure-antenna:
+	python3 scripts/measure/antenna_strict.py --gds $(ANT)/final/final.gds --top prach_ant --out build/measure/antenna_ant
+	python3 scripts/measure/antenna_strict.py --gds $(TOP)/final/final.gds --top prach_top --out build/measure/antenna_top
 
 clean-ant:
 	rm -rf $(ANT)

@@ -6,7 +6,7 @@ two levels, the scan chain flush, current density, clock insertion delay per lev
 idle power ratio. Every script exits non-zero on a fault. The runs below were made on the
 layouts of commit 68946d8 (the partition's layout is unchanged since 5c8922e), by the ``make``
 targets named: flat timing and power on 2026-12-21 between 01:44 and 02:05 with the scripts of
-commit 735e6c6, the scan flush and the partition's current density between 2026-12-20 23:58
+commit 735e6c6, the antenna check between 02:28 and 02:41, the scan flush and the partition's current density between 2026-12-20 23:58
 and 2026-12-21 00:48.
 
 Inputs
@@ -50,6 +50,11 @@ Script (target)        Build                           Figures                  
                                                        TopVia1 0.024, Metal4 (SRAM pins) 0.010;
                                                        signal bound: Metal1 0.456, Metal2-5 and
                                                        Via1-4 0.182
+``antenna_strict.py``  each level's merged GDS         partition: 0 markers; top (with the four        PASS
+(``measure-antenna``)  (``final.gds``), the kit's      partitions' layouts merged): 0 markers, on
+                       antenna deck without credit     every layer's single and cumulative ratio
+                       for a diode that only a higher
+                       metal joins
 ``power.tcl``          final netlists of both levels   idle 6.211 mW against full load 57.298 mW of    PASS
 (``power-final``)      with the sign-off's typical     standard-cell power: 10.84% (limit 15%).
                        SPEF, activity from the         Activity on 100.0% of the driven register,
@@ -82,6 +87,8 @@ Shown failing on bad input
 - ``scan_flush.py``: a copy of the partition's netlist with two scan inputs swapped within one
   chain (157 flip-flops cut off into a loop, exit 1), and with two swapped between the chains
   (58 of 100 bits wrong on each chain, exit 1).
+- ``antenna_strict.py``: ``tests/cases/antenna_plate.py``'s GDS, one inverter whose input
+  carries a Metal1 plate of 200 um2 (14 markers, Metal1 to TopMetal2 cumulative, exit 1).
 - ``em_check.py``: the drop analysis's currents times 20 (Metal1 rail at 2.70 of its limit,
   exit 1).
 - ``power.tcl``: the final netlists with a limit of 10% (``idle power is 10.84% of full load,
