@@ -1,6 +1,9 @@
 # Top level prach_top: the implementation's part of the sign-off.
 include = "signoff/prach_top.limits.toml"
 design = "design.json"
+# The top is 5.7 mm2 with four partitions merged into its GDS: its decks run longer than the
+# tool's default time-outs allow, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/prach_top/synth/synth.v"
