@@ -112,8 +112,8 @@ Known differences and what was not run
 - The clock roots and always-on gates take 7.69% of full load in idle against their 3%
   budget in the specification; the total stays within 15%. The script reports the group as
   over budget and judges only the total.
-- The top's current density: not run (the sign-off's drop analysis of the top was not yet
-  written).
+- The top's current density: not run. It reads the drop analysis of the top's sign-off run,
+  which had not ended (``runs/prach_top/implementation.rst``).
 - Current density uses the sign-off's drop analysis at its power corner (typical), not the
   fast corner's currents. Signal wires get a bound (every net switching twice a cycle at
   120 MHz and 1.32 V), not a per-segment analysis; the LEF gives no ACCURRENTDENSITY.

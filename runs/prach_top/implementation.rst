@@ -12,11 +12,20 @@ both levels to GDS, both sign-off runs (partition first), then the project's own
 Verdict
 -------
 
-The top's sign-off run on the layout of commit 68946d8 (``signoff run signoff/prach_top.toml
---record --out build/signoff/prach_top.full``, started at 00:23 after the partition's run had
-passed at 23:44 on the same partition GDS and the same RTL) had passed 22 checks, with none failed, when these records were written (01:35), and was still running: mutants, routing, power, ir, drc, lvs, levels, goals, faults, record.
-``runs/prach_top/signoff.txt`` holds the lines as printed. ``signoff/pending`` is empty: every
-check that had ended passed.
+No verdict yet. The top's whole sign-off run on the layout of commit 68946d8 (``signoff run
+signoff/prach_top.toml --record -j 8 --out build/signoff/prach_top.full``, started 2026-12-21
+01:40, after the partition's run had passed at 2026-12-20 23:44 on the same partition GDS and
+the same RTL) had passed 21 checks, with none failed, at 07:00, and had not ended: macros,
+mutants, routing, power, ir, drc, lvs and levels were still running. A second run of those
+checks alone (``--only``, ``--out build/signoff/prach_top.rest``, from 04:57) passed macros and
+had not ended either. The gate runs took 70 minutes; after them the process used about one
+core, in the tool's own processing of the layout: the DRC's preparation of the merged layout
+(a merge of layout regions, as its stack showed) had run for over four hours, while the
+routing and LVS checks sat in their own layout processing in the same process. Its memory
+rose to 48 GB, the machine's whole memory, and 64 GB of swap were added during the run. ``runs/prach_top/signoff.txt`` holds the
+lines as printed. ``signoff/pending`` is empty: every check that has ended passed.
+``signoff/prach_top.toml`` now sets ``patience = 3``, so that the decks are not cut off at the
+default time-outs of the next run.
 
 Figures
 -------
@@ -125,7 +134,9 @@ Each judged by a sign-off run of the slack, electrical, clock and routing checks
 What is open
 ------------
 
-- the top's whole run had not ended when this was written; the checks still running were mutants, routing, power, ir, drc, lvs, levels, goals, faults, record. Its verdict is written to ``build/signoff/prach_top.full/report.json``.
+- The top's verdict: its whole run needs more than one working session on this machine, and
+  has to be started at the start of one. Its current density waits for that run's drop
+  analysis.
 - The ECO stage's flow reading of hold (-0.049 ns on one path into ``u_ant1``) is more
   pessimistic than the sign-off's (+0.014 ns there), since it keeps the partitions'
   obstructions as grounded metal, which takes load off early wires.
