@@ -15,7 +15,7 @@ Verdict
 No verdict yet. The top's whole sign-off run on the layout of commit 68946d8 (``signoff run
 signoff/prach_top.toml --record -j 8 --out build/signoff/prach_top.full``, started 2026-12-21
 01:40, after the partition's run had passed at 2026-12-20 23:44 on the same partition GDS and
-the same RTL) had passed 21 checks, with none failed, at 07:00, and had not ended: macros,
+the same RTL) had passed 21 checks, with none failed, at 07:05, and had not ended: macros,
 mutants, routing, power, ir, drc, lvs and levels were still running. A second run of those
 checks alone (``--only``, ``--out build/signoff/prach_top.rest``, from 04:57) passed macros and
 had not ended either. The gate runs took 70 minutes; after them the process used about one
