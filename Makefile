@@ -40,7 +40,7 @@ signoff-ant: $(ANT)/final/final.odb
 signoff:
 	$(MAKE) final-ant
 	$(MAKE) abstract-ant
-	$(MAKE) gds-top picture-top
+	$(MAKE) gds-top picture-top views-top
 	status=0; \
 	$(SIGNOFF) run signoff/prach_ant.toml --record --out $(ANT_SIGNOFF) || status=1; \
 	$(SIGNOFF) run signoff/prach_top.toml --record --out $(TOP_SIGNOFF) || status=1; \

@@ -15,6 +15,7 @@ TOP_CORNER_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant
 TOP_TIMING := flow/common/kit.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/fences.tcl flow/sdc/prach_top.func.sdc
 
 .PHONY: floorplan-top grid-top scan-top place-top cts-top groute-top route-top eco-top gds-top picture-top floorplan-report-top
+.PHONY: views-top
 
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb
 grid-top: $(TOP_BUILD)/grid/grid.odb
@@ -25,6 +26,7 @@ groute-top: $(TOP_BUILD)/groute/groute.odb
 route-top: $(TOP_BUILD)/route/route.odb
 eco-top: $(TOP_BUILD)/eco/eco.odb
 gds-top: $(TOP_BUILD)/final/final.gds
+views-top: $(TOP_BUILD)/views/prach_top.lef
 picture-top: runs/prach_top/placed.png runs/prach_top/routed.png
 floorplan-report-top: $(TOP_BUILD)/place/floorplan_report.txt
 
@@ -87,6 +89,22 @@ $(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_BUILD)/eco/eco.odb
 
 $(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/inputs.sha256
 	$(call laypnr,flow/top/final.tcl,$(TOP_BUILD)/final/final.log)
+
+# Hand-off views of the routed top for chip integration: Liberty of each corner, each in a
+# session of its own, then the SPEF, the LEF abstract and the netlist with the slow corner. The slow
+# corner runs last, as its LEF is the target.
+TOP_VIEW_CORNERS := fast typical slow
+TOP_ALL_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_typical.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
+
+$(TOP_BUILD)/views/inputs.sha256: FORCE | $(TOP_BUILD)/final/final.gds
+	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/top/corners.tcl flow/top/views.tcl flow/sdc/prach_top.func.sdc $(TOP_ALL_VIEWS) $(TOP_BUILD)/final/final.odb)
+
+$(TOP_BUILD)/views/prach_top.lef: $(TOP_BUILD)/views/inputs.sha256
+	@mkdir -p $(@D)
+	@rm -f $@
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  PRACH_CORNER=$$corner $(LAYPNR) -exit -no_splash -threads 4 flow/top/views.tcl > $(TOP_BUILD)/views/views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # Channel widths, aspect ratio and utilization of both levels, for the design review's record
 $(TOP_BUILD)/place/floorplan_report.txt: $(TOP_BUILD)/place/place.odb scripts/floorplan_report.tcl
