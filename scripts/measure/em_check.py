@@ -197,21 +197,34 @@ def read_macro_supply_pins(files):
     return found
 
 
+# Where a point (px, py) of a macro of size (w, h) lands for each DEF orientation, relative to the
+# placed origin, which is the lower-left corner of the turned macro.
+ORIENTATIONS = {
+    "N": lambda px, py, w, h: (px, py),
+    "S": lambda px, py, w, h: (w - px, h - py),
+    "W": lambda px, py, w, h: (h - py, px),
+    "E": lambda px, py, w, h: (py, w - px),
+    "FN": lambda px, py, w, h: (w - px, py),
+    "FS": lambda px, py, w, h: (px, h - py),
+    "FW": lambda px, py, w, h: (py, px),
+    "FE": lambda px, py, w, h: (h - py, w - px),
+}
+
+
 def place_macro_pins(macros, placements, units, wires):
-    """Adds the placed macros' supply pins to the supply wires, for orientations N, S, FN and FS."""
+    """Adds the placed macros' supply pins to the supply wires, in any of the eight orientations."""
     for name, (cell, x, y, orientation) in placements.items():
         if cell not in macros:
             continue
+        if orientation not in ORIENTATIONS:
+            raise SystemExit(f"FAIL em_check: {name} has orientation {orientation}, which DEF does not define")
+        turn = ORIENTATIONS[orientation]
         width, height = macros[cell]["size"]
         for layer, x0, y0, x1, y1 in macros[cell]["rects"]:
-            if orientation in ("S", "FN"):
-                x0, x1 = width - x1, width - x0
-            if orientation in ("S", "FS"):
-                y0, y1 = height - y1, height - y0
-            if orientation not in ("N", "S", "FN", "FS"):
-                raise SystemExit(f"FAIL em_check: {name} has orientation {orientation}, which this script does not turn")
-            wires.setdefault(layer, []).append((x + round(x0 * units), y + round(y0 * units),
-                                                x + round(x1 * units), y + round(y1 * units)))
+            ax, ay = turn(x0, y0, width, height)
+            bx, by = turn(x1, y1, width, height)
+            wires.setdefault(layer, []).append((x + round(min(ax, bx) * units), y + round(min(ay, by) * units),
+                                                x + round(max(ax, bx) * units), y + round(max(ay, by) * units)))
 
 
 def nearest_vias(vias, point, reach):
@@ -374,12 +387,16 @@ def main():
                 else:
                     cuts = 0
                     cut_layer = None
+                    # The solver puts a via's two nodes on the centres of the wires that it joins,
+                    # which can lie a few um apart: the via is looked for round the middle.
+                    middle = ((start[0] + end[0]) // 2, (start[1] + end[1]) // 2)
+                    reach = units * 3 + math.dist(start, end) / 2
                     candidates = []
-                    for column in range(start[0] // BUCKET - 1, start[0] // BUCKET + 2):
-                        for row_index in range(start[1] // BUCKET - 1, start[1] // BUCKET + 2):
+                    for column in range(middle[0] // BUCKET - 1, middle[0] // BUCKET + 2):
+                        for row_index in range(middle[1] // BUCKET - 1, middle[1] // BUCKET + 2):
                             candidates.append(via_grid.get((column, row_index), {}))
                     nearby = {point: names for part in candidates for point, names in part.items()}
-                    near = nearest_vias(nearby, start, units * 3)
+                    near = nearest_vias(nearby, middle, reach)
                     for via in (near[0][2] if near else []):
                         layer_pair = via_cut_layer.get(via)
                         if layer_pair is None:
