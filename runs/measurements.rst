@@ -7,7 +7,8 @@ idle power ratio. Every script exits non-zero on a fault. The runs below were ma
 layouts of commit 68946d8 (the partition's layout is unchanged since 5c8922e), by the ``make``
 targets named: flat timing and power on 2026-12-21 between 01:44 and 02:05 with the scripts of
 commit 735e6c6, the antenna check between 02:28 and 02:41, the scan flush and the partition's current density between 2026-12-20 23:58
-and 2026-12-21 00:48.
+and 2026-12-21 00:48, and the top's current density at 10:23 with the script of commit e20da7c
+(the partition's again then, with the same figures).
 
 Inputs
 ------
@@ -50,6 +51,14 @@ Script (target)        Build                           Figures                  
                                                        TopVia1 0.024, Metal4 (SRAM pins) 0.010;
                                                        signal bound: Metal1 0.456, Metal2-5 and
                                                        Via1-4 0.182
+``em_check.py``        top DEF, the drop analysis of   supply grid, worst ratio: Metal1 rail 0.299     FAIL
+(``measure-em-top``    the top's ``ir`` run of 09:22   (0.132 mA on 0.44 um, beside the west SRAM),
+as a command line,     (typical power), the slow       vias 0.044 (5 cuts), TopVia2 0.009;
+scripts of e20da7c)    SPEF of the whole run of 07:10  TopMetal2 carries no current, as its straps
+                                                       are the analysis's ideal sources. 0.77% and
+                                                       0.73% of the current on no shape. Signal
+                                                       bound: Metal1 1.302 on ``net2301``, over
+                                                       the limit; Metal2-5 and Via1-4 0.521
 ``antenna_strict.py``  each level's merged GDS         partition: 0 markers; top (with the four        PASS
 (``measure-antenna``)  (``final.gds``), the kit's      partitions' layouts merged): 0 markers, on
                        antenna deck without credit     every layer's single and cumulative ratio
@@ -112,8 +121,29 @@ Known differences and what was not run
 - The clock roots and always-on gates take 7.69% of full load in idle against their 3%
   budget in the specification; the total stays within 15%. The script reports the group as
   over budget and judges only the total.
-- The top's current density: not run. It reads the drop analysis of the top's sign-off run,
-  which had not ended (``runs/prach_top/implementation.rst``).
+- The top's current density ran as ``make measure-em-top`` does, with ``--ir`` taken from the
+  run of the ``ir`` check alone (``build/signoff/prach_top.mutir/ir``), since the whole run
+  did not end (``runs/prach_top/implementation.rst``)::
+
+      python3 scripts/measure/em_check.py --def build/signoff/prach_top.full/layout/final.def \
+        --ir build/signoff/prach_top.mutir/ir \
+        --spef build/signoff/prach_top.full/parasitics/slow_1p08V_125C.spef \
+        --lib build/prach_ant/abstract/prach_ant_slow.lib \
+        --macro-lef build/prach_ant/abstract/prach_ant.lef --out build/measure/em_top
+
+  Its first run failed on 15% of the current that it could not place: the top's two SRAMs
+  stand turned (W and E), which the script did not turn, and the solver's two nodes of a
+  TopVia2 lie on the centres of the wires that it joins, up to 4 um from the via. Commit
+  e20da7c turns all eight orientations and looks for a via round the middle of its nodes; the
+  partition's figures did not change.
+- The top's signal bound fails on ``net2301``: it carries bit 3 of antenna 1's bin data from
+  a 16-drive inverter in the north strip at the west edge to a hold buffer beside the pins of
+  ``u_ant1`` at its east end (the mirrored partition has its bin pins there), 2 mm away; it
+  holds 0.576 pF in the slow SPEF, and its Metal1 pin wire of 0.16 um would be at 1.30 of the
+  DC limit if the net switched twice every cycle. It is a data net behind a register and
+  buffers only, so it switches at most once a cycle, which is 0.65 of the limit; in the
+  bench's ``workload`` run the port ``bin1_data[3]`` switched 1,724 times in 39,930 cycles.
+  The script judges the bound, and fails.
 - Current density uses the sign-off's drop analysis at its power corner (typical), not the
   fast corner's currents. Signal wires get a bound (every net switching twice a cycle at
   120 MHz and 1.32 V), not a per-segment analysis; the LEF gives no ACCURRENTDENSITY.
