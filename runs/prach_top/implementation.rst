@@ -12,20 +12,33 @@ both levels to GDS, both sign-off runs (partition first), then the project's own
 Verdict
 -------
 
-No verdict yet. The top's whole sign-off run on the layout of commit 68946d8 (``signoff run
-signoff/prach_top.toml --record -j 8 --out build/signoff/prach_top.full``, started 2026-12-21
-01:40, after the partition's run had passed at 2026-12-20 23:44 on the same partition GDS and
-the same RTL) had passed 21 checks, with none failed, at 07:05, and had not ended: macros,
-mutants, routing, power, ir, drc, lvs and levels were still running. A second run of those
-checks alone (``--only``, ``--out build/signoff/prach_top.rest``, from 04:57) passed macros and
-had not ended either. The gate runs took 70 minutes; after them the process used about one
-core, in the tool's own processing of the layout: the DRC's preparation of the merged layout
-(a merge of layout regions, as its stack showed) had run for over four hours, while the
-routing and LVS checks sat in their own layout processing in the same process. Its memory
-rose to 48 GB, the machine's whole memory, and 64 GB of swap were added during the run. ``runs/prach_top/signoff.txt`` holds the
-lines as printed. ``signoff/pending`` is empty: every check that has ended passed.
-``signoff/prach_top.toml`` now sets ``patience = 3``, so that the decks are not cut off at the
-default time-outs of the next run.
+No verdict. On the layout of commit 68946d8 (unchanged since, after the partition's run had
+passed at 2026-12-20 23:44 on the same partition GDS and RTL) 27 checks have passed, none has
+failed, and drc and lvs have not ended in any run (``runs/prach_top/signoff.txt``):
+
+- Whole run, ``signoff run signoff/prach_top.toml --record -j 8 --out
+  build/signoff/prach_top.full``, started 2026-12-21 07:10 with 64 GB of swap on the machine
+  from the start: 23 checks passed by 4,353 s (gate runs at 4,304 s, power at 4,353 s). From
+  then on the process used one core. Stack samples at 08:31, 08:53 and 09:20 showed the same
+  lines each time: the LVS check's search of the partitions' pins inside KLayout region calls,
+  which hold Python's interpreter lock for minutes, and the DRC, routing, drop analysis and
+  mutant checks waiting on it. The run was stopped at 09:22. The run of the night before
+  (01:40) had not ended after 5 h 25 min either.
+- The remaining checks in processes of their own (``--only``): routing and levels passed
+  in 189 s (from 07:30); ir and mutants in 217 s and 350 s (from 09:22). drc and lvs, each
+  alone from 09:22, had not ended when these records were written.
+- Why it is slow: the tool rebuilds its view of the merged GDS for each layout check, and
+  each build walks every layer through the partition and SRAM cells that it then leaves out.
+  ``scripts/probe/layer_read_time.py`` reads Metal1 that way in 216 s, and in 0.8 s once the
+  six partition and SRAM instances are deleted in memory. In the separate runs the first
+  builds took over an hour together, before the DRC's own preparation of the layout began.
+
+``signoff/pending`` holds drc and lvs with reasons starting ``tool:``, and what stands in for
+each: the partition's DRC and LVS in its SIGNOFF PASS, and the top's routing check (no open,
+no short, no rule violation of the router's checker) and equivalence. The kit's DRC deck run
+directly on the merged top in deep mode (its ``run_drc.py`` with 8 parts) reached 29 GB in one
+part and the machine's whole memory within 15 minutes, and the kernel killed one part; it was
+stopped, and no own DRC of the merged top stands.
 
 Figures
 -------
@@ -134,9 +147,8 @@ Each judged by a sign-off run of the slack, electrical, clock and routing checks
 What is open
 ------------
 
-- The top's verdict: its whole run needs more than one working session on this machine, and
-  has to be started at the start of one. Its current density waits for that run's drop
-  analysis.
+- The top's verdict: drc and lvs have no result (above). The top's signal current bound is
+  over the limit on one bin data net (``runs/measurements.rst``).
 - The ECO stage's flow reading of hold (-0.049 ns on one path into ``u_ant1``) is more
   pessimistic than the sign-off's (+0.014 ns there), since it keeps the partitions'
   obstructions as grounded metal, which takes load off early wires.
