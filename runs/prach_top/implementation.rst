@@ -73,6 +73,14 @@ Clock arrival at the port registers    2.46 to 2.71 ns (bin ports, descriptor de
                                        previous sign-off
 Time, floorplan to GDS                 about 30 minutes: floorplan to global routes 1,
                                        route stage 14, ECO and fill 14
+Static IR drop (sign-off ``ir``)       VDD 0.186% (2.23 mV), VSS 0.138% (1.65 mV), at
+                                       clock buffers, against 1.5%; ideal supplies on
+                                       the TopMetal2 straps (run of 09:22)
+Mutants (sign-off ``mutants``)         28 of 30, 18 of 20 in control logic (run of
+                                       09:22)
+Current density (``em_check.py``)      supply grid 0.299 of the limit at most; signal
+                                       bound 1.302 on one bin data net, fails
+                                       (``runs/measurements.rst``)
 =====================================  ==========================================
 
 What changed, and why
