@@ -10,7 +10,10 @@ Signal wires: a bound, not an analysis. Each net's charge C x V moves through it
 at every transition; with two transitions per clock cycle (as a clock net switches), the average
 current magnitude is 2 x C x V x f. C is the net's wire capacitance from the SPEF plus its pins'
 capacitance from Liberty; the whole current is held against the narrowest wire and the via with
-the fewest cuts that the net uses on each layer. Data nets switch far less often than this.
+the fewest cuts that the net uses on each layer. Data nets switch far less often than this. The
+bound is judged; beside it the report gives, without judging it, each layer's worst with the nets
+outside the clock tree (DEF USE CLOCK) at one transition a cycle, which a net behind a register
+and buffers only cannot exceed, but a net behind logic that glitches can.
 
 Prints the worst ratio per layer, and exits 1 when any ratio exceeds 1, when a file is missing,
 or when more than a small share of the supply current cannot be matched to a shape.
@@ -154,7 +157,7 @@ def read_def(path, supply_nets):
                 pins = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
                 rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
                 net = {"pins": [(inst, pin) for inst, pin in pins if inst != "PIN"], "layers": set(), "vias": [],
-                       "rule": rule.group(1) if rule else None}
+                       "rule": rule.group(1) if rule else None, "clock": bool(re.search(r"\+ USE CLOCK\b", text))}
                 for part in re.split(r"\+ ROUTED|\bNEW\b", text)[1:]:
                     tokens = part.replace("(", " ( ").replace(")", " ) ").split()
                     net["layers"].add(tokens[0])
@@ -435,12 +438,15 @@ def main():
             bus = re.sub(r"\[\d+\]$", "", pin)
             load += pins.get((cell, pin), pins.get((cell, bus), 0.01))
         milliamperes = 2.0 * load * 1e-12 * arguments.volts * arguments.frequency * 1e3
+        # Reported, not judged: a net outside the clock tree, at one transition a cycle
+        once = milliamperes if net["clock"] else milliamperes / 2.0
         widths = rules.get(net["rule"], {}) if net["rule"] else {}
         for layer in net["layers"]:
             if layers.get(layer, {}).get("limit") is None:
                 continue
             width = widths.get(layer, layers[layer]["width"])
             note("signal", layer, milliamperes / (width * layers[layer]["limit"]), milliamperes, f"{width:.2f} um", plain)
+            note("once", layer, once / (width * layers[layer]["limit"]), once, f"{width:.2f} um", plain)
         for via in net["vias"]:
             cuts = lef_vias.get(via) or via_cuts.get(via)
             cut_layer = via_cut_layer.get(via)
@@ -450,17 +456,20 @@ def main():
             if not cuts or cut_layer is None or layers[cut_layer]["limit"] is None:
                 continue
             note("signal", cut_layer, milliamperes / (cuts * layers[cut_layer]["limit"]), milliamperes, f"{cuts} cuts", plain)
+            note("once", cut_layer, once / (cuts * layers[cut_layer]["limit"]), once, f"{cuts} cuts", plain)
     if missing > 0.01 * len(nets):
         faults.append(f"{missing} of {len(nets)} signal nets have no capacitance in the SPEF")
 
     # REPORT
     lines = [f"current density against DCCURRENTDENSITY of {lef.name}; ratio 1 is the limit",
+             "grid: the drop analysis's currents; signal: every net at two transitions a cycle (judged);",
+             "once: nets outside the clock tree at one transition a cycle, clock nets at two (reported, not judged)",
              f"{'part':7} {'layer':10} {'ratio':>8} {'current mA':>11} {'size':>10}  where"]
     order = list(layers)
     for part, layer in sorted(worst, key=lambda key: (key[0], order.index(key[1]))):
         ratio, current, size, where = worst[(part, layer)]
         lines.append(f"{part:7} {layer:10} {ratio:8.4f} {current:11.5f} {size:>10}  {where}")
-        if ratio > 1.0:
+        if ratio > 1.0 and part != "once":
             faults.append(f"{part} {layer}: {ratio:.3f} of the limit at {where}")
     text = "\n".join(lines)
     print(text)
