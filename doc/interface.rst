@@ -129,36 +129,36 @@ not rely on it. The summary word comes last and carries ``rpt_last``.
 
 Detection word:
 
-==========  ================================================================
-Bits        Content
-==========  ================================================================
-``[63]``    0
-``[62:55]`` tag
-``[54:49]`` preamble index v (0 to 63)
-``[48:41]`` timing advance (profile-index offset of the peak in its zone)
-``[40:37]`` reserved
-``[36:32]`` exponent of the combined profile
-``[31:0]``  peak power S of the zone
-==========  ================================================================
+===========  ================================================================
+Bits         Content
+===========  ================================================================
+``[63]``     0
+``[62:55]``  tag
+``[54:49]``  preamble index v (0 to 63)
+``[48:41]``  timing advance (profile-index offset of the peak in its zone)
+``[40:37]``  reserved
+``[36:32]``  exponent of the combined profile
+``[31:0]``   peak power S of the zone
+===========  ================================================================
 
 Summary word:
 
-==========  ================================================================
-Bits        Content
-==========  ================================================================
-``[63]``    1
-``[62]``    index error: the four power streams disagreed on an index
-``[61:54]`` tag
-``[53]``    LBT outcome
-``[52]``    gated: LBT clear but no enabled antenna hit, so not processed
-``[51:48]`` missing flag per antenna (bit A for antenna A)
-``[47:44]`` mismatch flag per antenna
-``[43:37]`` detection count (0 to 64)
-``[36:32]`` exponent of the combined profile
-``[31:24]`` drop count: packets and bursts dropped since the previous summary
-            word (descriptor port and all four bin ports), saturating at 255
-``[23:0]``  noise floor, bits ``[31:8]`` of the noise floor N
-==========  ================================================================
+===========  ================================================================
+Bits         Content
+===========  ================================================================
+``[63]``     1
+``[62]``     index error: the four power streams disagreed on an index
+``[61:54]``  tag
+``[53]``     LBT outcome
+``[52]``     gated: LBT clear but no enabled antenna hit, so not processed
+``[51:48]``  missing flag per antenna (bit A for antenna A)
+``[47:44]``  mismatch flag per antenna
+``[43:37]``  detection count (0 to 64)
+``[36:32]``  exponent of the combined profile
+``[31:24]``  drop count: packets and bursts dropped since the previous summary
+             word (descriptor port and all four bin ports), saturating at 255
+``[23:0]``   noise floor, bits ``[31:8]`` of the noise floor N
+===========  ================================================================
 
 An occasion that is not processed (LBT not clear, gated, or every enabled antenna
 missing) has detection count, exponent and noise floor zero. Flags of antennas that

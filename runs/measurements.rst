@@ -8,7 +8,8 @@ layouts of commit 68946d8 (the partition's layout is unchanged since 5c8922e), b
 targets named: flat timing and power on 2026-12-21 between 01:44 and 02:05 with the scripts of
 commit 735e6c6, the antenna check between 02:28 and 02:41, the scan flush and the partition's current density between 2026-12-20 23:58
 and 2026-12-21 00:48, and the top's current density at 10:23 with the script of commit e20da7c
-(the partition's again then, with the same figures).
+and again at 11:22 with that of 26a1dbc, which adds a report of nets at one transition a cycle
+(the partition's again each time, with the same judged figures).
 
 Inputs
 ------
@@ -24,61 +25,64 @@ Inputs
 Results
 -------
 
-=====================  ==============================  ==============================================  =======
-Script (target)        Build                           Figures                                         Verdict
-=====================  ==============================  ==============================================  =======
-``flat_timing.py``     partition alone against its     setup at slow / typical / fast (func):          PASS
-(``measure-flat-ant``) sign-off, func and shift,       1.018 / 3.201 / 3.922 ns; hold 0.402 /
-                       three corners                   0.241 / 0.135 ns. Every figure equals the
-                                                       sign-off's (0.0 ps) in both modes
-``flat_timing.py``     flat top with the four          func slow: setup +0.048 ns, hold +0.258 ns;     PASS
-(``measure-flat``)     partitions, each with its own   func fast: setup +2.456 ns, hold +0.006 ns.
-                       netlist and SPEF, func and      Paths into a partition: setup +0.315 ns
-                       shift, slow and fast            (slow), hold +0.006 ns (fast). Out of a
-                                                       partition: setup +0.048 ns (slow), hold
-                                                       +0.463 ns (fast). Shift: setup +15.4 ns,
-                                                       hold as func. 0% of the loaded drivers
-                                                       unannotated. The port budgets count from
-                                                       the same register as in the top's sign-off
-``scan_flush.py``      partition ``final.v``           2 chains of 663 flip-flops, 100 bits checked    PASS
-(``measure-scan``)                                     on each, 0 wrong
-``scan_flush.py``      top ``final.v`` with four       8 chains: 7 of 1,147 and 1 of 1,140             PASS
-(``measure-scan``)     copies of the partition's       flip-flops (top flip-flops, then a partition
-                       ``final.v``                     chain of 663), 100 to 107 bits checked on
-                                                       each, 0 wrong
-``em_check.py``        partition DEF and its sign-off  supply grid, worst ratio: Metal1 rail 0.135     PASS
-(``measure-em``)       drop analysis (typical power)   (0.059 mA on 0.44 um), vias 0.034 (5 cuts),
-                                                       TopVia1 0.024, Metal4 (SRAM pins) 0.010;
-                                                       signal bound: Metal1 0.456, Metal2-5 and
-                                                       Via1-4 0.182
-``em_check.py``        top DEF, the drop analysis of   supply grid, worst ratio: Metal1 rail 0.299     FAIL
-(``measure-em-top``    the top's ``ir`` run of 09:22   (0.132 mA on 0.44 um, beside the west SRAM),
-as a command line,     (typical power), the slow       vias 0.044 (5 cuts), TopVia2 0.009;
-scripts of e20da7c)    SPEF of the whole run of 07:10  TopMetal2 carries no current, as its straps
-                                                       are the analysis's ideal sources. 0.77% and
-                                                       0.73% of the current on no shape. Signal
-                                                       bound: Metal1 1.302 on ``net2301``, over
-                                                       the limit; Metal2-5 and Via1-4 0.521
-``antenna_strict.py``  each level's merged GDS         partition: 0 markers; top (with the four        PASS
-(``measure-antenna``)  (``final.gds``), the kit's      partitions' layouts merged): 0 markers, on
-                       antenna deck without credit     every layer's single and cumulative ratio
-                       for a diode that only a higher
-                       metal joins
-``power.tcl``          final netlists of both levels   idle 6.211 mW against full load 57.298 mW of    PASS
-(``power-final``)      with the sign-off's typical     standard-cell power: 10.84% (limit 15%).
-                       SPEF, activity from the         Activity on 100.0% of the driven register,
-                       bench's ``idle`` and            clock gate and input outputs in both runs.
-                       ``workload`` runs               Clock roots and always-on gates 7.69% of
-                                                       full load (budget 3%), bin ports and
-                                                       ingest 2.75% (4%), all other groups within
-                                                       budget
-clock groups           from ``flat_timing.tcl``,       flat top, slow: top registers 2.229 to 4.166    report
-(in every timing       func mode                       ns (mean 2.555), partitions' registers 2.525
-session)                                               to 3.488 (means 2.709 to 3.244), top SRAMs
-                                                       3.02 to 3.35, partitions' SRAMs 1.86 to 2.70.
-                                                       Fast: top registers 0.981 to 1.725 (mean
-                                                       1.114), partitions 1.224 to 1.710
-=====================  ==============================  ==============================================  =======
+======================  ==============================  ==============================================  =======
+Script (target)         Build                           Figures                                         Verdict
+======================  ==============================  ==============================================  =======
+``flat_timing.py``      partition alone against its     setup at slow / typical / fast (func):          PASS
+(``measure-flat-ant``)  sign-off, func and shift,       1.018 / 3.201 / 3.922 ns; hold 0.402 /
+                        three corners                   0.241 / 0.135 ns. Every figure equals the
+                                                        sign-off's (0.0 ps) in both modes
+``flat_timing.py``      flat top with the four          func slow: setup +0.048 ns, hold +0.258 ns;     PASS
+(``measure-flat``)      partitions, each with its own   func fast: setup +2.456 ns, hold +0.006 ns.
+                        netlist and SPEF, func and      Paths into a partition: setup +0.315 ns
+                        shift, slow and fast            (slow), hold +0.006 ns (fast). Out of a
+                                                        partition: setup +0.048 ns (slow), hold
+                                                        +0.463 ns (fast). Shift: setup +15.4 ns,
+                                                        hold as func. 0% of the loaded drivers
+                                                        unannotated. The port budgets count from
+                                                        the same register as in the top's sign-off
+``scan_flush.py``       partition ``final.v``           2 chains of 663 flip-flops, 100 bits checked    PASS
+(``measure-scan``)                                      on each, 0 wrong
+``scan_flush.py``       top ``final.v`` with four       8 chains: 7 of 1,147 and 1 of 1,140             PASS
+(``measure-scan``)      copies of the partition's       flip-flops (top flip-flops, then a partition
+                        ``final.v``                     chain of 663), 100 to 107 bits checked on
+                                                        each, 0 wrong
+``em_check.py``         partition DEF and its sign-off  supply grid, worst ratio: Metal1 rail 0.135     PASS
+(``measure-em``)        drop analysis (typical power)   (0.059 mA on 0.44 um), vias 0.034 (5 cuts),
+                                                        TopVia1 0.024, Metal4 (SRAM pins) 0.010;
+                                                        signal bound: Metal1 0.456, Metal2-5 and
+                                                        Via1-4 0.182
+``em_check.py``         top DEF, the drop analysis of   supply grid, worst ratio: Metal1 rail 0.299     FAIL
+(``measure-em-top``     the top's ``ir`` run of 09:22   (0.132 mA on 0.44 um, beside the west SRAM),
+as a command line,      (typical power), the slow       vias 0.044 (5 cuts), TopVia2 0.009;
+script of 26a1dbc)      SPEF of the whole run of 07:10  TopMetal2 carries no current, as its straps
+                                                        are the analysis's ideal sources. 0.77% and
+                                                        0.73% of the current on no shape. Signal
+                                                        bound: Metal1 1.302 on ``net2301``, over
+                                                        the limit; Metal2-5 and Via1-4 0.521. Not
+                                                        judged, nets outside the clock tree at one
+                                                        transition a cycle: worst Metal1 0.870 on
+                                                        the clock leaf ``clknet_leaf_2_clk``
+``antenna_strict.py``   each level's merged GDS         partition: 0 markers; top (with the four        PASS
+(``measure-antenna``)   (``final.gds``), the kit's      partitions' layouts merged): 0 markers, on
+                        antenna deck without credit     every layer's single and cumulative ratio
+                        for a diode that only a higher
+                        metal joins
+``power.tcl``           final netlists of both levels   idle 6.211 mW against full load 57.298 mW of    PASS
+(``power-final``)       with the sign-off's typical     standard-cell power: 10.84% (limit 15%).
+                        SPEF, activity from the         Activity on 100.0% of the driven register,
+                        bench's ``idle`` and            clock gate and input outputs in both runs.
+                        ``workload`` runs               Clock roots and always-on gates 7.69% of
+                                                        full load (budget 3%), bin ports and
+                                                        ingest 2.75% (4%), all other groups within
+                                                        budget
+clock groups            from ``flat_timing.tcl``,       flat top, slow: top registers 2.229 to 4.166    report
+(in every timing        func mode                       ns (mean 2.555), partitions' registers 2.525
+session)                                                to 3.488 (means 2.709 to 3.244), top SRAMs
+                                                        3.02 to 3.35, partitions' SRAMs 1.86 to 2.70.
+                                                        Fast: top registers 0.981 to 1.725 (mean
+                                                        1.114), partitions 1.224 to 1.710
+======================  ==============================  ==============================================  =======
 
 Clock spreads are between the earliest early and the latest late arrival in a group, derates
 included; ``skew.rpt`` beside each session's reports holds the timer's own skew and latency.
@@ -143,7 +147,11 @@ Known differences and what was not run
   DC limit if the net switched twice every cycle. It is a data net behind a register and
   buffers only, so it switches at most once a cycle, which is 0.65 of the limit; in the
   bench's ``workload`` run the port ``bin1_data[3]`` switched 1,724 times in 39,930 cycles.
-  The script judges the bound, and fails.
+  The script judges the bound, and fails. Since commit 26a1dbc it also reports, without judging it,
+  each layer's worst with the nets outside the clock tree at one transition a cycle, which a
+  net behind a register and buffers only cannot exceed: there the worst is a clock leaf net
+  at 0.870 on Metal1 (top) and the SRAMs' clock at 0.350 (partition), and ``net2301``
+  would read 0.651, half its bound.
 - Current density uses the sign-off's drop analysis at its power corner (typical), not the
   fast corner's currents. Signal wires get a bound (every net switching twice a cycle at
   120 MHz and 1.32 V), not a per-segment analysis; the LEF gives no ACCURRENTDENSITY.
