@@ -25,8 +25,11 @@ failed, and drc and lvs have not ended in any run (``runs/prach_top/signoff.txt`
   mutant checks waiting on it. The run was stopped at 09:22. The run of the night before
   (01:40) had not ended after 5 h 25 min either.
 - The remaining checks in processes of their own (``--only``): routing and levels passed
-  in 189 s (from 07:30); ir and mutants in 217 s and 350 s (from 09:22). drc and lvs, each
-  alone from 09:22, had not ended when these records were written.
+  in 189 s (from 07:30); ir and mutants in 217 s and 350 s (from 09:22). drc and lvs each
+  ran alone from 09:22. lvs was in its search of the partitions' pins from about 10:35 and
+  was stopped at 11:27, when the two runs together held 47 GB and 15 GB of swap, to leave
+  the memory to drc; drc was merging the partitions' layers then, at 35 GB, and had not
+  ended when these records were written.
 - Why it is slow: the tool rebuilds its view of the merged GDS for each layout check, and
   each build walks every layer through the partition and SRAM cells that it then leaves out.
   ``scripts/probe/layer_read_time.py`` reads Metal1 that way in 216 s, and in 0.8 s once the
