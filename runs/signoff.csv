@@ -14,3 +14,18 @@ prach_ant,setup_slack_ns,1.01787
 prach_ant,synth_cells,11577
 prach_ant,timed_endpoints,5601
 prach_ant,wire_length_um,786747
+prach_top,bench_cycles,39875
+prach_top,bench_latency_cycles,6903
+prach_top,bench_occasion_cycles,5744
+prach_top,cell_area_um2,461511
+prach_top,core_area_um2,5.61875e+06
+prach_top,die_area_um2,5.72075e+06
+prach_top,excepted_endpoints,0
+prach_top,exceptions,2
+prach_top,hold_slack_ns,0.013603
+prach_top,period_ns,8.333
+prach_top,power_mw,89.174
+prach_top,setup_slack_ns,0.114444
+prach_top,synth_cells,14256
+prach_top,timed_endpoints,16548
+prach_top,wire_length_um,3.08313e+06
