@@ -9,7 +9,11 @@ targets named: flat timing and power on 2026-12-21 between 01:44 and 02:05 with 
 commit 735e6c6, the antenna check between 02:28 and 02:41, the scan flush and the partition's current density between 2026-12-20 23:58
 and 2026-12-21 00:48, and the top's current density at 10:23 with the script of commit e20da7c
 and again at 11:22 with that of 26a1dbc, which adds a report of nets at one transition a cycle
-(the partition's again each time, with the same judged figures).
+(the partition's again each time, with the same judged figures). All of them were repeated
+on 2026-12-21 from 13:46 to 14:17 (``make -k measure-flat-ant measure-flat measure-scan
+measure-em measure-em-top power-final`` and ``make measure-antenna``), on both levels rebuilt
+from a clean build on a new machine, with the partition's sign-off run of 12:51 and the top's
+run of 13:28 as inputs: every figure below came out the same.
 
 Inputs
 ------
