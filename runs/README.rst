@@ -124,4 +124,4 @@ um2. Each level's folder holds its pictures and the record of its runs
      - 0.2% of the die above 100%
      - 0
      - 461,511
-     - 173 long-wire drivers made stronger and antennas repaired in the ECO; sign-off: 27 checks passed and none failed, drc and lvs not ended in any run; 0 antenna markers with the strict deck
+     - 173 long-wire drivers made stronger and antennas repaired in the ECO; sign-off: 28 checks passed and none failed, drc and lvs not ended in any run (the layout rebuilt from a clean build on 2026-12-21 came out the same); 0 antenna markers with the strict deck

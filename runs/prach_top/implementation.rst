@@ -12,29 +12,32 @@ both levels to GDS, both sign-off runs (partition first), then the project's own
 Verdict
 -------
 
-No verdict. On the layout of commit 68946d8 (unchanged since, after the partition's run had
-passed at 2026-12-20 23:44 on the same partition GDS and RTL) 27 checks have passed, none has
-failed, and drc and lvs have not ended in any run (``runs/prach_top/signoff.txt``):
+No verdict. The layout of commit 68946d8 was rebuilt from a clean build on a new machine on
+2026-12-21 (``make final-ant abstract-ant``, then ``make gds-top picture-top views-top``, 12:18
+to 13:09) and came out the same: the committed pictures byte for byte, and every sign-off
+figure. After the partition's run had passed again (12:51, on the same partition GDS and RTL),
+28 checks of the top passed, none failed, and drc and lvs have not ended in any run
+(``runs/prach_top/signoff.txt``):
 
-- Whole run, ``signoff run signoff/prach_top.toml --record -j 8 --out
-  build/signoff/prach_top.full``, started 2026-12-21 07:10 with 64 GB of swap on the machine
-  from the start: 23 checks passed by 4,353 s (gate runs at 4,304 s, power at 4,353 s). From
-  then on the process used one core. Stack samples at 08:31, 08:53 and 09:20 showed the same
-  lines each time: the LVS check's search of the partitions' pins inside KLayout region calls,
-  which hold Python's interpreter lock for minutes, and the DRC, routing, drop analysis and
-  mutant checks waiting on it. The run was stopped at 09:22. The run of the night before
-  (01:40) had not ended after 5 h 25 min either.
-- The remaining checks in processes of their own (``--only``): routing and levels passed
-  in 189 s (from 07:30); ir and mutants in 217 s and 350 s (from 09:22). drc and lvs each
-  ran alone from 09:22. lvs was in its search of the partitions' pins from about 10:35 and
-  was stopped at 11:27, when the two runs together held 47 GB and 15 GB of swap, to leave
-  the memory to drc; drc was merging the partitions' layers then, at 35 GB, and had not
-  ended when these records were written.
-- Why it is slow: the tool rebuilds its view of the merged GDS for each layout check, and
-  each build walks every layer through the partition and SRAM cells that it then leaves out.
-  ``scripts/probe/layer_read_time.py`` reads Metal1 that way in 216 s, and in 0.8 s once the
-  six partition and SRAM instances are deleted in memory. In the separate runs the first
-  builds took over an hour together, before the DRC's own preparation of the layout began.
+- A run of every check but drc and lvs, ``signoff run signoff/prach_top.toml --only
+  function,logic,timing,project,placement,macros,grid,routing,antenna,power,ir --record -j 6
+  --out build/signoff/prach_top.full``, started 13:28, passed 28 checks in 846 s (gate runs
+  587 s, mutants 846 s) and wrote the top's rows of ``runs/signoff.csv``.
+- drc alone (``--only drc -j 6``, from 13:10) and lvs alone (``--only lvs -j 4``, from 13:12)
+  had not ended at 14:35, when these records were written. Stack samples every three minutes
+  show each of them building the sign-off's flattened view of the merged GDS three times: to
+  compare the GDS with the database, to find which macros need no check inside, and then for
+  the deck's layout (drc) or the extraction's (lvs). Each build took about 55 minutes, with one
+  core busy and about 1 GB held.
+- Why a build is slow: it walks every layer through the partition and SRAM cells that it then
+  leaves out. ``scripts/probe/layer_read_time.py`` reads Metal1 that way in 392 s beside the
+  other runs (216 s on the earlier machine), and in 1.1 s once the six partition and SRAM
+  instances are deleted in memory.
+- On the machine before this one the same layout had passed 23 checks in a whole run (07:10,
+  stopped at 09:22 after 50 minutes without progress), routing and levels, ir and mutants in
+  runs of their own; lvs alone was stopped at 11:27 in its search of the partitions' pins,
+  and drc alone was still preparing its layout at 11:47 (35 GB), when that machine was shut
+  down.
 
 ``signoff/pending`` holds drc and lvs with reasons starting ``tool:``, and what stands in for
 each: the partition's DRC and LVS in its SIGNOFF PASS, and the top's routing check (no open,
