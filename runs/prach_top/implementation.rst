@@ -24,13 +24,13 @@ figure. After the partition's run had passed again (12:51, on the same partition
   --out build/signoff/prach_top.full``, started 13:28, passed 28 checks in 846 s (gate runs
   587 s, mutants 846 s) and wrote the top's rows of ``runs/signoff.csv``.
 - drc alone (``--only drc -j 6``, from 13:10) and lvs alone (``--only lvs -j 4``, from 13:12)
-  had not ended at 17:20, when these records were written. Stack samples every three minutes
+  had not ended at 17:20, when they were stopped for the end of the working session. Stack samples every three minutes
   show each of them building the sign-off's flattened view of the merged GDS three times: to
   compare the GDS with the database (13:10 to about 14:00), to find which macros need no check
   inside (to 14:38), and then for the deck's layout (drc) or the extraction's (lvs), to 15:20,
   each with one core busy and about 1 GB held. From 15:20 drc merged the partitions' layers to
   keep the metal near the top's wires; it held 23 GB at 15:59 and 38 to 41 GB from 16:15, with the
-  machine's 47 GB full and 13 to 16 GB of swap in use, in the same frame until 17:20. lvs was in its
+  machine's 47 GB full and 13 to 16 GB of swap in use, in the same frame at every sample up to 17:20. lvs was in its
   search of the partitions' edges for pins and stray wires from 15:21 (14 GB at 15:47).
 - Why a build is slow: it walks every layer through the partition and SRAM cells that it then
   leaves out. ``scripts/probe/layer_read_time.py`` reads Metal1 that way in 392 s beside the
