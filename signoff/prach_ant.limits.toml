@@ -22,3 +22,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0                   # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"            # outline from 52% starting utilization: 889.44 x 967.68 um
+max = 860700

@@ -44,3 +44,7 @@ max = 6400
 [[goal]]
 figure = "bench_max_latency_cycles"    # FIGURE latency_cycles: last bin to last report word, no occasion ahead
 max = 7200
+
+[[goal]]
+figure = "die_area_um2"            # near-square outline of the four partitions, 40 um channels and strips: 2,390.88 x 2,392.74 um
+max = 5720800
