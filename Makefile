@@ -36,16 +36,19 @@ signoff-ant: $(ANT)/final/final.odb
 # passed on the same GDS and RTL, and last the project's own measurements on the signed-off
 # layouts: flat timing of both levels, the scan chain flush, current density, antennas in the
 # merged GDS and power.
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Every step runs even when an earlier one fails, and the target fails if any did. The sign-off
+# runs stand on lines of their own, without a recursive make, so that make -n only prints them.
+SIGNOFF_FAILED := build/signoff/failed
+
 signoff:
 	$(MAKE) final-ant
 	$(MAKE) abstract-ant
 	$(MAKE) gds-top picture-top views-top
-	status=0; \
-	$(SIGNOFF) run signoff/prach_ant.toml --record --out $(ANT_SIGNOFF) || status=1; \
-	$(SIGNOFF) run signoff/prach_top.toml --record --out $(TOP_SIGNOFF) || status=1; \
-	$(MAKE) -k measure-flat-ant measure-flat measure-scan measure-em measure-em-top measure-antenna power-final || status=1; \
-	exit $$status
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/prach_ant.toml --record --out $(ANT_SIGNOFF) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/prach_top.toml --record --out $(TOP_SIGNOFF) || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k measure-flat-ant measure-flat measure-scan measure-em measure-em-top measure-antenna power-final || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED)
 
 # Constraints of both levels held to their limits before routing
 early: early-ant early-top
