@@ -4,10 +4,12 @@
 # its inputs changes: each has a file of checksums (inputs.sha256), which is rewritten, and so
 # newer, only when a checksum differs, and the stage's output depends on that file alone.
 
-GATESYN ?= gatesyn
-LAYPNR ?= laypnr
-POPPY ?= poppy
-EQCHECK ?= eqcheck
+# TOOLS
+# Each step's tool under the name that the makefiles outside tools/ use
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
@@ -24,9 +26,9 @@ ANT_SOURCES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ant/*.s
 TOP_SOURCES ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/ant/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
 # Shared parts of the stages
-FLOW_KIT := flow/common/kit.tcl
-FLOW_SCAN := flow/common/kit.tcl flow/common/scan.tcl
-FLOW_PLACE := flow/common/kit.tcl flow/common/scan.tcl flow/common/reports.tcl
+FLOW_KIT := flow/common/kit.tcl tools/layout_hooks.tcl
+FLOW_SCAN := $(FLOW_KIT) flow/common/scan.tcl
+FLOW_PLACE := $(FLOW_KIT) flow/common/scan.tcl flow/common/reports.tcl
 # Every shared script, for the stages of the top (flow/top/top.mk)
 FLOW_COMMON := $(FLOW_PLACE)
 
@@ -37,10 +39,10 @@ define checksums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
-# $(call laypnr,SCRIPT,LOG): one stage in laypnr, with its log beside its output
-define laypnr
+# $(call layout,SCRIPT,LOG): one stage in laypnr, with its log beside its output
+define layout
 	@mkdir -p $(@D)
-	$(LAYPNR) -exit -no_splash -threads 4 $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0
+	$(LAYOUT) -exit -no_splash -threads 4 $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0
 endef
 
 SHELL := /bin/bash
@@ -60,9 +62,9 @@ $(ANT)/synth/inputs.sha256: $(ANT)/synth/sources.txt FORCE
 	$(call checksums,tools/flow.mk tools/synth.tcl flow/sdc/prach_ant.func.sdc $(ANT)/synth/sources.txt $(ANT_SOURCES))
 
 $(ANT)/synth/synth.v: $(ANT)/synth/inputs.sha256
-	$(GATESYN) tools/synth.tcl top=prach_ant out=$(ANT)/synth/units sdc=flow/sdc/prach_ant.func.sdc files=$(ANT)/synth/sources.txt counts=1 > $(ANT)/synth/units.log 2>&1
+	$(SYNTHESIS) tools/synth.tcl top=prach_ant out=$(ANT)/synth/units sdc=flow/sdc/prach_ant.func.sdc files=$(ANT)/synth/sources.txt counts=1 > $(ANT)/synth/units.log 2>&1
 	rm -rf $(ANT)/synth/stages
-	$(GATESYN) tools/synth.tcl top=prach_ant out=$(ANT)/synth sdc=flow/sdc/prach_ant.func.sdc files=$(ANT)/synth/sources.txt stages=$(ANT)/synth/stages 2>&1 | tee $(ANT)/synth/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(SYNTHESIS) tools/synth.tcl top=prach_ant out=$(ANT)/synth sdc=flow/sdc/prach_ant.func.sdc files=$(ANT)/synth/sources.txt stages=$(ANT)/synth/stages 2>&1 | tee $(ANT)/synth/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 $(TOP)/synth/sources.txt: FORCE
 	@mkdir -p $(@D)
@@ -76,8 +78,8 @@ $(TOP)/synth/inputs.sha256: $(TOP)/synth/sources.txt FORCE
 	$(call checksums,tools/flow.mk tools/synth.tcl flow/sdc/prach_top.func.sdc $(TOP)/synth/sources.txt $(TOP_SOURCES) $(wildcard $(TOP_BOX_LIB)))
 
 $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha256
-	$(GATESYN) tools/synth.tcl top=prach_top out=$(TOP)/synth/units sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) counts=1 > $(TOP)/synth/units.log 2>&1
-	$(GATESYN) tools/synth.tcl top=prach_top out=$(TOP)/synth sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) 2>&1 | tee $(TOP)/synth/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(SYNTHESIS) tools/synth.tcl top=prach_top out=$(TOP)/synth/units sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) counts=1 > $(TOP)/synth/units.log 2>&1
+	$(SYNTHESIS) tools/synth.tcl top=prach_top out=$(TOP)/synth sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) 2>&1 | tee $(TOP)/synth/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # EQUIVALENCE of the partition's synthesized netlist with its RTL, the SRAMs compared at their
 # pins. The checker refuses paths through a link and inputs in its working folder, so it runs in
@@ -86,7 +88,7 @@ ANT_EQUIV = $(realpath build)/prach_ant/equiv
 
 $(ANT)/equiv/verdict.txt: $(ANT)/synth/synth.v
 	rm -rf $(ANT_EQUIV) && mkdir -p $(ANT_EQUIV)/in
-	$(GATESYN) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) -o $(ANT_EQUIV)/in/ref.v \
+	$(SYNTHESIS) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) -o $(ANT_EQUIV)/in/ref.v \
 	  --findings $(ANT_EQUIV)/in/findings.txt $$(cat $(ANT)/synth/sources.txt) > $(ANT_EQUIV)/ref.log 2>&1
 	cp $(ANT)/synth/synth.v $(ANT_EQUIV)/in/synth.v
 	cp -r $(ANT)/synth/stages $(ANT_EQUIV)/in/stages
@@ -102,7 +104,7 @@ $(ANT)/equiv/verdict.txt: $(ANT)/synth/synth.v
 	  "clock: ['clk']" \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 900" > $(ANT_EQUIV)/job.yaml
-	cd $(ANT_EQUIV) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	cd $(ANT_EQUIV) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 > verdict.txt; cat verdict.txt; exit $$status
 
 # The routed partition's netlist against its RTL, with scan held off and the scan outputs, which
@@ -111,7 +113,7 @@ ANT_EQUIV_FINAL = $(realpath build)/prach_ant/equiv_final
 
 $(ANT)/equiv_final/verdict.txt: $(ANT)/final/final.odb scripts/equiv/drop_outputs.py
 	rm -rf $(ANT_EQUIV_FINAL) && mkdir -p $(ANT_EQUIV_FINAL)/in
-	$(GATESYN) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) --remove-port scan_out -o $(ANT_EQUIV_FINAL)/in/ref.v \
+	$(SYNTHESIS) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) --remove-port scan_out -o $(ANT_EQUIV_FINAL)/in/ref.v \
 	  --findings $(ANT_EQUIV_FINAL)/in/findings.txt $$(cat $(ANT)/synth/sources.txt) > $(ANT_EQUIV_FINAL)/ref.log 2>&1
 	python3 scripts/equiv/drop_outputs.py $(ANT)/final/final.v $(ANT_EQUIV_FINAL)/in/final.v scan_out
 	printf '%s\n' "input_paths:" \
@@ -126,7 +128,7 @@ $(ANT)/equiv_final/verdict.txt: $(ANT)/final/final.odb scripts/equiv/drop_output
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0}" \
 	  "budget_wall_s: 900" > $(ANT_EQUIV_FINAL)/job.yaml
-	cd $(ANT_EQUIV_FINAL) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	cd $(ANT_EQUIV_FINAL) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 > verdict.txt; cat verdict.txt; exit $$status
 
 # PARTITION STAGES
@@ -135,49 +137,49 @@ $(ANT)/floorplan/inputs.sha256: $(ANT)/synth/synth.v FORCE
 	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/floorplan.tcl flow/sdc/prach_ant.func.sdc $(ANT)/synth/synth.v $(ANT)/synth/units/unit_cells.txt)
 
 $(ANT)/floorplan/floorplan.odb: $(ANT)/floorplan/inputs.sha256
-	$(call laypnr,flow/ant/floorplan.tcl,$(ANT)/floorplan/floorplan.log)
+	$(call layout,flow/ant/floorplan.tcl,$(ANT)/floorplan/floorplan.log)
 
 $(ANT)/grid/inputs.sha256: $(ANT)/floorplan/floorplan.odb FORCE
 	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/grid.tcl $(ANT)/floorplan/floorplan.odb)
 
 $(ANT)/grid/grid.odb: $(ANT)/grid/inputs.sha256
-	$(call laypnr,flow/ant/grid.tcl,$(ANT)/grid/grid.log)
+	$(call layout,flow/ant/grid.tcl,$(ANT)/grid/grid.log)
 
 $(ANT)/scan/inputs.sha256: $(ANT)/grid/grid.odb FORCE
 	$(call checksums,tools/flow.mk $(FLOW_SCAN) flow/ant/scan.tcl $(ANT)/grid/grid.odb)
 
 $(ANT)/scan/scan.odb: $(ANT)/scan/inputs.sha256
-	$(call laypnr,flow/ant/scan.tcl,$(ANT)/scan/scan.log)
+	$(call layout,flow/ant/scan.tcl,$(ANT)/scan/scan.log)
 
 $(ANT)/place/inputs.sha256: $(ANT)/scan/scan.odb FORCE
 	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/place.tcl flow/ant/spares.tcl flow/sdc/prach_ant.func.sdc $(ANT)/scan/scan.odb)
 
 $(ANT)/place/place.odb: $(ANT)/place/inputs.sha256
-	$(call laypnr,flow/ant/place.tcl,$(ANT)/place/place.log)
+	$(call layout,flow/ant/place.tcl,$(ANT)/place/place.log)
 
 $(ANT)/cts/inputs.sha256: $(ANT)/place/place.odb FORCE
 	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/cts.tcl flow/sdc/prach_ant.func.sdc $(ANT)/place/place.odb)
 
 $(ANT)/cts/cts.odb: $(ANT)/cts/inputs.sha256
-	$(call laypnr,flow/ant/cts.tcl,$(ANT)/cts/cts.log)
+	$(call layout,flow/ant/cts.tcl,$(ANT)/cts/cts.log)
 
 $(ANT)/grt/inputs.sha256: $(ANT)/cts/cts.odb FORCE
 	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/grt.tcl flow/sdc/prach_ant.func.sdc $(ANT)/cts/cts.odb)
 
 $(ANT)/grt/grt.odb: $(ANT)/grt/inputs.sha256
-	$(call laypnr,flow/ant/grt.tcl,$(ANT)/grt/grt.log)
+	$(call layout,flow/ant/grt.tcl,$(ANT)/grt/grt.log)
 
 $(ANT)/route/inputs.sha256: $(ANT)/grt/grt.odb FORCE
 	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/route.tcl flow/sdc/prach_ant.func.sdc $(ANT)/grt/grt.odb)
 
 $(ANT)/route/route.odb: $(ANT)/route/inputs.sha256
-	$(call laypnr,flow/ant/route.tcl,$(ANT)/route/route.log)
+	$(call layout,flow/ant/route.tcl,$(ANT)/route/route.log)
 
 $(ANT)/final/inputs.sha256: $(ANT)/route/route.odb FORCE
 	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/ant/final.tcl flow/sdc/prach_ant.func.sdc $(ANT)/route/route.odb)
 
 $(ANT)/final/final.odb: $(ANT)/final/inputs.sha256
-	$(call laypnr,flow/ant/final.tcl,$(ANT)/final/final.log)
+	$(call layout,flow/ant/final.tcl,$(ANT)/final/final.log)
 
 # Hand-off views of the partition: LEF, Liberty of each corner and the netlist, from the routed
 # database, or from the placed one with ANT_ABSTRACT_STAGE=place. One session a corner, so that
@@ -194,7 +196,7 @@ $(ANT)/abstract/prach_ant.lef: $(ANT)/abstract/inputs.sha256
 	@mkdir -p $(@D)
 	@rm -f $@
 	for corner in $(ANT_CORNERS); do \
-	  PRACH_CORNER=$$corner $(LAYPNR) -exit -no_splash -threads 4 flow/ant/abstract.tcl > $(ANT)/abstract/abstract_$$corner.log 2>&1 || exit 1; \
+	  PRACH_CORNER=$$corner $(LAYOUT) -exit -no_splash -threads 4 flow/ant/abstract.tcl > $(ANT)/abstract/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 
 # Pictures of the placed and the routed partition, drawn by OpenROAD from the DEF. The routed
@@ -222,7 +224,7 @@ KIT_CELL_MODELS := -v $(KIT_LIB)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KI
 
 sim:
 	@mkdir -p build/sim
-	$(POPPY) sim -nospecify $(TOP_SOURCES) $(KIT_MODELS) $(KIT_CELL_MODELS) tb/prach_tb.sv --top prach_tb \
+	$(SIMULATOR) sim -nospecify $(TOP_SOURCES) $(KIT_MODELS) $(KIT_CELL_MODELS) tb/prach_tb.sv --top prach_tb \
 	  --seed $(SEED) +test=$(TEST) +seed=$(SEED) 2>&1 | tee build/sim/$(TEST).log; test $${PIPESTATUS[0]} -eq 0
 
 # SIGN-OFF
@@ -262,7 +264,7 @@ power-rtl:
 # MEASUREMENTS OF THE PROJECT'S OWN
 
 # The flat timing script runs one router session for each mode and corner
-export ROUTER := $(LAYPNR) -exit -no_splash -threads 1
+export ROUTER := $(LAYOUT) -exit -no_splash -threads 1
 
 ANT_SIGNOFF := build/signoff/prach_ant.full
 TOP_SIGNOFF := build/signoff/prach_top.full

@@ -33,7 +33,7 @@ set_kit_wire_rc
 if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+    extract_for_timing $kit_platform/rcx_patterns.rules
 }
 
 # LIBERTY

@@ -31,8 +31,8 @@ set_dont_use $kit_dont_use
 # CLOCK TREE
 # Leaf clusters of at most 8 sinks within 60 um; the skew bound of 0.15 ns keeps the tree from
 # spending skew on purpose, which the port budgets, counted from the mean arrival, would pay for.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+build_clock_tree 0.15 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60
 report_cts -out_file $out/tree.rpt
 
 # SRAM CLOCK BRANCH

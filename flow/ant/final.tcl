@@ -22,12 +22,12 @@ global_connect
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
-write_gds -tech $kit_platform/sg13g2.lyt -cells [kit_gds_files] \
-    -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
+write_merged_gds $kit_platform/sg13g2.lyt [kit_gds_files] \
+    {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
     $out/final.gds
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
+extract_for_timing $kit_platform/rcx_patterns.rules
 report_level_timing $out prach_ant "extracted wires, clock tree built"
 report_corner_timing $out {slow fast}
 report_clock_skew -digits 3 > $out/skew.rpt

@@ -144,7 +144,7 @@ set core_box [list $margin_x $margin_y [expr {$margin_x + $sites * $site_width}]
 set die_box [list 0 0 [expr {2 * $margin_x + $sites * $site_width}] [expr {2 * $margin_y + $rows * $row_height}]]
 initialize_floorplan -site CoreSite -die_area $die_box -core_area $core_box
 make_kit_tracks
-align_tracks
+align_tracks_to_rows
 
 set core [[ord::get_db_block] getCoreArea]
 set core_lx [microns [$core xMin]]

@@ -24,7 +24,7 @@ set_routing_layers -signal Metal1-Metal5
 # GLOBAL PLACEMENT
 # The free area is about half full; a target density of 0.65 keeps each unit's cells close to
 # their SRAM pins and ports instead of spreading them over the whole logic column.
-global_placement -timing_driven -density 0.65 -random_seed 1
+place_globally 1 -timing_driven -density 0.65
 
 # SCAN CHAINS
 stitch_scan_chains 2
@@ -37,7 +37,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # REPAIR
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 repair_timing -setup -setup_margin 0.0
 
 # SPARE CELLS

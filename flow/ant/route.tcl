@@ -15,7 +15,7 @@ set_dont_use $kit_dont_use
 
 detailed_route -output_drc $out/drc.rpt -or_seed 1 -verbose 1
 set antennas [check_antennas -report_file $out/antenna.rpt]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 puts "route: $antennas antenna violations, $wiring wiring faults"
 
 write_db $out/route.odb

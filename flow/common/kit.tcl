@@ -26,6 +26,9 @@ set kit_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 
 set_thread_count 4
 
+# Commands of the layout tool beyond OpenROAD's, behind procs of the flow's own names
+source tools/layout_hooks.tcl
+
 # The kit's LEF views as its flow folder holds them, which the sign-off reads too: its technology
 # LEF names the via rules that the grid's vias are written with. An SRAM that the flow folder
 # lacks is read from the kit's SRAM views.

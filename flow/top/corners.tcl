@@ -36,7 +36,7 @@ proc set_top_wire_rc {} {
   dict for {name ohms} [technology_cut_resistances] {
     [$tech findLayer $name] setResistance $ohms
   }
-  set_extraction_rules_file [top_extraction_rules]
+  read_extraction_rules [top_extraction_rules]
 }
 
 # The resistance of one cut of each via layer, as the technology LEF states it
@@ -76,7 +76,7 @@ proc top_extraction_rules {} {
 # it for the later stages. The sign-off's slow and fast corners take the wires about 11% from
 # nominal, which this leaves out: the repairs keep a margin for it.
 proc aim_at_signoff {} {
-  set_signoff_aim -plain
+  time_by_signoff_tables
 }
 
 # The top's own placement rules: no stage adds clock gates or flops, and decap and fill cells wait

@@ -41,7 +41,7 @@ proc view_insertion_delay {view} {
 # CLOCK TREE
 # The skew bound keeps the registers on the port paths within the sign-off's 2% of the period
 # of the mean arrival, with room for routing.
-clock_tree_synthesis -max_skew 0.15
+build_clock_tree 0.15
 set ::clock_tree_built 1
 
 # The port budgets follow the tree: the constraints are read again now that it stands.

@@ -69,7 +69,7 @@ if {$moved > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $build/drc_moves.rpt -or_seed 1 -droute_time_limit 1200 -verbose 1
+  route_within_time $build/drc_moves.rpt 1 1200
 }
 
 # LONG WIRES
@@ -81,10 +81,8 @@ if {$moved > 0} {
 # north strip that the exact reading then found 0.28 ns over its setup limit. Setup and hold
 # keep 0.05 ns in hand. The repair rounds route what they change and keep a round only where
 # it gains.
-repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.05 \
-  -design_args [list -slew_margin 10 -cap_margin 25] \
-  -extract_args [list -ext_model_file [top_extraction_rules] -exact] \
-  -route_args [list -or_seed 1 -droute_time_limit 900]
+repair_routed_wires rounds 3 setup_margin 0.05 hold_margin 0.05 slew_margin 10 cap_margin 25 \
+  rules [top_extraction_rules] exact 1 seed 1 seconds 900
 
 # STRONGER DRIVERS
 # Read as the sign-off loads the wires over the partitions (their obstructions taken for
@@ -93,8 +91,8 @@ repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.05 \
 # cell of its kind, whose limit is four times higher. Such wires cross a partition with no
 # place for a repeater; the sign-off read up to 8% more load on them than the flow. The cells
 # are legalized, and their nets routed again.
-set_signoff_aim -plain -cover 0.99
-extract_parasitics -for_timing -exact -ext_model_file [top_extraction_rules]
+time_by_signoff_tables 0.99
+extract_for_timing [top_extraction_rules] 1
 proc drive_4 {master} {
   if {[regexp {^(sg13g2_(buf|inv))_(1|2)$} $master -> kind]} {
     return ${kind}_4
@@ -144,7 +142,7 @@ foreach net $upsized_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $build/drc_drivers.rpt -or_seed 1 -droute_time_limit 1200 -verbose 1
+route_within_time $build/drc_drivers.rpt 1 1200
 
 # ROUTER VIOLATIONS
 # Antenna violations get diodes and a route first. A further call of the router goes on from
@@ -172,23 +170,23 @@ proc report_nets {report} {
 }
 
 proc route_again {build round} {
-  detailed_route -output_drc $build/drc_$round.rpt -or_seed 1 -droute_time_limit 1200 -verbose 1
-  detailed_route -check_only -output_drc $build/drc_$round.rpt
+  route_within_time $build/drc_$round.rpt 1 1200
+  check_routed_rules $build/drc_$round.rpt
   if {[check_antennas] > 0} {
     repair_antennas $::kit_diode -ratio_margin 10
-    detailed_route -output_drc $build/drc_$round.rpt -or_seed 1 -droute_time_limit 900 -verbose 1
-    detailed_route -check_only -output_drc $build/drc_$round.rpt
+    route_within_time $build/drc_$round.rpt 1 900
+    check_routed_rules $build/drc_$round.rpt
   }
   set left [report_violations $build/drc_$round.rpt]
   puts "eco: round $round leaves $left router violations"
   return $left
 }
 
-detailed_route -check_only -output_drc $build/drc_0.rpt
+check_routed_rules $build/drc_0.rpt
 if {[check_antennas] > 0} {
   repair_antennas $::kit_diode -ratio_margin 10
-  detailed_route -output_drc $build/drc_0.rpt -or_seed 1 -droute_time_limit 900 -verbose 1
-  detailed_route -check_only -output_drc $build/drc_0.rpt
+  route_within_time $build/drc_0.rpt 1 900
+  check_routed_rules $build/drc_0.rpt
 }
 set left [report_violations $build/drc_0.rpt]
 puts "eco: $left router violations before the router's rounds"

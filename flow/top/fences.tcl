@@ -63,7 +63,7 @@ proc route_crossing_nets_high {} {
     }
   }
   if {[llength $crossing]} {
-    set_net_routing -layers Metal5-TopMetal1 [get_nets $crossing]
+    keep_nets_on_layers Metal5-TopMetal1 [get_nets $crossing]
   }
   puts "crossing nets on Metal5 and TopMetal1: [llength $crossing]"
 }

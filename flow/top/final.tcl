@@ -40,10 +40,10 @@ if {[file exists $ant_gds]} {
   set empty "$empty|prach_ant"
   puts "gds: no partition layout at $ant_gds; the partition cell stays empty"
 }
-write_gds -tech $kit_platform/sg13g2.lyt -cells $cells -allow_empty $empty $build/final.gds
+write_merged_gds $kit_platform/sg13g2.lyt $cells $empty $build/final.gds
 
 # ROUTED TIMING
 # Extracted wires, slow corner for setup and fast corner for hold.
-extract_parasitics -for_timing -ext_model_file [top_extraction_rules]
+extract_for_timing [top_extraction_rules]
 report_level_timing $build prach_top
 report_corner_slack $build/corners.txt "routed, extracted wires"

@@ -96,7 +96,7 @@ global_route -start_incremental
 # than the placement's estimate that the tree was balanced on, and the registers there later
 # than those of the south strip. The tree is evened out again on the global routes, within the
 # skew bound of the tree.
-repair_clock_tree -max_skew 0.15
+even_clock_tree 0.15
 repair_design -slew_margin 30 -cap_margin 20
 if {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
   repair_timing -setup -setup_margin 0.0

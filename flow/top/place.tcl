@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
 # the port pins. Where the global routes crowd (the capture columns beside the memories, the
 # partitions' pin fields), the cells swell and spread. The seed is fixed so that a rerun gives
 # the same placement.
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1 -random_seed 1
+place_globally 1 -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # CAPTURE REGISTERS AT THE MEMORY PINS
 # A memory's read data come 6.4 ns after its clock at the slow corner, so its outputs drive no

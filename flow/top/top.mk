@@ -12,7 +12,7 @@ export TOP_NETLIST ANT_ABSTRACT ANT_GDS TOP_BUILD
 TOP_VIEWS := $(ANT_ABSTRACT)/prach_ant.lef $(ANT_ABSTRACT)/prach_ant_slow.lib
 # Every corner's view of the partition, for the stages from the clock tree on
 TOP_CORNER_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
-TOP_TIMING := flow/common/kit.tcl flow/common/reports.tcl flow/top/corners.tcl flow/top/fences.tcl flow/sdc/prach_top.func.sdc
+TOP_TIMING := $(FLOW_KIT) flow/common/reports.tcl flow/top/corners.tcl flow/top/fences.tcl flow/sdc/prach_top.func.sdc
 
 .PHONY: floorplan-top grid-top scan-top place-top cts-top groute-top route-top eco-top gds-top picture-top floorplan-report-top
 .PHONY: views-top
@@ -36,59 +36,59 @@ $(TOP_BUILD)/floorplan/inputs.sha256: FORCE | $(TOP_NETLIST)
 	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/top/floorplan.tcl flow/top/strips.tcl flow/sdc/prach_top.func.sdc $(TOP_NETLIST) $(TOP_VIEWS))
 
 $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha256
-	$(call laypnr,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
+	$(call layout,flow/top/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
 
 $(TOP_BUILD)/grid/inputs.sha256: FORCE | $(TOP_BUILD)/floorplan/floorplan.odb
 	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/top/grid.tcl $(TOP_BUILD)/floorplan/floorplan.odb)
 
 $(TOP_BUILD)/grid/grid.odb: $(TOP_BUILD)/grid/inputs.sha256
-	$(call laypnr,flow/top/grid.tcl,$(TOP_BUILD)/grid/grid.log)
+	$(call layout,flow/top/grid.tcl,$(TOP_BUILD)/grid/grid.log)
 
 $(TOP_BUILD)/scan/inputs.sha256: FORCE | $(TOP_BUILD)/grid/grid.odb
 	$(call checksums,tools/flow.mk $(FLOW_SCAN) flow/top/scan.tcl $(TOP_BUILD)/grid/grid.odb)
 
 $(TOP_BUILD)/scan/scan.odb: $(TOP_BUILD)/scan/inputs.sha256
-	$(call laypnr,flow/top/scan.tcl,$(TOP_BUILD)/scan/scan.log)
+	$(call layout,flow/top/scan.tcl,$(TOP_BUILD)/scan/scan.log)
 
 $(TOP_BUILD)/place/inputs.sha256: FORCE | $(TOP_BUILD)/scan/scan.odb
 	$(call checksums,tools/flow.mk $(FLOW_PLACE) flow/top/place.tcl flow/top/strips.tcl flow/top/fences.tcl flow/top/corners.tcl flow/top/scan_stitch.tcl flow/sdc/prach_top.func.sdc $(TOP_BUILD)/scan/scan.odb)
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.sha256
-	$(call laypnr,flow/top/place.tcl,$(TOP_BUILD)/place/place.log)
+	$(call layout,flow/top/place.tcl,$(TOP_BUILD)/place/place.log)
 
 # The clock tree against the partitions' insertion delay, then setup and hold repair
 $(TOP_BUILD)/cts/inputs.sha256: FORCE | $(TOP_BUILD)/place/place.odb
 	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/cts.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/place/place.odb)
 
 $(TOP_BUILD)/cts/cts.odb: $(TOP_BUILD)/cts/inputs.sha256
-	$(call laypnr,flow/top/cts.tcl,$(TOP_BUILD)/cts/cts.log)
+	$(call layout,flow/top/cts.tcl,$(TOP_BUILD)/cts/cts.log)
 
 # Antenna cells at the partitions' pins, global routes and the timing on them
 $(TOP_BUILD)/groute/inputs.sha256: FORCE | $(TOP_BUILD)/cts/cts.odb
 	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/groute.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/cts/cts.odb)
 
 $(TOP_BUILD)/groute/groute.odb: $(TOP_BUILD)/groute/inputs.sha256
-	$(call laypnr,flow/top/groute.tcl,$(TOP_BUILD)/groute/groute.log)
+	$(call layout,flow/top/groute.tcl,$(TOP_BUILD)/groute/groute.log)
 
 $(TOP_BUILD)/route/inputs.sha256: FORCE | $(TOP_BUILD)/groute/groute.odb
 	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/route.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/groute/groute.odb)
 
 $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/inputs.sha256
-	$(call laypnr,flow/top/route.tcl,$(TOP_BUILD)/route/route.log)
+	$(call layout,flow/top/route.tcl,$(TOP_BUILD)/route/route.log)
 
 # The router violations that the route stage leaves, mended on the routed database
 $(TOP_BUILD)/eco/inputs.sha256: FORCE | $(TOP_BUILD)/route/route.odb
 	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/eco.tcl $(TOP_CORNER_VIEWS) $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/drc.rpt)
 
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.sha256
-	$(call laypnr,flow/top/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+	$(call layout,flow/top/eco.tcl,$(TOP_BUILD)/eco/eco.log)
 
 # Fill, the GDS merged with the partitions' (where it exists) and the routed timing
 $(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_BUILD)/eco/eco.odb
 	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/final.tcl $(TOP_CORNER_VIEWS) $(wildcard $(ANT_GDS)) $(TOP_BUILD)/eco/eco.odb)
 
 $(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/inputs.sha256
-	$(call laypnr,flow/top/final.tcl,$(TOP_BUILD)/final/final.log)
+	$(call layout,flow/top/final.tcl,$(TOP_BUILD)/final/final.log)
 
 # Hand-off views of the routed top for chip integration: Liberty of each corner, each in a
 # session of its own, then the SPEF, the LEF abstract and the netlist with the slow corner. The slow
@@ -103,13 +103,13 @@ $(TOP_BUILD)/views/prach_top.lef: $(TOP_BUILD)/views/inputs.sha256
 	@mkdir -p $(@D)
 	@rm -f $@
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  PRACH_CORNER=$$corner $(LAYPNR) -exit -no_splash -threads 4 flow/top/views.tcl > $(TOP_BUILD)/views/views_$$corner.log 2>&1 || exit 1; \
+	  PRACH_CORNER=$$corner $(LAYOUT) -exit -no_splash -threads 4 flow/top/views.tcl > $(TOP_BUILD)/views/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 # Channel widths, aspect ratio and utilization of both levels, for the design review's record
 $(TOP_BUILD)/place/floorplan_report.txt: $(TOP_BUILD)/place/place.odb scripts/floorplan_report.tcl
 	REPORT_DB=$(TOP_BUILD)/place/place.odb REPORT_ANT_DEF=$(ANT)/place/placed.def \
-	  $(LAYPNR) -exit -no_splash scripts/floorplan_report.tcl 2>&1 | tee $(TOP_BUILD)/place/floorplan_report.log; test $${PIPESTATUS[0]} -eq 0
+	  $(LAYOUT) -exit -no_splash scripts/floorplan_report.tcl 2>&1 | tee $(TOP_BUILD)/place/floorplan_report.log; test $${PIPESTATUS[0]} -eq 0
 	sed -n '/^FLOORPLAN/,$$p' $(TOP_BUILD)/place/floorplan_report.log > $@
 
 # Picture of the placed top, drawn by OpenROAD from the DEF

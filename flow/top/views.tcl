@@ -47,7 +47,7 @@ read_db $::env(TOP_BUILD)/final/final.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 set_top_wire_rc
-extract_parasitics -for_timing -ext_model_file [top_extraction_rules]
+extract_for_timing [top_extraction_rules]
 
 # LIBERTY
 write_timing_model -library_name prach_top_$corner -cell_name prach_top $out/prach_top_$corner.lib

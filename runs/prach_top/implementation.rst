@@ -105,16 +105,17 @@ its cause before the next run.
   the flow then saw the south strip 0.55 ns early, where the sign-off saw 0.72 ns. Every stage
   of the top now sets the LEF's cut resistances again (``flow/top/corners.tcl``, read from the
   LEF by query), and the tree built on those estimates stays within 0.24 ns on the routed
-  wires. ``repair_clock_tree`` on the global and the detailed routes changed nothing: the tree
-  counts the partitions' clock pins, which it reaches earlier on purpose, as skew.
+  wires. The router's repair of the clock tree on the global and the detailed routes changed
+  nothing: the tree counts the partitions' clock pins, which it reaches earlier on purpose, as
+  skew.
 - Slew on the constant inputs of the profile memories (50 pins). Synthesis leaves one tie
   cell for each value, whose net reaches all fourteen memories' fixed inputs; repair then
   buffered that net across the die before the tie cells were split. The tie cells are now
   split first, before any repair (``flow/top/place.tcl``).
 - Setup and hold at the sign-off. The flow now aims its timing at a sign-off by tables on
-  extracted wires (``set_signoff_aim -plain``), keeps 0.05 ns of hold in every repair, and
-  repairs the routed wires with 0.15 ns of setup and a sixth of each slew and load limit in
-  hand (``flow/top/route.tcl``).
+  extracted wires (``aim_at_signoff`` in ``flow/top/corners.tcl``), keeps 0.05 ns of hold in
+  every repair, and repairs the routed wires with 0.15 ns of setup and a sixth of each slew and
+  load limit in hand (``flow/top/route.tcl``).
 - The gate runs. The partitions' checks were held off only by the partition's own reset stage,
   which a random start leaves out of reset; the RTL now takes the partitions into reset at the
   first edge that samples ``rst_n`` low, and holds their checks off while their ``rst_n`` is
@@ -157,9 +158,9 @@ Each judged by a sign-off run of the slack, electrical, clock and routing checks
 - A flow-only slew target of 0.75 ns on every net in the ECO: 761 nets to repair, most rounds
   undone for routing, and the load misses were not reached.
 - The partitions' obstructions read as grounded metal in the ECO's extraction
-  (``set_signoff_aim -cover 0.99``): the load misses were mended, but the hold repair on that
-  reading put delay cells on a path from partition 2 to the gate that the exact reading found
-  0.28 ns over its setup limit (sign-off -0.436 ns).
+  (the sign-off timing view with a block cover of 0.99): the load misses were mended, but the
+  hold repair on that reading put delay cells on a path from partition 2 to the gate that the
+  exact reading found 0.28 ns over its setup limit (sign-off -0.436 ns).
 
 What is open
 ------------
@@ -172,5 +173,5 @@ What is open
 - The registers behind the gate's send clock gate are clocked 1.6 ns after the mean of the
   top's registers (``runs/measurements.rst``); hold buffers on the paths into that branch cost
   setup on the path from ``u_ant2/go_ready``, which a trial of the ECO stage broke.
-- ``repair_clock_tree`` in the global-route and route stages changes nothing on this tree;
-  it stays in the scripts, and the balance comes from the via resistances.
+- The router's repair of the clock tree in the global-route and route stages changes nothing
+  on this tree; it stays in the scripts, and the balance comes from the via resistances.
