@@ -2,7 +2,9 @@
 # The tool command lines are in tools/flow.mk; the top's own stages come from flow/top/top.mk.
 
 include tools/flow.mk
+include tools/bench.mk
 -include flow/top/top.mk
+include eco/eco.mk
 
 .PHONY: all synth-ant floorplan-ant grid-ant scan-ant place-ant cts-ant grt-ant route-ant final-ant
 .PHONY: abstract-ant picture-ant signoff-ant synth-top

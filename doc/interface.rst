@@ -76,8 +76,8 @@ Word        Content
 ==========  =========================================================================
 payload 1   ``[31:24]`` tag, ``[23]`` LBT outcome (1 = channel clear),
             ``[22:13]`` root index u (1 to 570), ``[12:9]`` Ncs (1 to 8), ``[8:0]`` reserved
-payload 2   ``[31:16]`` floor field (reserved for a per-occasion energy floor, zero),
-            ``[15:0]`` reserved
+payload 2   ``[31:16]`` floor field: the occasion's energy floor, 0 for none (per-occasion
+            floor change; without it reserved, zero), ``[15:0]`` reserved
 ==========  =========================================================================
 
 Configuration packet, type 2:
@@ -101,7 +101,9 @@ passes every check takes effect, and it takes effect as a whole, on its last wor
 
 An accepted descriptor writes one occasion record. The record copies the
 configuration in force at that moment (static floor, threshold factor, enable mask);
-a configuration packet changes no record that is already in the table. The timeout
+a configuration packet changes no record that is already in the table. With the per-occasion
+floor change, a nonzero floor field takes the place of the static floor in the record (see
+"Per-occasion floor" below). The timeout
 and the wait limit are read by the energy gate while it waits and are not copied.
 
 ========================  =========  ===================
@@ -250,6 +252,37 @@ For an occasion with LBT clear::
 
 where ``>>>`` is an arithmetic shift (rounding toward minus infinity) and floor is the
 occasion's ``occ_floor``. An occasion with LBT not clear never hits.
+
+Per-occasion floor (change)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection belongs to the per-occasion floor change and applies only with it. With
+``field`` the descriptor's floor field and ``static`` the record's copy of the static floor::
+
+    on      = field != 0
+    floor   = on ? min(field, 16'h3FFF) : static
+    reached = E >= floor * 512
+    hit     = reached | (on & held)
+    held    = on & reached                      (hit reads held from before the burst)
+
+``held`` is one bit per partition, cleared by reset. The partition writes ``hit`` and ``held``
+together when it measures a burst, that is for an occasion with LBT clear whose burst it
+takes to its last word (or its 571st bin). Every other occasion leaves ``held`` unchanged (LBT
+not clear, no burst, a burst cut off by the decision). The partition measures the bursts of a
+disabled antenna too. An occasion with ``on`` low compares against the static floor and takes
+no held decision, as without the change, and its measured burst clears ``held``.
+
+The record's floor reaches the partitions on ``occ_floor`` in this code:
+
+==================  =================================================================
+``occ_floor``       Meaning
+==================  =================================================================
+``[15:14]`` = 11    occasion floor ``min(field, 16'h3FFF)`` in ``[13:0]``, ``on`` high
+otherwise           static floor, ``on`` low
+==================  =================================================================
+
+A static floor above ``16'hBFFF`` goes out as ``16'hBFFF``. No burst reaches either (E is at
+most 571 x 32,768 = 36,544 x 512), so the static floor's outcome is unchanged.
 
 Energy gate (top)
 ~~~~~~~~~~~~~~~~~
@@ -410,7 +443,7 @@ Port                Dir    Width  Use
 ``occ_ready``       out    1      high while no occasion is announced
 ``occ_tag``         in     8
 ``occ_lbt``         in     1
-``occ_floor``       in     16
+``occ_floor``       in     16     floor; with the change, coded as in "Per-occasion floor"
 ``det_valid``       out    1      result for the announced occasion
 ``det_ready``       in     1
 ``det_tag``         out    8

@@ -308,3 +308,124 @@ and are the top's supply pins.
 
 The static IR drop limit is 3% per rail. Drops at the two levels add, so we split it:
 at most 1.5% inside a partition and 1.5% at the top.
+
+Per-occasion energy floor (late change)
+---------------------------------------
+
+Bursty Wi-Fi passes the static energy floor, so the energy gate runs transforms on
+occasions that hold no preamble. With this change the L1 controller can give an occasion a
+floor of its own in the descriptor's floor field, and the partition's detector holds a hit
+against such a floor over two occasions. The field comes in the descriptor, so no port
+changes. The change is taken as an ECO: the frozen RTL and bench stay as they are, and the
+change stands as patches that the build applies to a copy of them. The document "Interface
+and data formats" gives the field, the code on ``occ_floor`` and the arithmetic, in its parts
+marked for this change.
+
+Which floor
+~~~~~~~~~~~
+
+- Field zero: the detector compares against the static floor copied into the record, and
+  holds nothing. This is the frozen behaviour, exactly. Every descriptor written so far
+  carries zero in that field, so every frozen case gives the same reports.
+- Field nonzero: the field replaces the static floor for that occasion, also when it is
+  lower. Fields above ``16'h3FFF`` read as ``16'h3FFF``. We let the field replace the floor,
+  not raise it, because the controller knows the occasion's interference in both directions
+  and a maximum of two floors would need a second comparator.
+- The limit of ``16'h3FFF`` (E of 8.4 million) is reached only by bins near full scale (rms
+  about 31,000), far above any Wi-Fi floor. It frees the two top bits of ``occ_floor``, which
+  carry the mark of an occasion floor to the partition.
+
+The decoder keeps the field from the descriptor's last word until it writes the record, and
+writes the chosen floor into the record's 16 floor bits, which ``occ_floor`` carries to each
+partition. An occasion floor goes in with ``2'b11`` in bits [15:14]. No burst energy reaches a
+static floor above ``16'hBFFF`` (E is at most 571 x 32,768 = 36,544 x 512), so the decoder
+writes such a floor as ``16'hBFFF``, and no static floor carries the mark. The occasion table
+and the gate do not change.
+
+Held decision
+~~~~~~~~~~~~~
+
+Each partition's detector keeps one bit, ``held``: its last measured burst reached an
+occasion floor. The controller sets the field for occasions with Wi-Fi around, and a user can
+send its preamble in consecutive occasions. The hold lets the second of these through when its
+energy alone stays under a floor raised for Wi-Fi, at the cost of one transform.
+
+Cycle by cycle, in the partition:
+
+- A burst is measured when the detector writes its result. That is the fourth edge after the
+  cycle in which the burst's last word (or its 571st bin) leaves the skid buffer, as in the
+  frozen design. Call it edge F.
+- At edge F, with ``reached`` = E >= floor x 512 against the occasion's floor and ``on`` = the
+  occasion has a floor from the field: ``hit`` takes ``reached`` OR (``on`` AND ``held``), and
+  ``held`` takes ``on`` AND ``reached``. Both read the values from before F, so a hit never
+  holds itself beyond the next measured burst.
+- ``det_hit`` is formed from ``hit`` as before (LBT clear and not missing), in the same cycle,
+  so ``det_*`` timing is unchanged.
+- At every other edge ``held`` keeps its value. The start of a burst, a ``det_*`` or ``go_*``
+  transfer, the closing of an occasion and configuration packets do not touch it. The
+  partitions' reset clears it.
+- A burst that is never measured leaves ``held`` as it is. That is a burst cut off by its
+  occasion's decision before its last bin, and a burst whose measurement edge is the one at
+  which the next burst starts (only possible when a decision closed its occasion first).
+
+Edge cases
+~~~~~~~~~~
+
+================================  ==========================================================
+Between the two occasions         Held decision
+================================  ==========================================================
+an occasion skipped for LBT       kept. The detector measures nothing in it, and a user that
+                                  found the channel busy sends in the next clear occasion.
+no burst at the antenna           kept, and the antenna is flagged missing with no hit in
+                                  that occasion. There is no new measurement, and a missing
+                                  antenna has nothing to transform.
+antenna disabled by the mask      follows the bursts that the antenna still gets. The
+                                  partition never sees the mask, so the change stays inside
+                                  the detector, and the gate ignores the antenna while it is
+                                  disabled.
+reset                             cleared. Reset restores every state of the partitions, and
+                                  the occasion that the hit belonged to is lost.
+configuration packet              kept. The partition never sees configuration packets, and
+                                  the occasion floor belongs to each descriptor.
+occasion with the field zero      cleared when its burst is measured, and not applied to it.
+                                  An occasion without the field is the frozen detector, and
+                                  the controller ends a hold by leaving the field out.
+================================  ==========================================================
+
+The held decision of a disabled antenna applies after the mask enables it again, in the same
+way as after an absent burst.
+
+Cost
+~~~~
+
+================================  ==================================  ======================
+Unit                              Added logic                         Registers
+================================  ==================================  ======================
+``ant_energy`` (each partition)   mark decode, two top floor bits     1 (``held``), clocked
+                                  cleared, OR and AND at the result   by the sum's clock gate
+``top_desc_dec``                  field test, limit, floor select     16, one clock gate
+================================  ==================================  ======================
+
+The partition keeps its comparator: the mark only clears the two top bits of its floor
+input. In the spare cells' mix that is about ten gates from the groups next to the detector
+and one spare flip-flop, well inside the 2% of the partition's 14,403 cells that the ECO may
+change. ``ant_ingest`` and ``prach_ant`` carry the 16 floor bits as before.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model has the change behind a switch, off by default. Two cases, ``floor`` and
+``hold``, are written with it on. The patched bench runs them with the frozen twelve on the
+patched RTL. ``floor`` covers Wi-Fi above the static floor with and without the field, a
+preamble above both floors, a field below the static floor, the limit of ``16'h3FFF`` at E of
+16,382 and 16,383 x 512, and static floors of ``16'h8EC0`` and ``16'hC000``. ``hold`` covers the
+hold and each edge case above.
+
+What was run on the patches: the patched bench passes all fourteen runs on the patched RTL,
+in the four-state simulator and in a two-state build (about 16 s for all fourteen), with the
+same figures as the frozen design (latency 6,903 cycles, occasion interval 5,744, workload
+39,875). The frozen bench on the frozen RTL passes its twelve runs and fails ``floor`` and
+``hold`` at their first occasion that the change gates. Each of ten single edits of the
+changed logic (the hold, its reset, the mark, the field's limit, the static floor's code)
+fails ``floor`` or ``hold``. Synthesis, the layout ECO, equivalence and the sign-off have not
+been run on the change.

@@ -287,6 +287,58 @@ def hit(e_value, floor):
     return e_value >= floor * 512
 
 
+# PER-OCCASION FLOOR (late change, off by default)
+
+# Largest floor that the descriptor's floor field can give; larger fields read as this
+FLOOR_FIELD_MAX = 0x3FFF
+
+
+def field_floor(field):
+    """Occasion floor of a descriptor's floor field, 0 for none."""
+    return min(field & 0xFFFF, FLOOR_FIELD_MAX)
+
+
+def occasion_floor(record):
+    """Floor that the detector compares against: the occasion floor, else the static one."""
+    return record.field if record.field else record.floor
+
+
+def detector_hits(record, outcomes, held=None):
+    """(hits, held after the occasion) of the energy detectors.
+
+    hits has bit A set for an enabled antenna A that delivered a burst that hit. With held
+    None the detectors are the frozen ones and the floor field is ignored. With the change on,
+    held holds each antenna's held decision: True when its last measured burst reached a
+    floor from the descriptor. An occasion with a floor field hits at antenna A also when A's
+    held decision is set. Each burst that an antenna measures (LBT clear, a burst delivered,
+    enabled or not) replaces A's held decision; other occasions leave it as it is.
+    """
+    mask = record.mask
+    hits = 0
+    if held is None:
+        for antenna, outcome in enumerate(outcomes):
+            if not (mask >> antenna) & 1 or outcome.status != "burst" or not record.lbt:
+                continue
+            if hit(energy(outcome.bins), record.floor):
+                hits |= 1 << antenna
+        return hits, None
+    after = list(held)
+    floor_on = record.field != 0
+    for antenna, outcome in enumerate(outcomes):
+        if outcome.status != "burst" or not record.lbt:
+            continue
+        reached = hit(energy(outcome.bins), occasion_floor(record))
+        decision = reached or (floor_on and held[antenna])
+        after[antenna] = floor_on and reached
+        if (mask >> antenna) & 1 and decision:
+            hits |= 1 << antenna
+    return hits, tuple(after)
+
+
+# Held decisions after reset
+NO_HOLD = (False, False, False, False)
+
+
 # PACKETS AND WORDS
 
 BIN_MARKER = 0xC3A5
@@ -330,9 +382,13 @@ def config_words(floor, factor, mask, wait, timeout):
 
 
 class Record:
-    """One accepted descriptor with the configuration copied at acceptance."""
+    """One accepted descriptor with the configuration copied at acceptance.
 
-    def __init__(self, tag, lbt, u, ncs, floor, factor, mask):
+    field is the occasion floor from the descriptor's floor field (0 for none, and always 0
+    with the change off).
+    """
+
+    def __init__(self, tag, lbt, u, ncs, floor, factor, mask, field=0):
         self.tag = tag
         self.lbt = lbt
         self.u = u
@@ -340,12 +396,17 @@ class Record:
         self.floor = floor
         self.factor = factor
         self.mask = mask
+        self.field = field
 
 
 class DescriptorDecoder:
-    """Descriptor port: packet checks, configuration registers and records."""
+    """Descriptor port: packet checks, configuration registers and records.
 
-    def __init__(self):
+    per_occasion_floor switches the late change on: records then keep the floor field.
+    """
+
+    def __init__(self, per_occasion_floor=False):
+        self.per_occasion_floor = per_occasion_floor
         self.reset()
 
     def reset(self):
@@ -371,8 +432,9 @@ class DescriptorDecoder:
             ncs = (payload1 >> 9) & 0xF
             if not (1 <= u <= 570 and 1 <= ncs <= 8):
                 return ("drop", None)
+            field = field_floor(payload2 >> 16) if self.per_occasion_floor else 0
             record = Record(payload1 >> 24, (payload1 >> 23) & 1, u, ncs,
-                            self.config["floor"], self.config["factor"], self.config["mask"])
+                            self.config["floor"], self.config["factor"], self.config["mask"], field)
             return ("record", record)
         self.config = {
             "floor": payload1 >> 16,
@@ -408,15 +470,14 @@ class Outcome:
         self.mismatch = mismatch
 
 
-def process(record, outcomes):
-    """Run decision and, for a run, (profile, exponent, noise floor, threshold, reported zones)."""
+def process(record, outcomes, held=None):
+    """Run decision and, for a run, (profile, exponent, noise floor, threshold, reported zones).
+
+    held: the antennas' held decisions before the occasion with the change on, None for the
+    frozen detector.
+    """
     mask = record.mask
-    hits = 0
-    for antenna, outcome in enumerate(outcomes):
-        if not (mask >> antenna) & 1 or outcome.status != "burst" or not record.lbt:
-            continue
-        if hit(energy(outcome.bins), record.floor):
-            hits |= 1 << antenna
+    hits, _ = detector_hits(record, outcomes, held)
     if not record.lbt or hits == 0:
         return None
     uinv = inverse_root(record.u)
@@ -435,8 +496,8 @@ def process(record, outcomes):
     return profile, exp, level, threshold, found
 
 
-def occasion_words(record, outcomes, drops):
-    """Report words of one occasion: detection words, then the summary word."""
+def occasion_words(record, outcomes, drops, held=None):
+    """Report words of one occasion: detection words, then the summary word (held as for process)."""
     mask = record.mask
     missing = 0
     mismatch = 0
@@ -447,7 +508,7 @@ def occasion_words(record, outcomes, drops):
             missing |= 1 << antenna
         if outcome.mismatch:
             mismatch |= 1 << antenna
-    result = process(record, outcomes)
+    result = process(record, outcomes, held)
     words = []
     if result is None:
         exp = 0
@@ -464,9 +525,12 @@ def occasion_words(record, outcomes, drops):
     return words
 
 
-def report_words(occasions):
-    """Report stream of (record, outcomes, drops) occasions in descriptor order."""
+def report_words(occasions, per_occasion_floor=False):
+    """Report stream of (record, outcomes, drops) occasions in descriptor order, with no reset between them."""
     words = []
+    held = NO_HOLD if per_occasion_floor else None
     for record, outcomes, drops in occasions:
-        words.extend(occasion_words(record, outcomes, drops))
+        words.extend(occasion_words(record, outcomes, drops, held))
+        if per_occasion_floor:
+            _, held = detector_hits(record, outcomes, held)
     return words

@@ -76,8 +76,9 @@ def amplitude_for(ratio, sigma):
 class Occasion:
     """An accepted descriptor with its outcome at each antenna."""
 
-    def __init__(self, record):
+    def __init__(self, record, phase=0):
         self.record = record
+        self.phase = phase
         self.outcomes = [pm.Outcome() for _ in range(4)]
         self.drops = 0
         self.lost = False
@@ -89,13 +90,14 @@ class Occasion:
 class Case:
     """Stimulus words, occasions and expected words of one run."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, per_occasion_floor=False):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.words = []
         self.phase = 0
         self.port_time = {}
-        self.decoder = pm.DescriptorDecoder()
+        self.per_occasion_floor = per_occasion_floor
+        self.decoder = pm.DescriptorDecoder(per_occasion_floor)
         self.occasions = []
         self.pending_drops = []
         self.end = 0
@@ -125,7 +127,7 @@ class Case:
             if event is None:
                 continue
             if event[0] == "record":
-                occasion = Occasion(event[1])
+                occasion = Occasion(event[1], self.phase)
                 self.occasions.append(occasion)
                 result = occasion
             elif event[0] == "drop":
@@ -133,9 +135,9 @@ class Case:
                 self.pending_drops.append(counts_in)
         return result
 
-    def descriptor(self, cycle, tag, lbt=1, u=129, ncs=8):
+    def descriptor(self, cycle, tag, lbt=1, u=129, ncs=8, floor_field=0):
         """Occasion descriptor; returns its occasion."""
-        occasion = self.packet(pm.descriptor_words(tag, lbt, u, ncs), cycle)
+        occasion = self.packet(pm.descriptor_words(tag, lbt, u, ncs, floor_field), cycle)
         assert occasion is not None
         return occasion
 
@@ -217,7 +219,7 @@ class Case:
             for antenna in present:
                 sent = result[antenna][:counts.get(antenna, L)]
                 outcomes[antenna] = pm.Outcome("burst", pm.stored_bins(sent)[0])
-            if self.detections_correct(occasion, pm.occasion_words(record, outcomes, 0)):
+            if self.detections_correct(occasion, pm.occasion_words(record, outcomes, 0, self.held_before(occasion))):
                 return result
             self.redraws += 1
         raise AssertionError((self.name, record.tag, "no clean noise draw"))
@@ -261,6 +263,24 @@ class Case:
 
     # expectation and checks
 
+    def held_before(self, target):
+        """Held decisions of the detectors before occasion target, None with the change off."""
+        if not self.per_occasion_floor:
+            return None
+        held = pm.NO_HOLD
+        phase = 0
+        for occasion in self.occasions:
+            if occasion is target:
+                break
+            if occasion.phase != phase:
+                held = pm.NO_HOLD
+                phase = occasion.phase
+            if not occasion.lost:
+                _, held = pm.detector_hits(occasion.record, occasion.outcomes, held)
+        if target.phase != phase:
+            held = pm.NO_HOLD
+        return held
+
     def expected(self):
         """Expected words, checked against the transmitted preambles."""
         words = []
@@ -268,7 +288,8 @@ class Case:
             if occasion.lost:
                 continue
             record = occasion.record
-            occasion_words = pm.occasion_words(record, occasion.outcomes, occasion.drops)
+            held = self.held_before(occasion)
+            occasion_words = pm.occasion_words(record, occasion.outcomes, occasion.drops, held)
             words.extend(occasion_words)
             if occasion.check and self.directed:
                 self.check_detections(occasion, occasion_words)
@@ -818,6 +839,226 @@ def case_random(name, seed):
     return case
 
 
+# PER-OCCASION FLOOR
+# Cases of the late change, written with the change on in the model. Only the patched bench
+# on the patched RTL passes them.
+
+FIELD_WIFI = 0x0400                # occasion floor against the Wi-Fi bursts: E >= 524,288
+# A Wi-Fi burst fills 300 of the bins: E about 3.5e5, above the static floors of 0x100 and 0x200
+SIGMA_WIFI = 8400.0
+WIFI_FIRST = 120
+WIFI_BINS = 300
+# Bin amplitude of a preamble that lifts E above FIELD_WIFI together with a Wi-Fi burst
+STRONG_AMPLITUDE = 8000.0
+
+
+def add_wifi(bins, rng):
+    """Bins with a Wi-Fi burst of rms SIGMA_WIFI added over WIFI_BINS bins."""
+    spectrum = np.array([complex(i, q) for i, q in bins])
+    burst = (rng.standard_normal(WIFI_BINS) + 1j * rng.standard_normal(WIFI_BINS)) * (SIGMA_WIFI / np.sqrt(2))
+    spectrum[WIFI_FIRST:WIFI_FIRST + WIFI_BINS] += burst
+    return quantize(spectrum)
+
+
+def level_bins(target):
+    """571 bins whose energy E is exactly target: bins of (I >>> 8, Q >>> 8) = (86, 86), then the rest."""
+    bins = []
+    left = target
+    while left >= 2 * 86 * 86 and len(bins) < L - 4:
+        bins.append((86 * 256, 86 * 256))
+        left -= 2 * 86 * 86
+    # the rest as a sum of at most four squares, two to a bin
+    squares = []
+    while left > 0:
+        root = int(np.floor(np.sqrt(left)))
+        squares.append(root)
+        left -= root * root
+    squares += [0] * (-len(squares) % 2)
+    for index in range(0, len(squares), 2):
+        bins.append((squares[index] * 256, squares[index + 1] * 256))
+    assert len(bins) <= L
+    bins += [(0, 0)] * (L - len(bins))
+    assert pm.energy(bins) == target
+    return bins
+
+
+def floor_bins(case, occasion, kinds, preambles=(), check=False):
+    """Bins per antenna of kind 'strong' (Wi-Fi and a strong preamble), 'wifi' or 'low'.
+
+    Each kind is held to its place against the floors: strong reaches FIELD_WIFI, wifi lies
+    between 0x200 and FIELD_WIFI, and low below 0x100. With check, the noise is drawn again
+    while the occasion reports other than its preambles.
+    """
+    record = occasion.record
+    occasion.preambles = [(v, d) for v, d, _ in preambles]
+    occasion.check = check
+    for attempt in range(8):
+        result = {}
+        for antenna, kind in kinds.items():
+            strong = [(v, d, STRONG_AMPLITUDE) for v, d, _ in preambles] if kind == "strong" else []
+            bins = make_bins(record.u, record.ncs, strong, SIGMA_LOW, case.rng)
+            if kind in ("strong", "wifi"):
+                bins = add_wifi(bins, case.rng)
+            value = pm.energy(bins)
+            if kind == "strong":
+                assert value >= 1.2 * FIELD_WIFI * 512, (case.name, record.tag, value)
+            elif kind == "wifi":
+                assert 1.1 * 0x200 * 512 <= value <= 0.9 * FIELD_WIFI * 512, (case.name, record.tag, value)
+            else:
+                assert value <= 0.5 * 0x100 * 512, (case.name, record.tag, value)
+            result[antenna] = bins
+        if not (check and record.lbt):
+            return result
+        outcomes = [pm.Outcome() for _ in range(4)]
+        for antenna in result:
+            outcomes[antenna] = pm.Outcome("burst", result[antenna])
+        if case.detections_correct(occasion, pm.occasion_words(record, outcomes, 0, case.held_before(occasion))):
+            return result
+        case.redraws += 1
+    raise AssertionError((case.name, record.tag, "no clean noise draw"))
+
+
+def floor_occasion(case, cycle, tag, field, kinds, preambles=(), lbt=1, check=False, early=()):
+    """Descriptor and bursts of one occasion; antennas missing from kinds get no burst.
+
+    Antennas in early start their bursts 300 cycles ahead of the others.
+    """
+    occasion = case.descriptor(cycle - DESC_LEAD, tag, lbt=lbt, u=random_root(case.rng), ncs=8, floor_field=field)
+    bins = floor_bins(case, occasion, kinds, preambles, check)
+    for antenna in sorted(bins):
+        start = cycle - 300 if antenna in early else cycle
+        case.deliver(occasion, antenna, start, bins[antenna])
+    return occasion
+
+
+def assert_decisions(case, expected):
+    """The model's run decision of each occasion, in order: True for a run, False for none."""
+    decisions = []
+    for occasion in case.occasions:
+        hits, _ = pm.detector_hits(occasion.record, occasion.outcomes, case.held_before(occasion))
+        decisions.append(bool(occasion.record.lbt) and hits != 0)
+    assert decisions == list(expected), (case.name, decisions)
+
+
+def case_floor():
+    case = Case("floor", 111, per_occasion_floor=True)
+    rng = case.rng
+    cycle = 1000
+    every = ("wifi",) * 4
+    quiet = ("low",) * 4
+
+    # Wi-Fi above the static floor: a run without the field, none with it
+    floor_occasion(case, cycle, 0xC0, 0, dict(enumerate(every)), check=True)
+    cycle += RATED
+    floor_occasion(case, cycle, 0xC1, FIELD_WIFI, dict(enumerate(every)))
+    cycle += RATED
+
+    # a preamble above both floors, then an occasion without the field, which the hit does not reach
+    floor_occasion(case, cycle, 0xC2, FIELD_WIFI, dict(enumerate(("strong",) * 4)), pick_preambles(rng, 8, 1), check=True)
+    cycle += RATED
+    floor_occasion(case, cycle, 0xC3, 0, dict(enumerate(quiet)))
+    cycle += RATED
+
+    # an occasion floor below the static floor replaces it
+    occasion = case.descriptor(cycle - DESC_LEAD, 0xC4, u=random_root(rng), ncs=8, floor_field=0x0001)
+    case.all_bursts(occasion, cycle, pick_preambles(rng, 8, 2), sigma=SIGMA_LOW)
+    cycle += RATED
+    floor_occasion(case, cycle, 0xC5, 0, dict(enumerate(quiet)))
+    cycle += RATED
+
+    # fields above 0x3FFF read as 0x3FFF: E of 16,382 x 512 does not reach it, 16,383 x 512 does
+    for tag, field, target in ((0xC6, 0x4000, 16382 * 512), (0xC7, 0x8001, 16383 * 512)):
+        occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(rng), ncs=8, floor_field=field)
+        for antenna in range(4):
+            case.deliver(occasion, antenna, cycle, level_bins(target))
+        cycle += RATED
+    floor_occasion(case, cycle, 0xC8, 0, dict(enumerate(quiet)))
+    cycle += RATED
+
+    # static floors keep their frozen meaning: 0x8EC0 is reached by bins all at the most
+    # negative value, 0xC000 by none
+    for tag, static in ((0xC9, 0x8EC0), (0xCA, 0xC000)):
+        case.config(cycle - DESC_LEAD - 40, floor=static)
+        occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(rng), ncs=8)
+        for antenna in range(4):
+            case.deliver(occasion, antenna, cycle, [(-32768, -32768)] * L)
+        cycle += RATED
+
+    assert_decisions(case, [True, False, True, False, True, False, False, True, False, True, False])
+    return case
+
+
+def case_hold():
+    case = Case("hold", 112, per_occasion_floor=True)
+    rng = case.rng
+    cycle = 1000
+    strong = dict(enumerate(("strong",) * 4))
+    every = dict(enumerate(("wifi",) * 4))
+    quiet = dict(enumerate(("low",) * 4))
+
+    def one(antenna, kind, others="low"):
+        kinds = {a: others for a in range(4)}
+        kinds[antenna] = kind
+        return kinds
+
+    # a hit holds over its own occasion and the next
+    floor_occasion(case, cycle, 0xD0, FIELD_WIFI, strong, pick_preambles(rng, 8, 1))
+    cycle += RATED
+    floor_occasion(case, cycle, 0xD1, FIELD_WIFI, every)
+    cycle += RATED
+    floor_occasion(case, cycle, 0xD2, FIELD_WIFI, every)
+    cycle += RATED
+
+    # an occasion skipped for LBT leaves the held decision as it is
+    floor_occasion(case, cycle, 0xD3, FIELD_WIFI, strong, pick_preambles(rng, 8, 1))
+    cycle += RATED
+    floor_occasion(case, cycle, 0xD4, FIELD_WIFI, every, lbt=0)
+    cycle += RATED
+    floor_occasion(case, cycle, 0xD5, FIELD_WIFI, every)
+    cycle += RATED
+
+    # antenna 1 without a burst: missing, no hit, and its held decision stays for the next one
+    floor_occasion(case, cycle, 0xD6, FIELD_WIFI, one(1, "strong"), pick_preambles(rng, 8, 1))
+    cycle += RATED
+    kinds = one(1, "low")
+    del kinds[1]
+    floor_occasion(case, cycle, 0xD7, FIELD_WIFI, kinds)
+    cycle += RATED + TIMEOUT
+    floor_occasion(case, cycle, 0xD8, FIELD_WIFI, one(1, "wifi"))
+    cycle += RATED
+
+    # antenna 2 disabled still measures; a configuration packet between does not clear the hold
+    case.config(cycle - DESC_LEAD - 40, mask=0xB)
+    floor_occasion(case, cycle, 0xD9, FIELD_WIFI, one(2, "strong"), pick_preambles(rng, 8, 1), early=(2,))
+    cycle += RATED
+    case.config(cycle - DESC_LEAD - 40, floor=0x0200, mask=0xF)
+    floor_occasion(case, cycle, 0xDA, FIELD_WIFI, one(2, "wifi"))
+    cycle += RATED
+
+    # an occasion without the field takes no held decision and leaves none
+    floor_occasion(case, cycle, 0xDB, FIELD_WIFI, one(0, "strong"), pick_preambles(rng, 8, 1))
+    cycle += RATED
+    floor_occasion(case, cycle, 0xDC, 0, quiet)
+    cycle += RATED
+    floor_occasion(case, cycle, 0xDD, FIELD_WIFI, one(0, "wifi"))
+    cycle += RATED
+    floor_occasion(case, cycle, 0xDE, 0, one(3, "wifi"))
+    cycle += RATED
+    floor_occasion(case, cycle, 0xDF, FIELD_WIFI, one(3, "wifi"))
+    cycle += RATED
+
+    # a reset clears the held decisions
+    occasion = floor_occasion(case, cycle, 0xE0, FIELD_WIFI, strong, pick_preambles(rng, 8, 1))
+    moment = occasion.last_bin + LATENCY + TIMEOUT + 1500
+    case.reset(moment, lost_from=len(case.occasions))
+    cycle = moment + 100 + DESC_LEAD
+    floor_occasion(case, cycle, 0xE1, FIELD_WIFI, every)
+
+    assert_decisions(case, [True, True, False, True, False, True, True, False, True, False, True,
+                            True, False, False, True, False, True, False])
+    return case
+
+
 def main():
     cases = [
         case_workload(),
@@ -832,6 +1073,8 @@ def main():
         case_reset(),
         case_random("random1", 201),
         case_random("random2", 202),
+        case_floor(),
+        case_hold(),
     ]
     for case in cases:
         extra = 40000 if case.name in ("backpressure", "random1", "random2") else 0

@@ -1,0 +1,65 @@
+# Per-occasion floor change, taken as an ECO: the frozen RTL and bench are copied to
+# build/eco/src and patched there, and the patched bench runs on the patched RTL.
+#
+#   make eco-src                              copy and patch
+#   make eco-sim TEST=hold SEED=1             one run of the patched bench, four states
+#   make eco-sim-all                          every run of the patched bench, one after another
+#   make eco-verilate                         build the patched bench in two states (compile check)
+
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_COPIED := $(shell find rtl tb tests/cases -type f 2>/dev/null)
+
+# Sources of the patched copy, in the order of the frozen ones; read after the copy exists
+ECO_SOURCES = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/ant/*.sv)) \
+  $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+ECO_BENCH = $(ECO_SRC)/tb/prach_tb.sv
+ECO_CASES = $(ECO_SRC)/tests/cases
+
+# Runs of the patched bench as TEST:SEED, the frozen twelve and the change's two
+ECO_RUNS := workload:1 throughput:1 latency:1 idle:1 alignment:1 config:1 fullscale:1 zones:1 \
+  backpressure:1 reset:1 random1:2 random2:3 floor:1 hold:1
+
+# One run in four states; $(1) is the test, $(2) the seed. The command line is in tools/bench.mk.
+eco_run = $(call bench_run,$(ECO_SOURCES),$(ECO_BENCH),$(1),$(2),+cases=$(ECO_CASES))
+
+.PHONY: eco-src eco-sim eco-sim-all eco-verilate
+
+# COPY AND PATCH
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_COPIED)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# SIMULATION
+eco-sim: $(ECO_SRC)/patched
+	@mkdir -p $(ECO)/sim
+	$(call eco_run,$(TEST),$(SEED)) 2>&1 | tee $(ECO)/sim/$(TEST).log; test $${PIPESTATUS[0]} -eq 0
+
+# Each run's log is $(ECO)/sim/TEST.log and its verdict a line of $(ECO)/sim/summary.txt
+eco-sim-all: $(ECO_SRC)/patched
+	@mkdir -p $(ECO)/sim
+	@rm -f $(ECO)/sim/summary.txt
+	@status=0; \
+	for run in $(ECO_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  $(call eco_run,$$test,$$seed) > $(ECO)/sim/$$test.log 2>&1; \
+	  if [ $$? -eq 0 ] && tail -5 $(ECO)/sim/$$test.log | grep -q '^BENCH PASS'; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  echo "$$verdict $$test seed $$seed" | tee -a $(ECO)/sim/summary.txt; \
+	done; \
+	exit $$status
+
+# Two-state build of the patched bench, as the sign-off builds it, with the clock gate cell
+# modelled by the power runs' model
+eco-verilate: $(ECO_SRC)/patched
+	@mkdir -p $(ECO)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-MULTITOP --build-jobs 1 -Mdir $(ECO)/verilator -o eco_tb \
+	  --top-module prach_tb $(ECO_SOURCES) $(KIT_MODELS) scripts/power/sg13g2_slgcp_1.sv $(ECO_BENCH) \
+	  > $(ECO)/verilator/build.log 2>&1 || { tail -20 $(ECO)/verilator/build.log; exit 1; }
