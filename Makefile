@@ -4,6 +4,7 @@
 include tools/flow.mk
 include tools/bench.mk
 -include flow/top/top.mk
+include flow/handoff.mk
 include eco/eco.mk
 
 .PHONY: all synth-ant floorplan-ant grid-ant scan-ant place-ant cts-ant grt-ant route-ant final-ant
