@@ -53,6 +53,31 @@ proc read_kit_lefs {} {
     }
 }
 
+# Liberty of one corner as the sign-off reads it: the flow's platform folder holds an older
+# revision of the cells' views than the kit, with other delays, which the stages read; the kit's
+# own stands in where the platform has none (the two-port SRAM). Hand-off views and the stage
+# timing that is compared with the sign-off read these.
+proc signoff_liberty_file {name} {
+    global kit_platform kit_cells kit_srams
+    foreach folder [list $kit_platform/lib $kit_cells/lib $kit_srams/lib] {
+        if {[file exists $folder/$name]} {
+            return $folder/$name
+        }
+    }
+    error "no Liberty file $name in the platform or the kit"
+}
+
+proc read_signoff_liberty {role {extra {}}} {
+    global kit_sram_names kit_corner_cells kit_corner_srams
+    read_liberty [signoff_liberty_file sg13g2_stdcell_$kit_corner_cells($role).lib]
+    foreach name $kit_sram_names {
+        read_liberty [signoff_liberty_file ${name}_$kit_corner_srams($role).lib]
+    }
+    foreach view $extra {
+        read_liberty $view
+    }
+}
+
 # Liberty of one corner; extra names further views, such as a hardened partition's.
 proc read_kit_liberty {role {extra {}}} {
     global kit_cells kit_srams kit_sram_names kit_corner_cells kit_corner_srams

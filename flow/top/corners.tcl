@@ -81,8 +81,14 @@ proc aim_at_signoff {} {
 
 # The top's own placement rules: no stage adds clock gates or flops, and decap and fill cells wait
 # for routing. Signals route up to TopMetal1, clocks up to Metal5.
+# No output drives more than 0.4 pF, so that every signal wire stays within the current density
+# limit at its driver's pin. One bin data net of 2 mm along the north strip, 0.58 pF on one
+# drive-16 inverter, carried 1.3 times that limit at two transitions a cycle. In trials to global
+# route, this bound cost 0.11 ns of setup, one of 0.3 pF cost 1.2 ns, and a bound on wire length
+# placed chains of drive-1 buffers of 0.5 to 1 ns each.
 proc set_top_rules {} {
   global kit_dont_use
   set_dont_use [concat $kit_dont_use {sg13g2_decap_* sg13g2_fill_*}]
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+  set_max_capacitance 0.4 [current_design]
 }

@@ -38,6 +38,30 @@ proc view_insertion_delay {view} {
   return $delay
 }
 
+# CLOCK GATE OUTPUTS
+# The kit's clock gate has drive 1, and the tree builder starts each gated subtree at the centre
+# of its registers, so a gate that stands by its enable logic drove the whole way to that centre
+# alone: 0.31 pF on the send gate, whose registers were clocked 1.6 ns after the others. Every
+# gate gets a drive-8 buffer beside its output before the tree is built, and the subtree starts
+# from that buffer. The tree is then balanced with the buffers in place, and the registers behind
+# the gates need no hold buffers for that lateness. Moving the gates to their registers instead
+# lengthened the enables' paths across the die: a trial of that read setup at -2.7 ns after the
+# tree.
+set buffered 0
+estimate_parasitics -placement
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name clkgate_out -net_name clkgate_out
+  incr buffered
+}
+puts "clock gates: $buffered got a buffer at their output"
+join_fences $fences
+detailed_placement
+
 # CLOCK TREE
 # The skew bound keeps the registers on the port paths within the sign-off's 2% of the period
 # of the mean arrival, with room for routing.

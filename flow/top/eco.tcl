@@ -217,3 +217,4 @@ puts $channel [join $records "\n"]
 close $channel
 
 write_db $build/eco.odb
+write_def $build/eco.def

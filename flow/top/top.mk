@@ -14,6 +14,11 @@ TOP_VIEWS := $(ANT_ABSTRACT)/prach_ant.lef $(ANT_ABSTRACT)/prach_ant_slow.lib
 TOP_CORNER_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
 TOP_TIMING := $(FLOW_KIT) flow/common/reports.tcl flow/top/corners.tcl flow/top/fences.tcl flow/sdc/prach_top.func.sdc
 
+# The ECO stage's setup and hold as the sign-off times them, in OpenROAD from the stage's DEF: one
+# extraction, then one session for each mode and corner
+TOP_STAGE_TIMING := $(TOP_BUILD)/eco/timing
+TOP_STAGE_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TOP_STAGE_TIMING)/$(mode)_$(corner).txt))
+
 .PHONY: floorplan-top grid-top scan-top place-top cts-top groute-top route-top eco-top gds-top picture-top floorplan-report-top
 .PHONY: views-top
 
@@ -24,8 +29,8 @@ place-top: $(TOP_BUILD)/place/place.odb
 cts-top: $(TOP_BUILD)/cts/cts.odb
 groute-top: $(TOP_BUILD)/groute/groute.odb
 route-top: $(TOP_BUILD)/route/route.odb
-eco-top: $(TOP_BUILD)/eco/eco.odb
-gds-top: $(TOP_BUILD)/final/final.gds
+eco-top: $(TOP_BUILD)/eco/eco.odb $(TOP_STAGE_CASES)
+gds-top: $(TOP_BUILD)/final/final.gds $(TOP_STAGE_CASES)
 views-top: $(TOP_BUILD)/views/prach_top.lef
 picture-top: runs/prach_top/placed.png runs/prach_top/routed.png
 floorplan-report-top: $(TOP_BUILD)/place/floorplan_report.txt
@@ -83,6 +88,22 @@ $(TOP_BUILD)/eco/inputs.sha256: FORCE | $(TOP_BUILD)/route/route.odb
 $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/eco/inputs.sha256
 	$(call layout,flow/top/eco.tcl,$(TOP_BUILD)/eco/eco.log)
 
+$(TOP_STAGE_TIMING)/%: export STAGE_LEVEL = prach_top
+$(TOP_STAGE_TIMING)/%: export STAGE_DEF = $(TOP_BUILD)/eco/eco.def
+$(TOP_STAGE_TIMING)/%: export STAGE_OUT = $(TOP_STAGE_TIMING)
+
+$(TOP_STAGE_TIMING)/nominal.spef: export STAGE_STEP = extract
+$(TOP_STAGE_TIMING)/nominal.spef: $(TOP_BUILD)/eco/eco.odb flow/common/stage_timing.tcl flow/top/corners.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(TOP_STAGE_TIMING)/extract.log 2>&1
+
+$(TOP_STAGE_TIMING)/%.txt: export STAGE_STEP = time
+$(TOP_STAGE_TIMING)/%.txt: export STAGE_MODE = $(firstword $(subst _, ,$*))
+$(TOP_STAGE_TIMING)/%.txt: export STAGE_CORNER = $(lastword $(subst _, ,$*))
+$(TOP_STAGE_TIMING)/%.txt: $(TOP_STAGE_TIMING)/nominal.spef $(TOP_TIMING) flow/sdc/prach_top.shift.sdc \
+  $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_typical.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
+	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(TOP_STAGE_TIMING)/$*.log 2>&1
+
 # Fill, the GDS merged with the partitions' (where it exists) and the routed timing
 $(TOP_BUILD)/final/inputs.sha256: FORCE | $(TOP_BUILD)/eco/eco.odb
 	$(call checksums,tools/flow.mk $(TOP_TIMING) flow/top/final.tcl $(TOP_CORNER_VIEWS) $(wildcard $(ANT_GDS)) $(TOP_BUILD)/eco/eco.odb)
@@ -97,7 +118,7 @@ TOP_VIEW_CORNERS := fast typical slow
 TOP_ALL_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_typical.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
 
 $(TOP_BUILD)/views/inputs.sha256: FORCE | $(TOP_BUILD)/final/final.gds
-	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/top/corners.tcl flow/top/views.tcl flow/sdc/prach_top.func.sdc $(TOP_ALL_VIEWS) $(TOP_BUILD)/final/final.odb)
+	$(call checksums,tools/flow.mk $(FLOW_KIT) tools/view_hooks.tcl flow/top/corners.tcl flow/top/views.tcl flow/sdc/prach_top.func.sdc $(TOP_ALL_VIEWS) $(TOP_BUILD)/final/final.odb $(TOP_STAGE_TIMING)/nominal.spef)
 
 $(TOP_BUILD)/views/prach_top.lef: $(TOP_BUILD)/views/inputs.sha256
 	@mkdir -p $(@D)

@@ -5,8 +5,10 @@
 # corner's delays. Each session reads the kit's cells and SRAMs and the partition's timing view of
 # its corner. The SDC is the functional one, read without its set_driving_cell line: the chip's
 # own cells drive these pins, and a driver in the view would be counted twice. Delays come from
-# the wires extracted from the routed database. The kit's extraction rules are nominal only, so
-# the one SPEF serves every corner.
+# the wires as the sign-off extracts them, which the ECO stage's timing wrote at nominal, with
+# their capacitance scaled as the sign-off scales it at each corner (1.12 slow, 0.88 fast). A
+# first version of these views took the nominal wires at every corner, and a read-back against
+# the routed top found their clock-to-output up to 0.18 ns early at the slow corner.
 #
 # The LEF blocks every layer that the top uses over the whole die, so that the chip routes no
 # wire across it; its pins are the signal pins on the die's edges and the VDD and VSS straps on
@@ -14,6 +16,7 @@
 
 source flow/common/kit.tcl
 source flow/top/corners.tcl
+source tools/view_hooks.tcl
 
 set corner $::env(PRACH_CORNER)
 set abstract $::env(ANT_ABSTRACT)
@@ -42,19 +45,36 @@ puts $channel "# Written by flow/top/views.tcl: flow/sdc/prach_top.func.sdc with
 puts -nonewline $channel [join $kept "\n"]
 close $channel
 
-read_kit_liberty $corner [list $abstract/prach_ant_$corner.lib]
+read_signoff_liberty $corner [list $abstract/prach_ant_$corner.lib]
 read_db $::env(TOP_BUILD)/final/final.odb
+time_by_tables_alone
+
+# WIRES OF THE CORNER
+array set capacitance_scale {slow 1.12 typical 1 fast 0.88}
+set channel [open $::env(TOP_BUILD)/eco/timing/nominal.spef]
+set text [read $channel]
+close $channel
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF" text]} {
+    error "views: no C_UNIT line in the ECO stage's nominal SPEF"
+}
+set spef $out/prach_top_$corner.spef
+set channel [open $spef w]
+puts -nonewline $channel $text
+close $channel
+unset text
+read_spef $spef
+
+# The wires are read again after the constraints, whose port budgets ask for arrivals before
+# the loads are set, as the sign-off does.
 set ::clock_tree_built 1
 read_sdc $sdc
-set_top_wire_rc
-extract_for_timing [top_extraction_rules]
+read_spef $spef
 
 # LIBERTY
 write_timing_model -library_name prach_top_$corner -cell_name prach_top $out/prach_top_$corner.lib
 
-# LEF, netlist and SPEF, once, in the session of the slow corner
+# LEF and netlist, once, in the session of the slow corner
 if {$corner eq "slow"} {
-    write_spef $out/prach_top.spef
     write_abstract_lef -bloat_occupied_layers $out/prach_top.lef
     write_verilog $out/prach_top.v
 }
