@@ -3,6 +3,7 @@
 
 include tools/flow.mk
 include tools/bench.mk
+include tools/equiv.mk
 -include flow/top/top.mk
 include flow/handoff.mk
 include eco/eco.mk
@@ -11,7 +12,7 @@ include eco/eco.mk
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
 .PHONY: measure-flat-ant measure-flat measure-scan measure-em measure-em-top equiv-ant-final signoff power-final
-.PHONY: measure-antenna
+.PHONY: measure-antenna measure-stage measure-stage-ant-eco
 
 all: abstract-ant synth-top
 
@@ -79,6 +80,15 @@ power-final:
 	  POWER_REPORT=$(POWER)/final/power.txt $(STA) -no_init -no_splash -exit scripts/power/power.tcl
 
 # Current density of the routed top, as measure-em judges the partition's
+# The ECO stages' own timing against their sign-off runs, mode by mode and corner by corner
+measure-stage:
+	python3 scripts/measure/stage_agreement.py --stage $(TOP)/eco/timing --signoff $(TOP_SIGNOFF)/report.json \
+	  --out build/measure/stage_top/agreement.txt
+
+measure-stage-ant-eco:
+	python3 scripts/measure/stage_agreement.py --stage build/prach_ant_eco/timing \
+	  --signoff build/signoff/prach_ant_eco.full/report.json --out build/measure/stage_ant_eco/agreement.txt
+
 measure-em-top:
 	python3 scripts/measure/em_check.py --def $(TOP_SIGNOFF)/layout/final.def --ir $(TOP_SIGNOFF)/ir \
 	  --spef $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef --lib $(ANT)/abstract/prach_ant_slow.lib \

@@ -63,3 +63,56 @@ eco-verilate: $(ECO_SRC)/patched
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-MULTITOP --build-jobs 1 -Mdir $(ECO)/verilator -o eco_tb \
 	  --top-module prach_tb $(ECO_SOURCES) $(KIT_MODELS) scripts/power/sg13g2_slgcp_1.sv $(ECO_BENCH) \
 	  > $(ECO)/verilator/build.log 2>&1 || { tail -20 $(ECO)/verilator/build.log; exit 1; }
+
+# PARTITION ECO
+# The change on the signed-off partition's routed database, from its spare cells, then its setup
+# and hold as the sign-off times them, and the count of changed instances against the frozen
+# layout (at most 2% of the standard cells)
+ECO_ANT := build/prach_ant_eco
+ECO_ANT_TIMING := $(ECO_ANT)/timing
+ECO_ANT_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_ANT_TIMING)/$(mode)_$(corner).txt))
+
+.PHONY: eco-ant eco-ant-count
+
+eco-ant: $(ECO)/prach_ant/synth/synth.v $(ECO_ANT)/eco.odb $(ECO_ANT_CASES) $(ECO_ANT)/changes.txt $(ECO_ANT)/equiv/verdict.txt
+
+$(ECO_ANT)/eco.odb: export ECO_BUILD = $(ECO_ANT)
+$(ECO_ANT)/eco.odb: $(ANT)/final/final.odb flow/ant/eco.tcl flow/ant/spares.tcl $(FLOW_KIT)
+	$(call layout,flow/ant/eco.tcl,$(ECO_ANT)/eco.log)
+
+$(ECO_ANT_TIMING)/%: export STAGE_LEVEL = prach_ant
+$(ECO_ANT_TIMING)/%: export STAGE_DEF = $(ECO_ANT)/eco.def
+$(ECO_ANT_TIMING)/%: export STAGE_OUT = $(ECO_ANT_TIMING)
+
+$(ECO_ANT_TIMING)/nominal.spef: export STAGE_STEP = extract
+$(ECO_ANT_TIMING)/nominal.spef: $(ECO_ANT)/eco.odb flow/common/stage_timing.tcl flow/top/corners.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(ECO_ANT_TIMING)/extract.log 2>&1
+
+$(ECO_ANT_TIMING)/%.txt: export STAGE_STEP = time
+$(ECO_ANT_TIMING)/%.txt: export STAGE_MODE = $(firstword $(subst _, ,$*))
+$(ECO_ANT_TIMING)/%.txt: export STAGE_CORNER = $(lastword $(subst _, ,$*))
+$(ECO_ANT_TIMING)/%.txt: $(ECO_ANT_TIMING)/nominal.spef flow/sdc/prach_ant.func.sdc flow/sdc/prach_ant.shift.sdc
+	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(ECO_ANT_TIMING)/$*.log 2>&1
+
+$(ECO_ANT)/changes.txt: $(ECO_ANT)/eco.odb scripts/eco/count_changes.py
+	python3 scripts/eco/count_changes.py --frozen $(ANT)/final/final.def --eco $(ECO_ANT)/eco.def \
+	  --max-share 0.02 --out $@.new && mv $@.new $@
+
+# The partition's ECO netlist against the patched RTL
+ECO_ANT_EQUIV = $(realpath build)/prach_ant_eco/equiv
+
+$(ECO_ANT)/sources.txt: $(ECO_SRC)/patched
+	@mkdir -p $(@D)
+	ls $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/ant/*.sv | sort > $@
+
+$(ECO_ANT)/equiv/verdict.txt: $(ECO_ANT)/eco.odb $(ECO_ANT)/sources.txt scripts/equiv/drop_outputs.py
+	$(call equiv_routed,prach_ant,$(ECO_ANT)/sources.txt,$(ECO_ANT)/eco.v,$(ECO_ANT_EQUIV))
+
+# Synthesis of the patched partition, which the ECO's sign-off takes as its synthesized netlist
+$(ECO)/prach_ant/synth/synth.v: $(ECO_ANT)/sources.txt tools/synth.tcl flow/sdc/prach_ant.func.sdc
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(SYNTHESIS) tools/synth.tcl top=prach_ant out=$(@D) sdc=flow/sdc/prach_ant.func.sdc files=$(ECO_ANT)/sources.txt \
+	  stages=$(@D)/stages > $(@D)/synth.log 2>&1
+
