@@ -116,3 +116,53 @@ $(ECO)/prach_ant/synth/synth.v: $(ECO_ANT)/sources.txt tools/synth.tcl flow/sdc/
 	$(SYNTHESIS) tools/synth.tcl top=prach_ant out=$(@D) sdc=flow/sdc/prach_ant.func.sdc files=$(ECO_ANT)/sources.txt \
 	  stages=$(@D)/stages > $(@D)/synth.log 2>&1
 
+# TOP ECO
+# The decoder's change on the routed top: synthesis of the patched top (partitions as boxes), the
+# cone of the new registers and their clock gate from it, then the ECO stage on the frozen top's
+# routed database with the ECO partition's layout merged into the GDS
+ECO_TOP := build/prach_top_eco
+ECO_TOP_TIMING := $(ECO_TOP)/timing
+ECO_TOP_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(ECO_TOP_TIMING)/$(mode)_$(corner).txt))
+
+.PHONY: eco-top-change
+
+eco-top-change: $(ECO_TOP)/eco.odb $(ECO_TOP_CASES) $(ECO_TOP)/changes.txt
+
+$(ECO_TOP)/sources.txt: $(ECO_SRC)/patched
+	@mkdir -p $(@D)
+	(ls $(ECO_SRC)/rtl/common/*.sv | sort; ls $(ECO_SRC)/rtl/ant/*.sv | sort; ls $(ECO_SRC)/rtl/top/*.sv | sort) > $@
+
+$(ECO)/prach_top/synth/synth.v: $(ECO_TOP)/sources.txt tools/synth.tcl flow/sdc/prach_top.func.sdc $(TOP_BOX_LIB)
+	@mkdir -p $(@D)
+	$(SYNTHESIS) tools/synth.tcl top=prach_top out=$(@D) sdc=flow/sdc/prach_top.func.sdc files=$(ECO_TOP)/sources.txt \
+	  box=prach_ant box_lib=$(TOP_BOX_LIB) > $(@D)/synth.log 2>&1
+
+$(ECO_TOP)/cone.tcl: $(ECO)/prach_top/synth/synth.v scripts/eco/cone_patch.py
+	@mkdir -p $(@D)
+	python3 scripts/eco/cone_patch.py --netlist $< --roots 'u_desc.floor_code[*' --gates u_desc.u_gate_floor.u_cell --out $@
+
+$(ECO_TOP)/eco.odb: export ECO_BUILD = $(ECO_TOP)
+$(ECO_TOP)/eco.odb: export ECO_CELLS = $(ECO_TOP)/cone.tcl
+$(ECO_TOP)/eco.odb: export ANT_GDS = $(ECO_ANT)/eco.gds
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/cone.tcl $(TOP)/final/final.odb $(ECO_ANT)/eco.odb flow/top/eco_change.tcl $(TOP_TIMING)
+	$(call layout,flow/top/eco_change.tcl,$(ECO_TOP)/eco.log)
+
+$(ECO_TOP_TIMING)/%: export STAGE_LEVEL = prach_top
+$(ECO_TOP_TIMING)/%: export STAGE_DEF = $(ECO_TOP)/eco.def
+$(ECO_TOP_TIMING)/%: export STAGE_OUT = $(ECO_TOP_TIMING)
+
+$(ECO_TOP_TIMING)/nominal.spef: export STAGE_STEP = extract
+$(ECO_TOP_TIMING)/nominal.spef: $(ECO_TOP)/eco.odb flow/common/stage_timing.tcl flow/top/corners.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(ECO_TOP_TIMING)/extract.log 2>&1
+
+$(ECO_TOP_TIMING)/%.txt: export STAGE_STEP = time
+$(ECO_TOP_TIMING)/%.txt: export STAGE_MODE = $(firstword $(subst _, ,$*))
+$(ECO_TOP_TIMING)/%.txt: export STAGE_CORNER = $(lastword $(subst _, ,$*))
+$(ECO_TOP_TIMING)/%.txt: $(ECO_TOP_TIMING)/nominal.spef flow/sdc/prach_top.func.sdc flow/sdc/prach_top.shift.sdc
+	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(ECO_TOP_TIMING)/$*.log 2>&1
+
+# The top's count has no bound of its own: the 2% bound is the partition's
+$(ECO_TOP)/changes.txt: $(ECO_TOP)/eco.odb scripts/eco/count_changes.py
+	python3 scripts/eco/count_changes.py --frozen $(TOP)/final/final.def --eco $(ECO_TOP)/eco.def \
+	  --max-share 1 --out $@
