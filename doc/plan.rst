@@ -199,6 +199,22 @@ that gated registers are reset. The few registers that change in every cycle hav
 gate whose enable is tied high, kept by dont_touch, so the insertion delay of a level
 is one figure whatever the gating does.
 
+Each level's tree is built with a skew bound of 0.15 ns. The kit's clock gate has drive 1,
+and a gated subtree starts at the centre of the gate's registers, so every gate drives a
+drive-8 buffer placed beside it, from which its subtree is built. At the top, each
+partition's clock pin counts as a sink whose own insertion delay is the one in the
+partition's timing view (1.204 ns at the slow corner, 0.530 ns at the fast one), so that the
+partitions' registers are balanced against the top's.
+
+We hold the tree to two skew targets at every corner, measured by the flat timing of both
+levels (mean, earliest and latest arrival of each group of registers):
+
+- The top's registers arrive within 1.0 ns of each other, the width of the sign-off's band
+  for registers on port paths (500 ps each side of the mean, in a design with macros).
+- Each partition's mean register arrival lies within 0.3 ns of the top's mean. That is a
+  tenth of the 3.0 ns that the partition budget leaves outside each partition pin, which a
+  difference of the two means takes from the paths between the levels.
+
 Idle is the rated rate with every occasion gated off. The requirement is
 standard-cell power in idle at most 15% of full load. We budget it per unit, as a
 share of the full-load power of the whole block:
@@ -206,15 +222,25 @@ share of the full-load power of the whole block:
 ==================================  ===============  =====================================
 Group                               Idle budget      Active in idle
 ==================================  ===============  =====================================
-clock roots and always-on gates     3%               always
-bin ports and ingest                4%               while bursts arrive
-energy detectors                    2%               while bursts arrive
-decoder, table, gate, report        1%               a few cycles an occasion
+clock roots and always-on gates     8.5%             always
+bin ports and ingest                3%               while bursts arrive
+energy detectors                    0.5%             while bursts arrive
+decoder, table, gate, report        0.5%             a few cycles an occasion
 transform, readout                  0.5%             gated off
 combiner, noise, search             0.5%             gated off
-leakage                             3%               always
+leakage                             0.5%             always
 **total**                           **14%**
 ==================================  ===============  =====================================
+
+The first budget gave the clock roots 3%, from an estimate of the tree made before layout. The
+routed tree is larger: from the clock pin to every clock gate's clock input across the 2.4 mm
+die and into the four partitions, with a buffer beside each gate's output, it holds about
+4,400 cells. It switches in every cycle whatever the gating does, about 26 pF a cycle at the
+typical corner (4.6 mW at 1.2 V and 120 MHz, 8.0% of full load on the layout of commit
+10ed455). Gating the partitions' roots while they are idle would need a change of the frozen
+RTL, so we budget the network as it stands, with half a point of room. The other groups are
+budgeted at the measured figure with room, and leakage, 0.03% at the typical corner, takes
+0.5%. The total keeps one point under the requirement.
 
 The power script measures the ratio from the bench's ``idle`` and ``workload`` runs on
 the final netlists with extracted parasitics.

@@ -46,16 +46,17 @@ set libraries [list \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
 
-# Unit groups of the idle budget: label, idle budget as a share of full load, units below each level
+# Unit groups of the idle budget (the specification's table): label, idle budget as a share of
+# full load, units below each level
 set groups {
-    clock     {"clock roots and always-on gates" 0.03  {}}
-    ingest    {"bin ports and ingest"            0.04  {g_antenna u_ingest u_ingest_mem}}
-    energy    {"energy detectors"                0.02  {u_energy}}
-    control   {"decoder, table, gate, report"    0.01  {u_desc u_table u_gate u_report}}
+    clock     {"clock roots and always-on gates" 0.085 {}}
+    ingest    {"bin ports and ingest"            0.03  {g_antenna u_ingest u_ingest_mem}}
+    energy    {"energy detectors"                0.005 {u_energy}}
+    control   {"decoder, table, gate, report"    0.005 {u_desc u_table u_gate u_report}}
     transform {"transform, readout"              0.005 {u_zc u_seq u_bfly u_pwr u_bank0_mem u_bank1_mem}}
     combine   {"combiner, noise, search"         0.005 {u_pair u_combine u_noise u_search u_prof0_mem u_prof1_mem}}
 }
-set leakage_budget 0.03
+set leakage_budget 0.005
 dict for {group entry} $groups {
     foreach unit [lindex $entry 2] {
         set unit_group($unit) $group
