@@ -6,9 +6,7 @@
 # its corner. The SDC is the functional one, read without its set_driving_cell line: the chip's
 # own cells drive these pins, and a driver in the view would be counted twice. Delays come from
 # the wires as the sign-off extracts them, which the ECO stage's timing wrote at nominal, with
-# their capacitance scaled as the sign-off scales it at each corner (1.12 slow, 0.88 fast). A
-# first version of these views took the nominal wires at every corner, and a read-back against
-# the routed top found their clock-to-output up to 0.18 ns early at the slow corner.
+# their capacitance scaled as the sign-off scales it at each corner (1.12 slow, 0.88 fast).
 #
 # The LEF blocks every layer that the top uses over the whole die, so that the chip routes no
 # wire across it; its pins are the signal pins on the die's edges and the VDD and VSS straps on

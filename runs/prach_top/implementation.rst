@@ -9,6 +9,62 @@ route, detailed route, ECO on the routed database, and fill with the GDS. The si
 partition's run on the same GDS and RTL. ``make signoff`` does all of it from a clean checkout:
 both levels to GDS, both sign-off runs (partition first), then the project's own measurements.
 
+Clock gates and long nets: trials to global routing
+---------------------------------------------------
+
+The layout of 68946d8 had two faults that no check failed on. Every clock gate (the kit's
+sg13g2_slgcp_1, drive 1) stood by its enable logic, and the tree builder started each gated
+subtree at the centre of the gate's registers, so the gate drove that whole way alone: 0.31 pF
+on the gate's send gate, whose registers were clocked 1.6 ns after the mean. And one bin data net
+of 2 mm along the north strip (0.58 pF on a drive-16 inverter) carried 1.3 times the current
+density limit at its driver.
+
+We judged each idea at global routing, on one partition build, with the top's stages of commit
+10ed455 otherwise (copies of the tree under /var/cache, runs of 2026-12-21 18:18 to 18:47). Setup is the worst slack at the slow corner and hold at the fast corner, in ns,
+on the flow's estimates.
+
+==========================================================  ===========  ===========  =========
+Trial                                                       After tree   Global       Hold
+                                                            (setup)      route        buffers
+                                                                         (setup)      at tree
+==========================================================  ===========  ===========  =========
+flow of 6d55296 (gates as placed, no load bound)            --           +0.242       584
+gates moved to their registers, copies for groups over      -5.760       --           --
+800 um, wire length bound of 1,000 um, sign-off's cells
+gates moved, copies over 1,200 um, load bound 0.3 pF,       -2.660       --           --
+sign-off's cells
+buffer after each gate inserted after the tree, 0.3 pF,     -0.831       -1.619       1,280
+sign-off's cells
+load bound 0.3 pF alone, sign-off's cells                   -0.343       -1.016       --
+sign-off's cells alone                                      --           -0.835       --
+load bound 0.3 pF alone                                     -0.604       -0.197       --
+load bound 0.3 pF, at global route only                     --           -0.300       --
+drive-8 buffer beside each gate's output before the tree    +0.444       +0.286       167
+same, with the sign-off's cells                             -1.005       --           --
+same, load bound 0.3 pF in every stage                      -0.797       --           --
+same, load bound 0.4 pF at global route only                +0.444       +0.165       167
+same, load bound 0.4 pF in every stage (taken)              +0.111       +0.180       --
+==========================================================  ===========  ===========  =========
+
+- Moving the gates to their registers lengthened the enables' paths across the die (a partition
+  output through the gate's logic in the north strip to a copy in the south strip, -5.76 ns),
+  and the wire length bound strung drive-1 buffers of 0.5 to 1 ns each along those wires.
+- A buffer inserted after the tree unbalanced it: the gated registers came early, and hold
+  repair added about 1,280 buffers, which cost setup. Inserted before the tree, with the tree built
+  around it, the same buffer halved the tree's skew to the gated registers and cut the hold
+  buffers from 584 to 167.
+- The load bound of 0.3 pF split about 200 nets and cost 1.2 ns at the tree; 0.4 pF covers the
+  failing net with room (0.58 pF gave 1.3 of the limit) and cost 0.1 ns.
+- "Sign-off's cells" means the stages read the Liberty of the flow's platform folder, which the
+  sign-off reads (revision 0.1.3), in place of the kit's (0.1.4). Their delays differ: the same
+  placement read about 1.1 ns worse at global routing with them. The stages keep the kit's cells;
+  the ECO stage's own timing and the hand-off views read the sign-off's (below).
+
+The layout of commit 10ed455 takes the last row. Its clock tree, at the tree stage on estimated
+wires, reaches the four partitions' clock pins within 0.23 ns of each other, and the sum of that
+arrival and each partition's own insertion delay from its view (1.204 ns at the slow corner) lies
+from 0.05 ns before to 0.18 ns after the mean arrival at the top's registers (2.788 ns).
+
 Verdict
 -------
 

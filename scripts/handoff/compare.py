@@ -21,12 +21,12 @@ def main():
         view = arcs(folder / "view" / f"ports_{corner}.txt")
         routed = arcs(folder / "routed_port" / f"ports_{corner}.txt")
         mean = arcs(folder / "routed_mean" / f"ports_{corner}.txt")
-        nominal = arcs(folder / "routed_nominal" / f"ports_{corner}.txt")
+        nominal = arcs(folder / "routed_views" / f"ports_{corner}.txt")
         if set(view) != set(routed):
             raise SystemExit(f"compare: the sessions at {corner} name different port groups")
-        print(f"corner {corner}: arcs in ns; routed = sign-off SPEF; nominal = the views' own SPEF;")
+        print(f"corner {corner}: arcs in ns; routed = sign-off SPEF; views = the wires that the views were written with;")
         print("slack = routed, budgets from the mean clock arrival as the SDC counts them")
-        print(f"{'group':12} {'check':6} {'view':>8} {'routed':>8} {'diff':>8} {'nominal':>8} {'diff':>8} {'slack':>8}")
+        print(f"{'group':12} {'check':6} {'view':>8} {'routed':>8} {'diff':>8} {'views':>8} {'diff':>8} {'slack':>8}")
         for key in view:
             v = view[key][1]
             r = routed[key][1]

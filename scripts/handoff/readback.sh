@@ -39,8 +39,8 @@ for corner in slow fast; do
     memory_free
     session routed_mean READBACK_LEVEL=routed READBACK_REFERENCE=mean
     memory_free
-    session routed_nominal READBACK_LEVEL=routed READBACK_REFERENCE=port \
-        READBACK_NETLIST=build/prach_top/views/prach_top.v READBACK_SPEF=build/prach_top/views/prach_top.spef
+    session routed_views READBACK_LEVEL=routed READBACK_REFERENCE=port \
+        READBACK_NETLIST=build/prach_top/views/prach_top.v READBACK_SPEF=build/prach_top/views/prach_top_$corner.spef
 done
 
 # COMPARISON
