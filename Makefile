@@ -12,7 +12,7 @@ include eco/eco.mk
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
 .PHONY: measure-flat-ant measure-flat measure-scan measure-em measure-em-top equiv-ant-final signoff power-final
-.PHONY: measure-antenna measure-stage measure-stage-ant-eco
+.PHONY: measure-antenna measure-stage measure-stage-ant-eco check-scripts
 
 all: abstract-ant synth-top
 
@@ -58,9 +58,15 @@ signoff:
 early: early-ant early-top
 
 # What continuous integration runs: the bench with coverage and mutants, the partition's
-# equivalence, both levels' constraints, and the placed levels against the floorplan targets.
+# equivalence, both levels' constraints, the placed levels against the floorplan targets, and the
+# project's own checks on their small cases.
 # The top's floorplan reads the partition's views, which come from its routed layout.
-ci: bench equiv-ant early abstract-ant check-layout
+ci: bench equiv-ant early abstract-ant check-layout check-scripts
+
+# The project's own checks on small cases of their own, each seen to pass and to fail
+check-scripts:
+	bash tests/cases/eco_count/run.sh
+	bash tests/cases/stage_agreement/run.sh
 
 # MEASUREMENTS of the routed levels besides those in tools/flow.mk
 
