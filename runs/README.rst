@@ -125,3 +125,45 @@ um2. Each level's folder holds its pictures and the record of its runs
      - 0
      - 461,511
      - 173 long-wire drivers made stronger and antennas repaired in the ECO; sign-off: 28 checks passed and none failed, drc and lvs not ended in any run (the layout rebuilt from a clean build on 2026-12-21 came out the same); 0 antenna markers with the strict deck
+   * - prach_top
+     - trials of 2026-12-21 18:18 to 18:47 (in ``implementation.rst``)
+     - global route
+     - -1.619 to +0.286 (flow, thirteen trials)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - clock gates moved or buffered, load and wire length bounds, the sign-off's cells in the
+       flow; chose a buffer beside each gate's output and a 0.4 pF load bound
+   * - prach_top
+     - 10ed455
+     - routed, ECO, whole sign-off run from 19:48
+     - +0.075 (sign-off and ECO stage timing, equal); -0.016 (flat)
+     - 0
+     - +0.092 (sign-off and ECO stage timing, equal)
+     - 0.0% of the die above 100% at global route
+     - 0
+     - not recorded
+     - buffer beside every clock gate's output; the top's registers spread over 0.81 ns (1.94
+       on 68946d8); sign-off fails slew at four tied SRAM inputs; whole run stopped at 22:52 (23 passed, electrical failed, drc, lvs and 7 more not ended)
+   * - prach_ant (ECO)
+     - 8cad757
+     - ECO from 15 spare cells, sign-off
+     - +1.018 (sign-off)
+     - 0
+     - +0.135 (sign-off)
+     - --
+     - 0
+     - 214,676
+     - SIGNOFF PASS (run of 19:22); 2 instances changed (0.014%); equivalent to the patched RTL
+   * - prach_top (ECO)
+     - 5e923e7
+     - ECO with 181 new cells
+     - +0.010 (ECO stage timing)
+     - 0
+     - +0.092 (ECO stage timing)
+     - --
+     - 0
+     - not recorded
+     - the decoder's floor_code registers, clock gate and cones; sign-off not run

@@ -15,6 +15,71 @@ measure-em measure-em-top power-final`` and ``make measure-antenna``), on both l
 from a clean build on a new machine, with the partition's sign-off run of 12:51 and the top's
 run of 13:28 as inputs: every figure below came out the same.
 
+Layout of commit 10ed455
+------------------------
+
+The top was rebuilt on 2026-12-21 with its new clock tree and output load bound (commit
+10ed455; the partition's layout is unchanged). Its whole sign-off run started at 19:48
+(``build/signoff/prach_top.full``), and the measurements below read that run's netlist and
+SPEF once it had written them. They ran while the sign-off run was in its checks before the
+decks, one at a time, with the machine's memory at 2 to 6 GB of 47 and no swap in use:
+``make measure-flat`` (19:57), ``make -k measure-scan power-final`` (20:01 to 20:27),
+``make measure-em`` and ``make measure-flat-ant`` (20:31), the typical corner of the flat top
+(``flat_timing.py --corners typical --out build/measure/flat_top_typical``, 20:33), and the
+power script again at 20:29 with the group budgets derived afresh in the specification. The
+top's current density (``make measure-em-top``) was not measured: it reads the run's drop of
+both rails, and the run was stopped at 22:52 before it wrote that of VSS.
+
+======================  ==============================  ==============================================  =======
+Script (target)         Build                           Figures                                         Verdict
+======================  ==============================  ==============================================  =======
+``flat_timing.py``      partition alone against its     every figure equal to the sign-off's (0.0 ps)   PASS
+(``measure-flat-ant``)  sign-off of 18:42               in both modes at three corners
+``flat_timing.py``      flat top with the four          func slow: setup -0.016 ns, hold +0.336 ns;     FAIL
+(``measure-flat``)      partitions                      typical: +1.474 / +0.188 ns; fast: +2.158 /
+                                                        +0.092 ns. shift: +15.478 / +0.336 (slow),
+                                                        +16.508 / +0.188 (typical), +17.108 / +0.092
+                                                        ns (fast)
+``scan_flush.py``       final netlists of both levels   8 chains of the top, 2 of the partition, each   PASS
+(``measure-scan``)                                      flushed end to end
+``em_check.py``         partition                       grid and signals within their limits            PASS
+(``measure-em``)
+``power.tcl``           final netlists, typical SPEF    idle / full load 11.11%; clock roots and        PASS
+(``power-final``)                                       always-on gates 8.00% (budget 8.5%)
+======================  ==============================  ==============================================  =======
+
+Clock insertion delay at the top's registers and each partition's (func, flat, earliest early
+to latest late arrival):
+
+=======  ========================  ==================  ==================================
+Corner   Top's registers           Partitions' means   Against the targets
+=======  ========================  ==================  ==================================
+slow     3.132 to 3.946 ns, mean   3.374, 3.631,       spread 0.813 ns (at most 1.0); the
+         3.390                     3.334, 3.469 ns     means -0.056 to +0.241 ns off the
+                                                       top's (at most 0.3)
+fast     1.378 to 1.791 ns, mean   1.560, 1.739,       spread 0.414 ns; means -0.065 to
+         1.551                     1.486, 1.596 ns     +0.188 ns off
+=======  ========================  ==================  ==================================
+
+On the layout of 68946d8 the top's registers spread over 1.937 ns at the slow corner (2.229 to
+4.166) and the partitions' means lay +0.154 to +0.689 ns after the top's.
+
+The flat miss is one path from partition ``u_ant3``'s ``u_ingest.det_valid`` to the enable of
+the gate's control clock gate (``u_gate.u_gate_control``), a clock gating check. Three things
+bound it: the gate's clock pin sees the edge 0.58 ns before the top's mean register arrival,
+as every clock gate stands above its own subtree; the partition launches 0.08 ns after the
+top's mean; and a drive-1 repair buffer on the wire from the south-east partition to the north
+strip takes 1.49 ns. The top's sign-off reads this path at +0.086 ns through the partition's
+timing view, 0.10 ns better than flat timing. One difference between the two readings is that
+the partition's views are written on its nominal wires at every corner, where the sign-off and
+flat timing scale capacitance by 1.12 at the slow corner; how much of the 0.10 ns it makes has
+not been measured.
+
+Layout of commit 68946d8
+------------------------
+
+The sections below hold the measurements of the earlier layout.
+
 Inputs
 ------
 

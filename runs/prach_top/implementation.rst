@@ -68,6 +68,18 @@ from 0.05 ns before to 0.18 ns after the mean arrival at the top's registers (2.
 Verdict
 -------
 
+No verdict. The layout of commit 10ed455 (the clock tree and load bound above) was built on
+2026-12-21 from 18:38 to 19:40, and its whole sign-off run started at 19:48 with no build or
+other sign-off run beside it (``runs/prach_top/signoff.txt``). It was stopped at 22:52 after
+3 h 4 min, before the end of the working session: 23 checks had passed, ``electrical`` had
+failed on the slew of four tied SRAM inputs, and gate runs, mutants, ir, drc, lvs and the
+record checks had not ended. All checks run as threads of one Python process on one core. drc
+and lvs built their flattened views of the merged GDS until about 22:20; drc then merged the
+partitions' layers at up to 45 GB, the machine's whole memory, and lvs searched the
+partitions' edges for pins.
+
+The earlier layout's record follows.
+
 No verdict. The layout of commit 68946d8 was rebuilt from a clean build on a new machine on
 2026-12-21 (``make final-ant abstract-ant``, then ``make gds-top picture-top views-top``, 12:18
 to 13:09) and came out the same: the committed pictures byte for byte, and every sign-off
