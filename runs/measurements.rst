@@ -27,8 +27,11 @@ decks, one at a time, with the machine's memory at 2 to 6 GB of 47 and no swap i
 ``make measure-em`` and ``make measure-flat-ant`` (20:31), the typical corner of the flat top
 (``flat_timing.py --corners typical --out build/measure/flat_top_typical``, 20:33), and the
 power script again at 20:29 with the group budgets derived afresh in the specification. The
-top's current density (``make measure-em-top``) was not measured: it reads the run's drop of
-both rails, and the run was stopped at 22:52 before it wrote that of VSS.
+whole run was stopped at 22:52 before it wrote the drop of VSS, so the top's current density
+was measured on an ``--only ir`` run of 22:53 alone (``build/signoff/prach_top.ir``, ir passed
+in 228 s), with ``em_check.py`` as ``make measure-em-top`` runs it: grid 0.362 of the limit
+(PASS), signal bound 1.006 at the driver of ``net12764`` (FAIL), a drive-4 repair buffer whose
+wire holds 0.441 pF at nominal, 1.302 on one net on 68946d8.
 
 ======================  ==============================  ==============================================  =======
 Script (target)         Build                           Figures                                         Verdict
