@@ -2,7 +2,15 @@
 #
 # One corner a session (PRACH_CORNER = slow, typical or fast), so that no view takes another
 # corner's delays. The SDC is read without its port drivers: the top's own cells drive these
-# pins, and a driver in the view would be counted twice. Delays come from the extracted wires.
+# pins, and a driver in the view would be counted twice.
+#
+# The views of the routed partition are timed as the sign-off times the partition, so that the
+# top's stages, its sign-off and the flat timing of both levels read the same delays: the
+# sign-off's Liberty of the corner, and the wires as OpenROAD's extraction reads them at nominal
+# (the ABSTRACT_SPEF file, from flow/common/stage_timing.tcl) with their capacitance scaled for
+# the corner (flow/common/corner_wires.tcl). Views written on the layout tool's own extraction
+# and the kit's Liberty at nominal wires read one path from a partition output into a top clock
+# gate's enable 0.10 ns better at the slow corner than the flat timing of both netlists did.
 #
 # The LEF obstructs Metal1 to Metal5 over the whole partition, which routes its signals there,
 # and on TopMetal1 only its own supply straps, which are its supply pins: the top routes over
@@ -10,30 +18,50 @@
 # the obstruction stops short of the north edge, so that the top's wires reach the pins there.
 #
 # ANT_ABSTRACT_STAGE names the stage whose database is read: final (the routed partition, the
-# default) or place, for a top that starts before the partition is routed.
+# default) or place, for a top that starts before the partition is routed, whose views are timed
+# on the placement's estimated wires with the kit's Liberty. ABSTRACT_DB, ABSTRACT_SPEF and
+# ABSTRACT_OUT, when set, name the routed database, its nominal SPEF and the views' folder (the
+# partition after its ECO).
 
 source flow/common/kit.tcl
+source flow/common/corner_wires.tcl
+source tools/view_hooks.tcl
 
 set corner $::env(PRACH_CORNER)
-set out build/prach_ant/abstract
-file mkdir $out
-
 set stage final
 if {[info exists ::env(ANT_ABSTRACT_STAGE)]} {
     set stage $::env(ANT_ABSTRACT_STAGE)
 }
+set database build/prach_ant/$stage/$stage.odb
+set nominal build/prach_ant/abstract/timing/nominal.spef
+set out build/prach_ant/abstract
+if {[info exists ::env(ABSTRACT_DB)]} {
+    set database $::env(ABSTRACT_DB)
+    set nominal $::env(ABSTRACT_SPEF)
+    set out $::env(ABSTRACT_OUT)
+}
+file mkdir $out
 
 read_kit_lefs
-read_kit_liberty $corner
-read_db build/prach_ant/$stage/$stage.odb
 set ::prach_abstract 1
-set ::clock_tree_built [expr {$stage ne "place"}]
-read_sdc flow/sdc/prach_ant.func.sdc
-set_kit_wire_rc
 if {$stage eq "place"} {
+    read_kit_liberty $corner
+    read_db $database
+    set ::clock_tree_built 0
+    read_sdc flow/sdc/prach_ant.func.sdc
+    set_kit_wire_rc
     estimate_parasitics -placement
 } else {
-    extract_for_timing $kit_platform/rcx_patterns.rules
+    read_signoff_liberty $corner
+    read_db $database
+    time_by_tables_alone
+    set spef [write_corner_spef $nominal $corner $out/prach_ant_$corner.spef]
+    read_spef $spef
+    # The wires are read again after the constraints, whose port budgets ask for arrivals
+    # before the loads are set, as the sign-off does.
+    set ::clock_tree_built 1
+    read_sdc flow/sdc/prach_ant.func.sdc
+    read_spef $spef
 }
 
 # LIBERTY

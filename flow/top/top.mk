@@ -118,7 +118,7 @@ TOP_VIEW_CORNERS := fast typical slow
 TOP_ALL_VIEWS := $(ANT_ABSTRACT)/prach_ant_slow.lib $(ANT_ABSTRACT)/prach_ant_typical.lib $(ANT_ABSTRACT)/prach_ant_fast.lib
 
 $(TOP_BUILD)/views/inputs.sha256: FORCE | $(TOP_BUILD)/final/final.gds
-	$(call checksums,tools/flow.mk $(FLOW_KIT) tools/view_hooks.tcl flow/top/corners.tcl flow/top/views.tcl flow/sdc/prach_top.func.sdc $(TOP_ALL_VIEWS) $(TOP_BUILD)/final/final.odb $(TOP_STAGE_TIMING)/nominal.spef)
+	$(call checksums,tools/flow.mk $(FLOW_KIT) tools/view_hooks.tcl flow/common/corner_wires.tcl flow/top/corners.tcl flow/top/views.tcl flow/sdc/prach_top.func.sdc $(TOP_ALL_VIEWS) $(TOP_BUILD)/final/final.odb $(TOP_STAGE_TIMING)/nominal.spef)
 
 $(TOP_BUILD)/views/prach_top.lef: $(TOP_BUILD)/views/inputs.sha256
 	@mkdir -p $(@D)

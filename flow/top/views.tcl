@@ -6,7 +6,8 @@
 # its corner. The SDC is the functional one, read without its set_driving_cell line: the chip's
 # own cells drive these pins, and a driver in the view would be counted twice. Delays come from
 # the wires as the sign-off extracts them, which the ECO stage's timing wrote at nominal, with
-# their capacitance scaled as the sign-off scales it at each corner (1.12 slow, 0.88 fast).
+# their capacitance scaled as the sign-off scales it at each corner (1.12 slow, 0.88 fast;
+# flow/common/corner_wires.tcl).
 #
 # The LEF blocks every layer that the top uses over the whole die, so that the chip routes no
 # wire across it; its pins are the signal pins on the die's edges and the VDD and VSS straps on
@@ -14,11 +15,21 @@
 
 source flow/common/kit.tcl
 source flow/top/corners.tcl
+source flow/common/corner_wires.tcl
 source tools/view_hooks.tcl
 
 set corner $::env(PRACH_CORNER)
 set abstract $::env(ANT_ABSTRACT)
+# VIEWS_DB, VIEWS_SPEF and VIEWS_OUT name the routed database, the nominal SPEF of its wires and
+# the folder of the views; they default to the frozen top's.
+set database $::env(TOP_BUILD)/final/final.odb
+set nominal $::env(TOP_BUILD)/eco/timing/nominal.spef
 set out $::env(TOP_BUILD)/views
+if {[info exists ::env(VIEWS_DB)]} {
+    set database $::env(VIEWS_DB)
+    set nominal $::env(VIEWS_SPEF)
+    set out $::env(VIEWS_OUT)
+}
 file mkdir $out
 
 # CONSTRAINTS without the port drivers
@@ -44,22 +55,11 @@ puts -nonewline $channel [join $kept "\n"]
 close $channel
 
 read_signoff_liberty $corner [list $abstract/prach_ant_$corner.lib]
-read_db $::env(TOP_BUILD)/final/final.odb
+read_db $database
 time_by_tables_alone
 
 # WIRES OF THE CORNER
-array set capacitance_scale {slow 1.12 typical 1 fast 0.88}
-set channel [open $::env(TOP_BUILD)/eco/timing/nominal.spef]
-set text [read $channel]
-close $channel
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale($corner) PF" text]} {
-    error "views: no C_UNIT line in the ECO stage's nominal SPEF"
-}
-set spef $out/prach_top_$corner.spef
-set channel [open $spef w]
-puts -nonewline $channel $text
-close $channel
-unset text
+set spef [write_corner_spef $nominal $corner $out/prach_top_$corner.spef]
 read_spef $spef
 
 # The wires are read again after the constraints, whose port budgets ask for arrivals before
