@@ -184,13 +184,23 @@ $(ANT)/final/final.odb: $(ANT)/final/inputs.sha256
 # Hand-off views of the partition: LEF, Liberty of each corner and the netlist, from the routed
 # database, or from the placed one with ANT_ABSTRACT_STAGE=place. One session a corner, so that
 # no view takes another corner's delays. The slow corner's session also writes the LEF, the
-# target, so it comes last.
+# target, so it comes last. The routed partition's views read its wires as OpenROAD extracts
+# them for the sign-off, at nominal, from the routed DEF.
 ANT_CORNERS := fast typical slow
 ANT_ABSTRACT_STAGE ?= final
 export ANT_ABSTRACT_STAGE
+ANT_VIEW_WIRES := $(if $(filter final,$(ANT_ABSTRACT_STAGE)),$(ANT)/abstract/timing/nominal.spef)
 
-$(ANT)/abstract/inputs.sha256: $(ANT)/$(ANT_ABSTRACT_STAGE)/$(ANT_ABSTRACT_STAGE).odb FORCE
-	$(call checksums,tools/flow.mk $(FLOW_KIT) flow/ant/abstract.tcl flow/sdc/prach_ant.func.sdc $(ANT)/$(ANT_ABSTRACT_STAGE)/$(ANT_ABSTRACT_STAGE).odb)
+$(ANT)/abstract/timing/nominal.spef: export STAGE_LEVEL = prach_ant
+$(ANT)/abstract/timing/nominal.spef: export STAGE_DEF = $(ANT)/final/final.def
+$(ANT)/abstract/timing/nominal.spef: export STAGE_OUT = $(ANT)/abstract/timing
+$(ANT)/abstract/timing/nominal.spef: export STAGE_STEP = extract
+$(ANT)/abstract/timing/nominal.spef: $(ANT)/final/final.odb flow/common/stage_timing.tcl flow/top/corners.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(@D)/extract.log 2>&1
+
+$(ANT)/abstract/inputs.sha256: $(ANT)/$(ANT_ABSTRACT_STAGE)/$(ANT_ABSTRACT_STAGE).odb $(ANT_VIEW_WIRES) FORCE
+	$(call checksums,tools/flow.mk $(FLOW_KIT) tools/view_hooks.tcl flow/common/corner_wires.tcl flow/ant/abstract.tcl flow/sdc/prach_ant.func.sdc $(ANT)/$(ANT_ABSTRACT_STAGE)/$(ANT_ABSTRACT_STAGE).odb $(ANT_VIEW_WIRES))
 
 $(ANT)/abstract/prach_ant.lef: $(ANT)/abstract/inputs.sha256
 	@mkdir -p $(@D)
