@@ -92,3 +92,19 @@ proc set_top_rules {} {
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
   set_max_capacitance 0.4 [current_design]
 }
+
+# Buffers and inverters whose input a tie cell drives, by name
+proc constant_buffers {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return $names
+}

@@ -82,6 +82,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CONSTANT NETS
+# Synthesis leaves one tie cell for each value, whose net reaches the fixed inputs of all
+# fourteen memories and the test enables of their clock gates. The placer's own repair, which
+# runs while it places by timing, buffered both nets across the die, and the tie repair below
+# then left two of those buffer trees whole, as their loads are memory pins: on the layout of
+# 10ed455 a drive-1 buffer at the end of one drove four BIST inputs of u_prof1_mem at 0.64 ns of
+# slew, over the memory's limit of 0.595 ns. The tie cells' nets are held under dont_touch while
+# the placer runs, so that the tie repair finds them whole.
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      lappend tie_nets $net
+    }
+  }
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+puts "tie nets held during global placement: [llength $tie_nets]"
+
 # GLOBAL PLACEMENT
 # The strips are sized for 55% of their rows; a target density just above that keeps each
 # unit together and spreads the logic along the strips toward the partition pin fields and
@@ -89,6 +112,9 @@ foreach inst [$block getInsts] {
 # partitions' pin fields), the cells swell and spread. The seed is fixed so that a rerun gives
 # the same placement.
 place_globally 1 -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
 
 # CAPTURE REGISTERS AT THE MEMORY PINS
 # A memory's read data come 6.4 ns after its clock at the slow corner, so its outputs drive no
@@ -120,6 +146,11 @@ route_crossing_nets_high
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+set constant_buffers [constant_buffers $block]
+puts "buffers and inverters behind tie cells after the tie repair: [llength $constant_buffers]"
+if {[llength $constant_buffers] > 0} {
+  error "place: buffers behind tie cells: [lrange $constant_buffers 0 9]"
+}
 buffer_ports
 repair_design
 
