@@ -68,6 +68,27 @@ detailed_placement
 build_clock_tree 0.15
 set ::clock_tree_built 1
 
+# CLOCK PORT
+# The clock enters at the middle of the north edge, and the tree builder puts its root buffer
+# among the sinks: 1.8 mm from the pin on the layout of 10ed455, in the east shoulder. The port
+# then drove that wire, 256 fF, through the specification's drive-4 port driver, which clocked
+# every register 0.8 ns later than on earlier layouts. Once the tree stands, a drive-16 buffer
+# beside the pin takes that wire. It sits ahead of every sink, so the tree's balance stays as
+# built. In trials to global route, with the buffer put in before the tree was built, the
+# partitions' clock pins (their views' insertion delay included) came 0.12 to 0.37 ns after the
+# mean of the top's registers at the slow corner, against the target of 0.3 ns; with the buffer
+# put in after it, 0.18 ns before to 0.09 ns after.
+set clock_port [$block findBTerm clk]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core [$block getCoreArea]
+set pin_y [expr {min([$pin_box yMin], [$core yMax] - [dbu 4.0])}]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$clock_port getNet] getName]] \
+  -location [list [microns $pin_x] [microns $pin_y]] -buffer_name clk_port_buffer -net_name clk_port
+puts "clock port: a drive-16 buffer at ([microns $pin_x], [microns $pin_y])"
+join_fences $fences
+detailed_placement
+
 # The port budgets follow the tree: the constraints are read again now that it stands.
 read_sdc flow/sdc/prach_top.func.sdc
 aim_at_signoff
