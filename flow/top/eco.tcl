@@ -144,6 +144,102 @@ foreach net $upsized_nets {
 global_route -end_incremental
 route_within_time $build/drc_drivers.rpt 1 1200
 
+# LONG NETS OVER THE LOAD BOUND
+# The bound of 0.4 pF on every output (set_top_rules) holds on the estimated wires of the stages
+# before routing; extracted, a few long nets come out over it, and the repair rounds above keep
+# only what routes. On the layout of 10ed455 one net of 1.85 mm along the south strip, from one
+# drive-4 buffer, read 0.459 pF in this stage's extraction and 0.441 pF in the sign-off's
+# nominal one, and its driver's Metal1 carried 1.006 of the current density limit at the slow
+# corner. Each signal net outside the clock tree whose extracted load exceeds the bound gets a
+# drive-4 buffer halfway between its driver and its farthest load, which takes the loads nearer
+# to it than to the driver; both nets are routed again.
+proc nets_over_load_bound {block} {
+  set_max_capacitance 0.4 [current_design]
+  extract_for_timing [top_extraction_rules] 1
+  with_output_to_variable report {report_check_types -max_capacitance -violators -corner slow}
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set long_nets [nets_over_load_bound $block]
+set split_nets {}
+global_route -start_incremental
+foreach net $long_nets {
+  set driver [$net getFirstOutput]
+  set from [lrange [$driver getAvgXY] 1 2]
+  set loads {}
+  set farthest $from
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    set at [lrange [$iterm getAvgXY] 1 2]
+    lappend loads [list $iterm $at]
+    if {[manhattan $from $at] > [manhattan $from $farthest]} {
+      set farthest $at
+    }
+  }
+  set middle [list [expr {([lindex $from 0] + [lindex $farthest 0]) / 2}] [expr {([lindex $from 1] + [lindex $farthest 1]) / 2}]]
+  set far_pins {}
+  foreach load $loads {
+    lassign $load iterm at
+    if {[manhattan $middle $at] < [manhattan $from $at]} {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco: no timing pin $name of net [$net getName]"
+      }
+      lappend far_pins $pin
+    }
+  }
+  if {[llength $far_pins] == 0} continue
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far_pins \
+    -location [list [microns [lindex $middle 0]] [microns [lindex $middle 1]]] -buffer_name long_net -net_name long_net]
+  puts "eco: [$net getName], [format %.0f [microns [manhattan $from $farthest]]] um to its farthest load, gets a buffer for [llength $far_pins] of [llength $loads] loads"
+  lappend split_nets $net
+}
+join_fences $fences
+detailed_placement
+set rerouted {}
+foreach net $split_nets {
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match long_net* [$inst getName]]} {
+      foreach buffer_iterm [$inst getITerms] {
+        set buffer_net [$buffer_iterm getNet]
+        if {$buffer_net ne "NULL" && ![$buffer_net isSpecial] && $buffer_net ni $rerouted} {
+          lappend rerouted $buffer_net
+        }
+      }
+    }
+  }
+  if {$net ni $rerouted} {
+    lappend rerouted $net
+  }
+}
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $split_nets] > 0} {
+  route_within_time $build/drc_long_nets.rpt 1 1200
+}
+puts "eco: [llength $split_nets] nets over the load bound split"
+lappend records "nets over 0.4 pF after routing, each split by a buffer: [llength $split_nets]"
+
 # ROUTER VIOLATIONS
 # Antenna violations get diodes and a route first. A further call of the router goes on from
 # the routed wires. Where it leaves violations, the wires of the nets that they name are taken
@@ -211,6 +307,11 @@ while {$left > 0 && $round < 3} {
 }
 file copy -force $report $build/drc.rpt
 check_antennas -report_file $build/antenna.rpt
+
+# WHAT THE STAGE LEAVES, for its record: nets over the load bound in this stage's extraction, and
+# buffers or inverters behind tie cells (place.tcl stops on any after the tie repair)
+lappend records "nets over 0.4 pF at the end: [llength [nets_over_load_bound $block]]"
+lappend records "buffers and inverters behind tie cells at the end: [llength [constant_buffers $block]]"
 
 set channel [open $build/eco.txt w]
 puts $channel [join $records "\n"]
