@@ -36,10 +36,11 @@ signoff-ant: $(ANT)/final/final.odb
 	$(SIGNOFF) run signoff/prach_ant.toml --out build/signoff/prach_ant.full
 
 # The whole sign-off from a clean checkout: the partition to GDS and its views, the top to GDS
-# on them, the partition's sign-off, then the top's, which needs the partition's run to have
-# passed on the same GDS and RTL, and last the project's own measurements on the signed-off
-# layouts: flat timing of both levels, the scan chain flush, current density, antennas in the
-# merged GDS and power.
+# on them, the late change as an ECO on both routed levels with their views, then the sign-off
+# runs (each partition before its top, whose run needs the partition's run to have passed on the
+# same GDS and RTL), and last the project's own measurements on the signed-off layouts (flat
+# timing of both levels, the scan chain flush, current density, antennas in the merged GDS and
+# power, before and after the ECO) and the hand-off views of both levels before and after it.
 # Every step runs even when an earlier one fails, and the target fails if any did. The sign-off
 # runs stand on lines of their own, without a recursive make, so that make -n only prints them.
 SIGNOFF_FAILED := build/signoff/failed
@@ -48,10 +49,14 @@ signoff:
 	$(MAKE) final-ant
 	$(MAKE) abstract-ant
 	$(MAKE) gds-top picture-top views-top
+	$(MAKE) eco-ant eco-ant-views eco-top-change eco-top-views
 	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/prach_ant.toml --record --out $(ANT_SIGNOFF) || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/prach_ant_eco.toml --record --out $(ECO_ANT_SIGNOFF) || touch $(SIGNOFF_FAILED)
 	$(SIGNOFF) run signoff/prach_top.toml --record --out $(TOP_SIGNOFF) || touch $(SIGNOFF_FAILED)
-	$(MAKE) -k measure-flat-ant measure-flat measure-scan measure-em measure-em-top measure-antenna power-final || touch $(SIGNOFF_FAILED)
+	$(SIGNOFF) run signoff/prach_top_eco.toml --record --out $(ECO_TOP_SIGNOFF) || touch $(SIGNOFF_FAILED)
+	$(MAKE) -k measure-flat-ant measure-flat measure-scan measure-em measure-em-top measure-antenna power-final \
+	  measure-eco handoff handoff-eco || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
 
 # Constraints of both levels held to their limits before routing

@@ -109,6 +109,22 @@ $(ECO_ANT)/sources.txt: $(ECO_SRC)/patched
 $(ECO_ANT)/equiv/verdict.txt: $(ECO_ANT)/eco.odb $(ECO_ANT)/sources.txt scripts/equiv/drop_outputs.py
 	$(call equiv_routed,prach_ant,$(ECO_ANT)/sources.txt,$(ECO_ANT)/eco.v,$(ECO_ANT_EQUIV))
 
+# Views of the ECO partition for the top's ECO, as the frozen partition's are written (one corner
+# a session, the sign-off's Liberty, the ECO layout's wires as the sign-off extracts them)
+ECO_ANT_ABSTRACT := $(ECO_ANT)/abstract
+
+.PHONY: eco-ant-views
+eco-ant-views: $(ECO_ANT_ABSTRACT)/prach_ant.lef
+
+$(ECO_ANT_ABSTRACT)/prach_ant.lef: $(ECO_ANT)/eco.odb $(ECO_ANT_TIMING)/nominal.spef flow/ant/abstract.tcl \
+  flow/common/corner_wires.tcl tools/view_hooks.tcl flow/sdc/prach_ant.func.sdc $(FLOW_KIT)
+	@mkdir -p $(@D)
+	@rm -f $@
+	for corner in $(ANT_CORNERS); do \
+	  PRACH_CORNER=$$corner ABSTRACT_DB=$(ECO_ANT)/eco.odb ABSTRACT_SPEF=$(ECO_ANT_TIMING)/nominal.spef ABSTRACT_OUT=$(@D) \
+	    $(LAYOUT) -exit -no_splash -threads 4 flow/ant/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
 # Synthesis of the patched partition, which the ECO's sign-off takes as its synthesized netlist
 $(ECO)/prach_ant/synth/synth.v: $(ECO_ANT)/sources.txt tools/synth.tcl flow/sdc/prach_ant.func.sdc
 	@mkdir -p $(@D)
@@ -142,14 +158,17 @@ $(ECO_TOP)/cone.tcl: $(ECO)/prach_top/synth/synth.v scripts/eco/cone_patch.py
 	python3 scripts/eco/cone_patch.py --netlist $< --roots 'u_desc.floor_code[*' --gates u_desc.u_gate_floor.u_cell --out $@
 
 $(ECO_TOP)/eco.odb: export ECO_BUILD = $(ECO_TOP)
+$(ECO_TOP)/eco.odb: export ANT_ABSTRACT = $(ECO_ANT_ABSTRACT)
 $(ECO_TOP)/eco.odb: export ECO_CELLS = $(ECO_TOP)/cone.tcl
 $(ECO_TOP)/eco.odb: export ANT_GDS = $(ECO_ANT)/eco.gds
-$(ECO_TOP)/eco.odb: $(ECO_TOP)/cone.tcl $(TOP)/final/final.odb $(ECO_ANT)/eco.odb flow/top/eco_change.tcl $(TOP_TIMING)
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/cone.tcl $(TOP)/final/final.odb $(ECO_ANT)/eco.odb $(ECO_ANT_ABSTRACT)/prach_ant.lef \
+  flow/top/eco_change.tcl $(TOP_TIMING)
 	$(call layout,flow/top/eco_change.tcl,$(ECO_TOP)/eco.log)
 
 $(ECO_TOP_TIMING)/%: export STAGE_LEVEL = prach_top
 $(ECO_TOP_TIMING)/%: export STAGE_DEF = $(ECO_TOP)/eco.def
 $(ECO_TOP_TIMING)/%: export STAGE_OUT = $(ECO_TOP_TIMING)
+$(ECO_TOP_TIMING)/%: export ANT_ABSTRACT = $(ECO_ANT_ABSTRACT)
 
 $(ECO_TOP_TIMING)/nominal.spef: export STAGE_STEP = extract
 $(ECO_TOP_TIMING)/nominal.spef: $(ECO_TOP)/eco.odb flow/common/stage_timing.tcl flow/top/corners.tcl
@@ -159,10 +178,61 @@ $(ECO_TOP_TIMING)/nominal.spef: $(ECO_TOP)/eco.odb flow/common/stage_timing.tcl 
 $(ECO_TOP_TIMING)/%.txt: export STAGE_STEP = time
 $(ECO_TOP_TIMING)/%.txt: export STAGE_MODE = $(firstword $(subst _, ,$*))
 $(ECO_TOP_TIMING)/%.txt: export STAGE_CORNER = $(lastword $(subst _, ,$*))
-$(ECO_TOP_TIMING)/%.txt: $(ECO_TOP_TIMING)/nominal.spef flow/sdc/prach_top.func.sdc flow/sdc/prach_top.shift.sdc
+$(ECO_TOP_TIMING)/%.txt: $(ECO_TOP_TIMING)/nominal.spef flow/sdc/prach_top.func.sdc flow/sdc/prach_top.shift.sdc \
+  $(ECO_ANT_ABSTRACT)/prach_ant.lef
 	$(OPENROAD) -exit -no_splash flow/common/stage_timing.tcl > $(ECO_TOP_TIMING)/$*.log 2>&1
 
 # The top's count has no bound of its own: the 2% bound is the partition's
 $(ECO_TOP)/changes.txt: $(ECO_TOP)/eco.odb scripts/eco/count_changes.py
 	python3 scripts/eco/count_changes.py --frozen $(TOP)/final/final.def --eco $(ECO_TOP)/eco.def \
 	  --max-share 1 --out $@
+
+# Hand-off views of the top after its ECO, written as the frozen top's (flow/top/views.tcl)
+ECO_TOP_VIEWS := $(ECO_TOP)/views
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_VIEWS)/prach_top.lef
+
+$(ECO_TOP_VIEWS)/prach_top.lef: $(ECO_TOP)/eco.odb $(ECO_TOP_TIMING)/nominal.spef $(ECO_ANT_ABSTRACT)/prach_ant.lef \
+  flow/top/views.tcl flow/common/corner_wires.tcl tools/view_hooks.tcl flow/top/corners.tcl flow/sdc/prach_top.func.sdc $(FLOW_KIT)
+	@mkdir -p $(@D)
+	@rm -f $@
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  PRACH_CORNER=$$corner ANT_ABSTRACT=$(ECO_ANT_ABSTRACT) VIEWS_DB=$(ECO_TOP)/eco.odb VIEWS_SPEF=$(ECO_TOP_TIMING)/nominal.spef \
+	    VIEWS_OUT=$(@D) $(LAYOUT) -exit -no_splash -threads 4 flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# MEASUREMENTS OF THE ECO LEVELS beside their sign-off runs, as those of the frozen levels
+ECO_ANT_SIGNOFF := build/signoff/prach_ant_eco.full
+ECO_TOP_SIGNOFF := build/signoff/prach_top_eco.full
+
+.PHONY: measure-eco measure-flat-eco measure-em-eco measure-scan-eco power-eco
+
+measure-eco: measure-flat-eco measure-em-eco measure-scan-eco power-eco
+
+measure-flat-eco:
+	python3 scripts/measure/flat_timing.py --ant-netlist $(ECO_ANT_SIGNOFF)/layout/final.v --ant-spef $(ECO_ANT_SIGNOFF)/parasitics \
+	  --signoff $(ECO_ANT_SIGNOFF)/timing --corners slow typical fast --out build/measure/flat_ant_eco
+	python3 scripts/measure/flat_timing.py --top-netlist $(ECO_TOP_SIGNOFF)/layout/final.v --top-spef $(ECO_TOP_SIGNOFF)/parasitics \
+	  --ant-netlist $(ECO_ANT_SIGNOFF)/layout/final.v --ant-spef $(ECO_ANT_SIGNOFF)/parasitics --out build/measure/flat_top_eco
+
+measure-em-eco:
+	python3 scripts/measure/em_check.py --def $(ECO_ANT_SIGNOFF)/layout/final.def --ir $(ECO_ANT_SIGNOFF)/ir \
+	  --spef $(ECO_ANT_SIGNOFF)/parasitics/slow_1p08V_125C.spef --out build/measure/em_ant_eco
+	python3 scripts/measure/em_check.py --def $(ECO_TOP_SIGNOFF)/layout/final.def --ir $(ECO_TOP_SIGNOFF)/ir \
+	  --spef $(ECO_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef --lib $(ECO_ANT_ABSTRACT)/prach_ant_slow.lib \
+	  --macro-lef $(ECO_ANT_ABSTRACT)/prach_ant.lef --out build/measure/em_top_eco
+
+measure-scan-eco:
+	python3 scripts/measure/scan_flush.py --netlist $(ECO_ANT)/eco.v --top prach_ant --out build/measure/scan_ant_eco
+	python3 scripts/measure/scan_flush.py --netlist $(ECO_TOP)/eco.v --partition $(ECO_ANT)/eco.v --top prach_top \
+	  --out build/measure/scan_top_eco
+
+# Power of the ECO levels: the patched bench's idle and workload runs on the ECO netlists
+power-eco: $(ECO_SRC)/patched
+	POWER_DIR=$(POWER)/eco POWER_SOURCE=$(ECO_SRC) POWER_ANT_NETLIST=$(ECO_ANT)/eco.v POWER_TOP_NETLIST=$(ECO_TOP)/eco.v \
+	  VERILATOR=$(VERILATOR) YOSYS=$(YOSYS) scripts/power/activity.sh
+	POWER_ANT_NETLIST=$(POWER)/eco/netlist/prach_ant.v POWER_TOP_NETLIST=$(POWER)/eco/netlist/prach_top.v \
+	  POWER_IDLE=$(POWER)/eco/idle.saif POWER_WORKLOAD=$(POWER)/eco/workload.saif \
+	  POWER_TOP_SPEF=$(ECO_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef POWER_ANT_SPEF=$(ECO_ANT_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	  POWER_REPORT=$(POWER)/eco/power.txt $(STA) -no_init -no_splash -exit scripts/power/power.tcl

@@ -23,10 +23,10 @@ HANDOFF_FROZEN_SDC ?= flow/sdc
 
 # SOURCES OF THE ECO LAYOUTS
 HANDOFF_ECO_ANT_ABSTRACT ?= build/prach_ant_eco/abstract
-HANDOFF_ECO_ANT_FINAL ?= build/prach_ant_eco/final
+HANDOFF_ECO_ANT_GDS ?= build/prach_ant_eco/eco.gds
 HANDOFF_ECO_ANT_SIGNOFF ?= build/signoff/prach_ant_eco.full
 HANDOFF_ECO_TOP_VIEWS ?= build/prach_top_eco/views
-HANDOFF_ECO_TOP_FINAL ?= build/prach_top_eco/final
+HANDOFF_ECO_TOP_GDS ?= build/prach_top_eco/eco.gds
 HANDOFF_ECO_TOP_SIGNOFF ?= build/signoff/prach_top_eco.full
 HANDOFF_ECO_SDC ?= flow/sdc
 
@@ -86,11 +86,11 @@ handoff: $(handoff_frozen)/prach_ant/MANIFEST.txt $(handoff_frozen)/prach_top/MA
 # ECO INSTANCE
 handoff_eco := $(HANDOFF_DIR)/eco
 $(eval $(call handoff_level,$(handoff_eco)/prach_ant,prach_ant,handoff_eco_ant,\
-  $(HANDOFF_ECO_ANT_FINAL)/final.gds,$(HANDOFF_ECO_ANT_ABSTRACT)/prach_ant.lef,\
+  $(HANDOFF_ECO_ANT_GDS),$(HANDOFF_ECO_ANT_ABSTRACT)/prach_ant.lef,\
   $(HANDOFF_ECO_ANT_ABSTRACT),$(HANDOFF_ECO_ANT_ABSTRACT)/prach_ant.v,\
   $(HANDOFF_ECO_ANT_SIGNOFF),$(HANDOFF_ECO_SDC)))
 $(eval $(call handoff_level,$(handoff_eco)/prach_top,prach_top,handoff_eco_top,\
-  $(HANDOFF_ECO_TOP_FINAL)/final.gds,$(HANDOFF_ECO_TOP_VIEWS)/prach_top.lef,\
+  $(HANDOFF_ECO_TOP_GDS),$(HANDOFF_ECO_TOP_VIEWS)/prach_top.lef,\
   $(HANDOFF_ECO_TOP_VIEWS),$(HANDOFF_ECO_TOP_VIEWS)/prach_top.v,\
   $(HANDOFF_ECO_TOP_SIGNOFF),$(HANDOFF_ECO_SDC)))
 

@@ -78,7 +78,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The hardened partition: its abstract and timing views from the placed partition
+# The hardened partition: its abstract and timing views from the routed partition
 [[macro]]
 name = "prach_ant"
 lef = "build/prach_ant/abstract/prach_ant.lef"

@@ -1,7 +1,7 @@
 # Top level prach_top after the per-occasion floor change, taken as an ECO on the routed top
 # (flow/top/eco_change.tcl): the same locked limits, the patched RTL of build/eco/src, the ECO
 # partition's layout, and the frozen top as the start that outline, pins and placement are held
-# to. The partition's views are the frozen ones: its change adds no port path.
+# to. The partition enters as the ECO partition's layout and its views (make eco-ant-views).
 include = "signoff/prach_top.limits.toml"
 design = "designs/prach_top_eco.json"
 # The top is 5.7 mm2 with four partitions merged into its GDS: its decks run longer than the
@@ -94,12 +94,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The hardened partition: its abstract and timing views from the placed partition
+# The hardened partition after its ECO: its abstract and timing views from its routed ECO layout
 [[macro]]
 name = "prach_ant"
-lef = "build/prach_ant/abstract/prach_ant.lef"
+lef = "build/prach_ant_eco/abstract/prach_ant.lef"
 gds = "build/prach_ant_eco/eco.gds"
-lib = { slow = "build/prach_ant/abstract/prach_ant_slow.lib", typical = "build/prach_ant/abstract/prach_ant_typical.lib", fast = "build/prach_ant/abstract/prach_ant_fast.lib" }
+lib = { slow = "build/prach_ant_eco/abstract/prach_ant_slow.lib", typical = "build/prach_ant_eco/abstract/prach_ant_typical.lib", fast = "build/prach_ant_eco/abstract/prach_ant_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "u_ant*/scan_in*" = 0 }
