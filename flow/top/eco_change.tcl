@@ -57,8 +57,10 @@ set floor_regs {}
 for {set bit 0} {$bit < 16} {incr bit} {
   set prefix "u_desc.static_floor\[$bit\]\$"
   set reg ""
+  # The register is the flip-flop of that name; the tie cells beside its pins take names that
+  # begin with it too.
   foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0 && [$inst findITerm SCE] ne "NULL"} {
       set reg $inst
     }
   }
