@@ -29,10 +29,13 @@ set block [ord::get_db_block]
 set fences [top_fences]
 set records {}
 
-# HOLD DELAY CELLS AT THE MEMORY PINS
-# A delay cell that drives one memory input is moved to that pin (the legalizer takes it to the
-# nearest free site beside the memory), so that it drives a short wire; the strong cell in
-# front of it takes the long one. Both nets are routed again.
+# HOLD CELLS AT THE MEMORY PINS
+# A delay cell or hold buffer that drives one memory input is moved to that pin (the legalizer
+# takes it to the nearest free site beside the memory), so that it drives a short wire; the
+# strong cell in front of it takes the long one. Both nets are routed again. On the layout of
+# 6eef453 the hold repair of the global-route stage had put drive-1 hold buffers on nine data
+# inputs of u_prof1_mem below the memory's capture column, 780 um from their pins: 1.45 ns of
+# slew at the slow corner against 0.595, with 0.8 ns of hold slack at the fast corner.
 set moved_nets {}
 set moved 0
 foreach memory [find_macros *_mem*] {
@@ -43,7 +46,7 @@ foreach memory [find_macros *_mem*] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set cell [$driver getInst]
-    if {![string match sg13g2_dlygate* [[$cell getMaster] getName]]} continue
+    if {![string match sg13g2_dlygate* [[$cell getMaster] getName]] && ![string match hold* [$cell getName]]} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$cell getLocation] cell_x cell_y
     if {abs($pin_x - $cell_x) + abs($pin_y - $cell_y) < [dbu 40]} continue
@@ -57,8 +60,8 @@ foreach memory [find_macros *_mem*] {
     incr moved
   }
 }
-puts "eco: $moved delay cells moved to the memory pins that they drive"
-lappend records "delay cells moved to memory pins: $moved"
+puts "eco: $moved delay cells and hold buffers moved to the memory pins that they drive"
+lappend records "delay cells and hold buffers moved to memory pins: $moved"
 if {$moved > 0} {
   global_route -start_incremental
   join_fences $fences
