@@ -75,6 +75,178 @@ if {$moved > 0} {
   route_within_time $build/drc_moves.rpt 1 1200
 }
 
+# LONG NETS OVER THE LOAD BOUND
+# The bound of 0.4 pF on every output (set_top_rules) holds on the estimated wires of the stages
+# before routing, and a driver whose own load limit is higher is not held to it by the repairs;
+# extracted, some long nets come out over it. On the layout of 10ed455 one net of 1.85 mm along
+# the south strip, from one drive-4 buffer, read 0.459 pF in this stage's extraction and its
+# driver's Metal1 carried 1.006 of the current density limit at the slow corner; on the layout
+# of 6eef453 a drive-16 repeater drove 2.2 mm to a partition pin (1.403 of the limit) and one
+# clock tree net spanned the die between the shoulders (1.337). Each net, clock nets included,
+# whose extracted load exceeds the bound is cut into pieces of about 0.3 pF: buffers stand
+# evenly on a way from its driver to its farthest load (below), and each load hangs on the
+# nearest of the driver and the buffers. Signal nets take drive-4 buffers and clock nets drive-8 ones, as
+# the tree's own. This runs before the repair rounds below, which then see the new wires.
+proc nets_over_load_bound {block} {
+  extract_for_timing [top_extraction_rules] 1
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} continue
+    if {[$net getFirstOutput] eq "NULL"} continue
+    set timing_net [get_nets -quiet [$net getName]]
+    if {$timing_net eq ""} {
+      error "eco: no timing net [$net getName]"
+    }
+    set load [get_property $timing_net capacitance]
+    if {$load > 0.4} {
+      lappend nets [list $net $load]
+    }
+  }
+  return $nets
+}
+
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc timing_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: no timing pin $name"
+  }
+  return $pin
+}
+
+# The cut places: PIECES - 1 points at even steps along a way from FROM to TO. Of the two
+# L-shaped ways and the straight line, the one with the fewest points over a macro is taken: a
+# buffer over a partition or an SRAM is moved by the legalizer to the nearest free row, up to
+# 900 um away in a trial, while the L-shaped ways follow the strips and shoulders around the
+# partition array, where the rows are.
+proc point_over_macro {point} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[lindex $point 0] > [$box xMin] && [lindex $point 0] < [$box xMax] && [lindex $point 1] > [$box yMin] && [lindex $point 1] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc along_way {corners fraction} {
+  set total 0
+  for {set k 1} {$k < [llength $corners]} {incr k} {
+    set total [expr {$total + [manhattan [lindex $corners [expr {$k - 1}]] [lindex $corners $k]]}]
+  }
+  set left [expr {$total * $fraction}]
+  for {set k 1} {$k < [llength $corners]} {incr k} {
+    set a [lindex $corners [expr {$k - 1}]]
+    set b [lindex $corners $k]
+    set length [manhattan $a $b]
+    if {$left <= $length || $k == [llength $corners] - 1} {
+      set share [expr {$length > 0 ? double($left) / $length : 0.0}]
+      return [list [expr {round([lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $share)}] \
+        [expr {round([lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $share)}]]
+    }
+    set left [expr {$left - $length}]
+  }
+}
+
+proc cut_places {from to pieces} {
+  set ways [list \
+    [list $from [list [lindex $from 0] [lindex $to 1]] $to] \
+    [list $from [list [lindex $to 0] [lindex $from 1]] $to] \
+    [list $from $to]]
+  set best {}
+  set best_over -1
+  foreach way $ways {
+    set points {}
+    set over 0
+    for {set k 1} {$k < $pieces} {incr k} {
+      set point [along_way $way [expr {double($k) / $pieces}]]
+      lappend points $point
+      incr over [point_over_macro $point]
+    }
+    if {$best_over < 0 || $over < $best_over} {
+      set best $points
+      set best_over $over
+    }
+  }
+  return $best
+}
+
+set long_nets [nets_over_load_bound $block]
+set rerouted {}
+global_route -start_incremental
+foreach entry $long_nets {
+  lassign $entry net load
+  set pieces [expr {min(4, int(ceil($load / 0.3)))}]
+  set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set driver [$net getFirstOutput]
+  set from [lrange [$driver getAvgXY] 1 2]
+  set loads {}
+  set farthest $from
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    set at [lrange [$iterm getAvgXY] 1 2]
+    lappend loads [list $iterm $at]
+    if {[manhattan $from $at] > [manhattan $from $farthest]} {
+      set farthest $at
+    }
+  }
+  # Places of the buffers, the nearest to the driver first, and each load's nearest place
+  # (0 is the driver)
+  set places [list $from {*}[cut_places $from $farthest $pieces]]
+  set hung [dict create]
+  foreach entry_load $loads {
+    lassign $entry_load iterm at
+    set best 0
+    for {set k 1} {$k < $pieces} {incr k} {
+      if {[manhattan [lindex $places $k] $at] < [manhattan [lindex $places $best] $at]} {
+        set best $k
+      }
+    }
+    dict lappend hung $best [timing_pin $iterm]
+  }
+  # The farthest buffer first; each nearer one also drives the input of the one after it
+  set next_input {}
+  set made 0
+  for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+    set pins [concat [expr {[dict exists $hung $k] ? [dict get $hung $k] : {}}] $next_input]
+    if {[llength $pins] == 0} continue
+    set place [lindex $places $k]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]] -buffer_name long_net -net_name long_net]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set next_input [list [get_pins [get_full_name $buffer]/A]]
+    incr made
+    foreach buffer_iterm [$buffer_inst getITerms] {
+      set buffer_net [$buffer_iterm getNet]
+      if {$buffer_net ne "NULL" && ![$buffer_net isSpecial] && $buffer_net ni $rerouted} {
+        lappend rerouted $buffer_net
+      }
+    }
+  }
+  if {$net ni $rerouted} {
+    lappend rerouted $net
+  }
+  puts "eco: [$net getName] ([$net getSigType], [format %.3f $load] pF, [format %.0f [microns [manhattan $from $farthest]]] um to its farthest load) gets $made buffers for [llength $loads] loads"
+}
+join_fences $fences
+detailed_placement
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $long_nets] > 0} {
+  route_within_time $build/drc_long_nets.rpt 1 1200
+}
+puts "eco: [llength $long_nets] nets over the load bound cut"
+lappend records "nets over 0.4 pF after routing, each cut by buffers: [llength $long_nets]"
+
 # LONG WIRES
 # The sign-off's extraction loads the longest wires over the partitions more than the flow's:
 # 315 fF where the flow read 290 fF on one of them, and up to 380 fF where the flow read
@@ -146,102 +318,6 @@ foreach net $upsized_nets {
 }
 global_route -end_incremental
 route_within_time $build/drc_drivers.rpt 1 1200
-
-# LONG NETS OVER THE LOAD BOUND
-# The bound of 0.4 pF on every output (set_top_rules) holds on the estimated wires of the stages
-# before routing; extracted, a few long nets come out over it, and the repair rounds above keep
-# only what routes. On the layout of 10ed455 one net of 1.85 mm along the south strip, from one
-# drive-4 buffer, read 0.459 pF in this stage's extraction and 0.441 pF in the sign-off's
-# nominal one, and its driver's Metal1 carried 1.006 of the current density limit at the slow
-# corner. Each signal net outside the clock tree whose extracted load exceeds the bound gets a
-# drive-4 buffer halfway between its driver and its farthest load, which takes the loads nearer
-# to it than to the driver; both nets are routed again.
-proc nets_over_load_bound {block} {
-  set_max_capacitance 0.4 [current_design]
-  extract_for_timing [top_extraction_rules] 1
-  with_output_to_variable report {report_check_types -max_capacitance -violators -corner slow}
-  set nets {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-} $line -> name pin]} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-    lappend nets $net
-  }
-  return $nets
-}
-
-proc manhattan {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-set long_nets [nets_over_load_bound $block]
-set split_nets {}
-global_route -start_incremental
-foreach net $long_nets {
-  set driver [$net getFirstOutput]
-  set from [lrange [$driver getAvgXY] 1 2]
-  set loads {}
-  set farthest $from
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-    set at [lrange [$iterm getAvgXY] 1 2]
-    lappend loads [list $iterm $at]
-    if {[manhattan $from $at] > [manhattan $from $farthest]} {
-      set farthest $at
-    }
-  }
-  set middle [list [expr {([lindex $from 0] + [lindex $farthest 0]) / 2}] [expr {([lindex $from 1] + [lindex $farthest 1]) / 2}]]
-  set far_pins {}
-  foreach load $loads {
-    lassign $load iterm at
-    if {[manhattan $middle $at] < [manhattan $from $at]} {
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        error "eco: no timing pin $name of net [$net getName]"
-      }
-      lappend far_pins $pin
-    }
-  }
-  if {[llength $far_pins] == 0} continue
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $far_pins \
-    -location [list [microns [lindex $middle 0]] [microns [lindex $middle 1]]] -buffer_name long_net -net_name long_net]
-  puts "eco: [$net getName], [format %.0f [microns [manhattan $from $farthest]]] um to its farthest load, gets a buffer for [llength $far_pins] of [llength $loads] loads"
-  lappend split_nets $net
-}
-join_fences $fences
-detailed_placement
-set rerouted {}
-foreach net $split_nets {
-  set driver [$net getFirstOutput]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match long_net* [$inst getName]]} {
-      foreach buffer_iterm [$inst getITerms] {
-        set buffer_net [$buffer_iterm getNet]
-        if {$buffer_net ne "NULL" && ![$buffer_net isSpecial] && $buffer_net ni $rerouted} {
-          lappend rerouted $buffer_net
-        }
-      }
-    }
-  }
-  if {$net ni $rerouted} {
-    lappend rerouted $net
-  }
-}
-foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-if {[llength $split_nets] > 0} {
-  route_within_time $build/drc_long_nets.rpt 1 1200
-}
-puts "eco: [llength $split_nets] nets over the load bound split"
-lappend records "nets over 0.4 pF after routing, each split by a buffer: [llength $split_nets]"
 
 # ROUTER VIOLATIONS
 # Antenna violations get diodes and a route first. A further call of the router goes on from
