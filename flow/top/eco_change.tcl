@@ -155,13 +155,15 @@ puts $record "cells added from the cone: [llength $new_cells] ([llength $new_reg
 
 # CLOCK OF THE NEW REGISTERS
 # The new gate drives two drive-8 buffers beside it, each with eight registers (the Liberty's
-# fanout limit), as every gate of the tree has a buffer at its output.
+# fanout limit), as every gate of the tree has a buffer at its output. A buffer and its net
+# take different names, since a netlist may not give one name to a wire and a cell (the first
+# sign-off run of this ECO could not read its netlist, and found the two nets without wires).
 set gate [inst_named eco_u_desc.u_gate_floor.u_cell]
 set gated [[$gate findITerm GCLK] getNet]
 set leaves {}
 foreach half {0 1} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] eco_floor_clock_$half]
-  set leaf [odb::dbNet_create $block eco_floor_clock_$half]
+  set leaf [odb::dbNet_create $block eco_floor_leaf_$half]
   [$buffer findITerm A] connect $gated
   [$buffer findITerm X] connect $leaf
   $leaf setSigType CLOCK
