@@ -82,11 +82,14 @@ if {$moved > 0} {
 # the south strip, from one drive-4 buffer, read 0.459 pF in this stage's extraction and its
 # driver's Metal1 carried 1.006 of the current density limit at the slow corner; on the layout
 # of 6eef453 a drive-16 repeater drove 2.2 mm to a partition pin (1.403 of the limit) and one
-# clock tree net spanned the die between the shoulders (1.337). Each net, clock nets included,
-# whose extracted load exceeds the bound is cut into pieces of about 0.3 pF: buffers stand
-# evenly on a way from its driver to its farthest load (below), and each load hangs on the
-# nearest of the driver and the buffers. Signal nets take drive-4 buffers and clock nets drive-8 ones, as
-# the tree's own. This runs before the repair rounds below, which then see the new wires.
+# clock tree net spanned the die between the shoulders (1.337). Each signal net whose extracted
+# load exceeds the bound is cut into pieces of about 0.3 pF: drive-4 buffers stand evenly on a
+# way from its driver to its farthest load (below), and each load hangs on the nearest of the
+# driver and the buffers. This runs before the repair rounds below, which then see the new
+# wires. Clock nets are counted, not cut: in a build that cut that clock net with two drive-8
+# buffers, the registers behind it were clocked 0.5 ns later at the fast corner, and the
+# stage's timing read setup at -0.115 ns (slow) and hold at -0.116 ns (fast) across the
+# partition pins.
 proc nets_over_load_bound {block} {
   extract_for_timing [top_extraction_rules] 1
   set nets {}
@@ -179,10 +182,18 @@ proc cut_places {from to pieces} {
 set long_nets [nets_over_load_bound $block]
 set rerouted {}
 global_route -start_incremental
+set clock_nets_over 0
+set cut_nets 0
 foreach entry $long_nets {
   lassign $entry net load
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "eco: clock net [$net getName] ([format %.3f $load] pF) is over the load bound, and is not cut"
+    incr clock_nets_over
+    continue
+  }
+  incr cut_nets
   set pieces [expr {min(4, int(ceil($load / 0.3)))}]
-  set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set cell sg13g2_buf_4
   set driver [$net getFirstOutput]
   set from [lrange [$driver getAvgXY] 1 2]
   set loads {}
@@ -241,11 +252,12 @@ foreach net $rerouted {
   }
 }
 global_route -end_incremental
-if {[llength $long_nets] > 0} {
+if {$cut_nets > 0} {
   route_within_time $build/drc_long_nets.rpt 1 1200
 }
-puts "eco: [llength $long_nets] nets over the load bound cut"
-lappend records "nets over 0.4 pF after routing, each cut by buffers: [llength $long_nets]"
+puts "eco: $cut_nets signal nets over the load bound cut, $clock_nets_over clock nets over it left"
+lappend records "signal nets over 0.4 pF after routing, each cut by buffers: $cut_nets"
+lappend records "clock nets over 0.4 pF after routing, left whole: $clock_nets_over"
 
 # LONG WIRES
 # The sign-off's extraction loads the longest wires over the partitions more than the flow's:
