@@ -50,7 +50,24 @@ foreach memory [find_macros *_mem*] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$cell getLocation] cell_x cell_y
     if {abs($pin_x - $cell_x) + abs($pin_y - $cell_y) < [dbu 40]} continue
-    $cell setLocation $pin_x $pin_y
+    # The place 10 um out from the memory's edge at the pin, which lies in the memory's capture
+    # column, so that the cell joins that fence and is legalized there: placed on the pin itself,
+    # on the memory's edge, it joined no fence, and the legalizer took 17 cells back to 820 um
+    # from their pins.
+    set box [$memory getBBox]
+    set master [$cell getMaster]
+    set x $pin_x
+    set y $pin_y
+    if {$pin_x <= [$box xMin] + [dbu 1]} {
+      set x [expr {[$box xMin] - [dbu 10] - [$master getWidth]}]
+    } elseif {$pin_x >= [$box xMax] - [dbu 1]} {
+      set x [expr {[$box xMax] + [dbu 10]}]
+    } elseif {$pin_y <= [$box yMin] + [dbu 1]} {
+      set y [expr {[$box yMin] - [dbu 10] - [$master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + [dbu 10]}]
+    }
+    $cell setLocation $x $y
     foreach cell_iterm [$cell getITerms] {
       set cell_net [$cell_iterm getNet]
       if {$cell_net ne "NULL" && ![$cell_net isSpecial] && $cell_net ni $moved_nets} {
