@@ -84,7 +84,8 @@ global_route -start_incremental
 
 # THE CONE
 # Cells of the list, with the synthesized names under an eco_ prefix; the list's registers
-# become the design's scan flip-flop, outside the chains (scan input from their own output).
+# become the design's scan flip-flop, with their scan input from their own output until each
+# joins the chain after its static floor register (below).
 set channel [open $::env(ECO_CELLS)]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
@@ -180,29 +181,37 @@ foreach register $new_registers {
   incr index
 }
 
-# RECORD FLOOR INPUTS
-# Every load of a static floor register's output but the next scan flip-flop's scan input and
-# the cone's own cells reads the new register of that bit.
+# RECORD FLOOR INPUTS AND THE SCAN CHAIN
+# Every load of a static floor register's output but the cone's own cells reads the new register
+# of that bit, and the new register's scan input reads the static register: each new register
+# joins the chain right after the static one, and the chain's next flip-flop, reached directly or
+# through the buffers that move with the other loads, follows it. Moving every load but the
+# next flip-flop's scan input, as the first version of this script did, cut the chains where
+# a buffer carried both: 135 of the top's flip-flops and the chains through u_ant1 were on no
+# chain from a scan input (make measure-scan-eco on the ECO of 2026-12-22 02:57).
 set moved 0
 for {set bit 0} {$bit < 16} {incr bit} {
   set static_net [pin_net [lindex $floor_regs $bit] Q]
-  set code_net [pin_net [inst_named "u_desc.floor_code\[$bit\]\$_DFF_P_"] Q]
+  set code_reg [inst_named "u_desc.floor_code\[$bit\]\$_DFF_P_"]
+  set code_net [pin_net $code_reg Q]
   foreach iterm [$static_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {$inst in $new_cells} continue
-    if {[[$iterm getMTerm] getName] eq "SCD"} continue
     $iterm disconnect
     $iterm connect $code_net
     incr moved
   }
+  set scan_input [$code_reg findITerm SCD]
+  $scan_input disconnect
+  $scan_input connect $static_net
   foreach net [list $static_net $code_net] {
     if {$net ni $touched} {
       lappend touched $net
     }
   }
 }
-puts $record "record floor inputs moved to floor_code: $moved"
+puts $record "loads of the static floor registers moved to floor_code, scan successors included: $moved"
 
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean place of the frozen cells that it connects to, or of the
