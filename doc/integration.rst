@@ -7,8 +7,9 @@ block is 2,390.88 um by 2,392.74 um. Ports, formats and reset behaviour are spec
 "Interface and data formats"; units, clocking, modes, floorplan and power grid in
 "mignonette-prach specification".
 
-All figures are of the layout of commit 10ed455 (views written on 2026-12-21 at 19:37, sign-off
-run started at 19:48, read-back at 20:17), unless a line names another.
+All figures are of the layout of the stage scripts of commit 8bdce55 (views written on
+2026-12-22 at 02:50, sign-off run without the decks started at 02:50, read-back at 03:25),
+unless a line names another.
 
 Hand-off set
 ------------
@@ -69,25 +70,27 @@ Clock
 
 One clock, ``clk``, on the north edge: 8.333 ns in ``func``, 40 ns in ``shift``, with 0.25 ns
 setup and 0.05 ns hold uncertainty and 5% derates (specification, "Clocks and clock gating").
-Its pin capacitance in the views is 256 fF (slow) to 205 fF (fast): the tree's
-root buffer stands 1.8 mm from the pin, in the east shoulder, so the chip's clock driver sees
-that wire. Insertion delay, in ns:
+Its pin capacitance in the views is 18.9 fF (slow) to 20.8 fF (fast): the pin drives one
+drive-16 buffer beside it, which takes the wire to the tree's root buffer in the east shoulder
+(on the layout of 10ed455 the pin drove that 1.8 mm wire itself, 256 fF). Insertion delay, in
+ns:
 
 =========  ============================  ============================================
 Corner     Views, clock tree path        Flat timing, top registers
            (min / max)                   (min / max / mean, derates included)
 =========  ============================  ============================================
-slow       2.166 / 3.389                 3.132 / 3.946 / 3.390
-typical    1.480 / 2.281                 not read as a group
-fast       1.061 / 1.676                 1.378 / 1.791 / 1.551
+slow       2.783 / 4.059                 3.585 / 4.295 / 3.927
+typical    1.894 / 2.765                 not read as a group
+fast       1.359 / 1.989                 1.636 / 2.109 / 1.860
 =========  ============================  ============================================
 
 - Views: the ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on ``clk`` in
-  ``prach_top_<corner>.lib`` (``make views-top``, 19:37), rising edge at the table's first
+  ``prach_top_<corner>.lib`` (``make views-top``, 02:50), rising edge at the table's first
   transition.
-- Flat timing: ``make measure-flat``, its ``func`` sessions at slow and fast (run of 19:57,
-  reported in "Measurements beside the sign-off", section "Layout of commit 10ed455"). The
-  partitions' mean register arrivals lie 0.06 ns before to 0.24 ns after the top's at slow.
+- Flat timing: ``make measure-flat``, its ``func`` sessions at slow and fast (run of 03:11,
+  reported in "Measurements beside the sign-off", section "Layout of commit 8bdce55"). The
+  partitions' mean register arrivals lie 0.34 ns before to 0.11 ns after the top's at slow,
+  0.15 ns before to 0.13 ns after at fast.
 - The port budgets count from the register nearest the mean clock arrival.
 
 Reset
@@ -134,10 +137,10 @@ Supply
   memories (specification, "Routing and power").
 - Static IR drop: the specification allows 3% per rail and splits it between the levels, 1.5%
   inside a partition and 1.5% at the top; it leaves no share to the chip. With ideal supplies on
-  the TopMetal2 straps the sign-off measured 0.19% (VDD) and 0.14% (VSS) at the top (run of
-  13:28) and 0.11% in the partition, 0.30% together at most. Whether the chip's grid may use
-  the remaining 2.70% is for the chip's own budget: the specification does not say.
-- Power: 89.2 mW for the top with its four partitions (sign-off ``power``, run of 13:28).
+  the TopMetal2 straps the sign-off measured 0.37% (VDD) and 0.12% (VSS) at the top (run of
+  02:50) and 0.11% in the partition, 0.48% together at most. Whether the chip's grid may use
+  the remaining 2.52% is for the chip's own budget: the specification does not say.
+- Power: 89.1 mW for the top with its four partitions (sign-off ``power``, run of 02:50).
 
 Constraints and views by corner
 -------------------------------
@@ -170,7 +173,7 @@ Read-back of the views
 
 We read the top's views in OpenSTA (``sta``), one corner a session, single-threaded, with the
 scripts in ``scripts/handoff/`` (``bash scripts/handoff/readback.sh`` runs all sessions and
-compares them, run of 2026-12-21 20:17 on the layout of 10ed455):
+compares them, run of 2026-12-22 03:25 on the layout of 8bdce55):
 
 - view: the wrapper ``prach_top_wrapper.v`` instantiates ``prach_top`` once with the same port
   names, over ``prach_top_<corner>.lib`` and the kit's cell Liberty (for the SDC's driver),
@@ -187,37 +190,38 @@ earliest (hold row) clock to output.
 ============  =====  =========  ===========  =========  =========  ===========  =========
 Port group    Check  Slow view  Slow routed  Slow diff  Fast view  Fast routed  Fast diff
 ============  =====  =========  ===========  =========  =========  ===========  =========
-bin_inputs    setup     -0.755       -0.619     +0.136     -0.517       -0.436     +0.081
-bin_inputs    hold       2.776        2.755     -0.021      1.307        1.290     -0.017
-bin_readys    setup      5.287        5.268     -0.019      2.186        2.174     -0.012
-bin_readys    hold       4.099        4.005     -0.094      1.826        1.769     -0.057
-desc_inputs   setup     -1.227       -1.085     +0.142     -0.730       -0.649     +0.081
-desc_inputs   hold       2.751        2.730     -0.021      1.323        1.308     -0.015
-desc_ready    setup      4.755        4.732     -0.023      2.097        2.080     -0.017
-desc_ready    hold       4.203        4.109     -0.094      1.859        1.801     -0.058
-rst_n         setup      0.018        0.128     +0.110      0.083        0.157     +0.074
-rst_n         hold       2.543        2.534     -0.009      1.231        1.221     -0.010
-rpt_ready     setup     -0.944       -0.771     +0.173     -0.621       -0.517     +0.104
-rpt_ready     hold       2.621        2.614     -0.007      1.290        1.281     -0.009
-rpt_outputs   setup      5.294        5.276     -0.018      2.267        2.260     -0.007
-rpt_outputs   hold       3.717        3.616     -0.101      1.709        1.649     -0.060
-scan_in       setup     -1.763       -1.662     +0.101     -0.970       -0.910     +0.060
-scan_in       hold       2.808        2.778     -0.030      1.353        1.335     -0.018
-scan_out      setup      5.896        5.848     -0.048      2.633        2.603     -0.030
-scan_out      hold       4.409        4.335     -0.074      1.966        1.922     -0.044
+bin_inputs    setup      0.295        0.339     +0.044     -0.237       -0.208     +0.029
+bin_inputs    hold       3.214        3.254     +0.040      1.581        1.597     +0.016
+bin_readys    setup      5.788        5.827     +0.039      2.466        2.489     +0.023
+bin_readys    hold       4.473        4.425     -0.048      2.052        2.021     -0.031
+desc_inputs   setup     -1.856       -1.780     +0.076     -1.030       -0.983     +0.047
+desc_inputs   hold       3.126        3.153     +0.027      1.566        1.584     +0.018
+desc_ready    setup      5.206        5.244     +0.038      2.378        2.403     +0.025
+desc_ready    hold       4.624        4.581     -0.043      2.123        2.093     -0.030
+rst_n         setup     -0.600       -0.527     +0.073     -0.268       -0.203     +0.065
+rst_n         hold       3.084        3.142     +0.058      1.519        1.557     +0.038
+rpt_ready     setup     -1.223       -1.133     +0.090     -0.666       -0.609     +0.057
+rpt_ready     hold       2.953        2.994     +0.041      1.398        1.424     +0.026
+rpt_outputs   setup      6.725        6.791     +0.066      2.935        2.966     +0.031
+rpt_outputs   hold       4.351        4.295     -0.056      2.048        2.015     -0.033
+scan_in       setup     -1.679       -1.603     +0.076     -1.042       -0.993     +0.049
+scan_in       hold       3.053        3.094     +0.041      1.556        1.582     +0.026
+scan_out      setup      6.126        6.143     +0.017      2.743        2.755     +0.012
+scan_out      hold       4.954        4.932     -0.022      2.234        2.219     -0.015
 ============  =====  =========  ===========  =========  =========  ===========  =========
 
 What the read-back shows:
 
 - The views' wires give the same figures as the sign-off's SPEF in every group (the views'
   SPEF is the sign-off's extraction with the same scaling). The differences above come from
-  the Liberty models themselves. At slow the routed input setup times are up to 0.17 ns longer
-  and the earliest clock to output up to 0.10 ns shorter than the views say; at fast up to
-  0.10 and 0.06 ns. A chip timed on the views needs that much margin, or the flat netlist and
-  SPEF.
+  the Liberty models themselves. At slow the routed input setup times are up to 0.09 ns longer
+  (``rpt_ready``), the input hold times up to 0.06 ns longer (``rst_n``) and the earliest clock
+  to output up to 0.06 ns shorter (``rpt_outputs``) than the views say; at fast up to 0.07,
+  0.04 and 0.03 ns. A chip timed on the views needs that much margin, or the flat netlist and
+  SPEF. On the layout of 10ed455 these differences reached 0.17 ns.
 - Against the budgets as the SDC counts them (from the register nearest the mean arrival) the
-  routed top meets every port group: worst setup +0.150 ns (``rst_n``,
-  slow), worst hold +0.062 ns (``scan_in``, fast).
+  routed top meets every port group: worst setup +0.251 ns (``rst_n``, slow), worst hold
+  +0.094 ns (``bin_inputs``, fast).
 - A session on the views has no registers to take a mean from, so the same SDC counts the
   budgets from the clock edge at ``clk``. The chip's budgets for these ports must be counted
   from its clock at the ``clk`` pin, moved by the block's reference arrival, or derived from the
@@ -230,11 +234,11 @@ What the read-back shows:
 What was not checked
 --------------------
 
-- DRC and LVS of the merged top: see the README's status for the sign-off run of this layout.
-  The partition's passed.
+- DRC and LVS of the merged top, before and after the late change: no verdict (see the README's
+  status). The partition's passed, before and after the change.
 - The LEF and GDS were not read by a chip-level layout tool, and the LEF was not compared with
   the GDS here. No chip-level timing, drop or current density was run.
 - The read-back covered ``func`` at slow and fast; ``shift`` and the typical corner were not
   read back. The partition's views were read only as part of the routed top.
-- The partition's Liberty views are written on its nominal wires at every corner.
-- The views of the levels after the late change (ECO) have not been written.
+- The views of the levels after the late change (``make eco-ant-views``, ``make eco-top-views``)
+  are written as the frozen ones, and were not read back.

@@ -203,8 +203,10 @@ Each level's tree is built with a skew bound of 0.15 ns. The kit's clock gate ha
 and a gated subtree starts at the centre of the gate's registers, so every gate drives a
 drive-8 buffer placed beside it, from which its subtree is built. At the top, each
 partition's clock pin counts as a sink whose own insertion delay is the one in the
-partition's timing view (1.204 ns at the slow corner, 0.530 ns at the fast one), so that the
-partitions' registers are balanced against the top's.
+partition's timing view (1.252 ns at the slow corner, 0.537 ns at the fast one, with the views
+timed as the sign-off times the partition), so that the partitions' registers are balanced
+against the top's. The clock pin drives one drive-16 buffer beside it, which takes the wire to
+the tree's root, so that the chip's clock driver sees one cell's input.
 
 We hold the tree to two skew targets at every corner, measured by the flat timing of both
 levels (mean, earliest and latest arrival of each group of registers):

@@ -9,6 +9,83 @@ route, detailed route, ECO on the routed database, and fill with the GDS. The si
 partition's run on the same GDS and RTL. ``make signoff`` does all of it from a clean checkout:
 both levels to GDS, both sign-off runs (partition first), then the project's own measurements.
 
+Partition views, tie cells, clock port and long nets (commit 6eef453)
+---------------------------------------------------------------------
+
+Four faults of the layout of 10ed455, each traced to its cause:
+
+- The partition's timing views were written on the layout tool's own extraction at nominal and
+  the kit's cell Liberty at every corner. Flat timing read one path from ``u_ant3``'s
+  ``det_valid`` into the enable of ``u_gate.u_gate_control`` at -0.016 ns where the top's
+  sign-off, through the view, read +0.086 ns. The views are now timed as the sign-off times the
+  partition: the sign-off's Liberty of the corner, and OpenROAD's nominal extraction of the
+  routed DEF with its capacitance scaled per corner (``flow/ant/abstract.tcl``). The routed
+  partition itself is unchanged, byte for byte (DEF and GDS). At the slow corner the new view's
+  clock-to-output arcs are 0.15 to 0.19 ns longer (``det_valid`` 2.139 to 2.286 ns, first
+  table entry); at the fast corner 0.02 to 0.03 ns longer, with hold constraints up to 0.055 ns
+  larger.
+- Slew at four BIST inputs of ``u_prof1_mem``: the placer's own repair, while it placed by
+  timing, had buffered the two tie cells' nets across the die, and the tie repair left two of
+  those buffer trees whole, their loads being memory pins. The tie cells' nets are now held
+  under dont_touch while the placer runs, and the place stage stops if any buffer or inverter
+  is left behind a tie cell (``flow/top/place.tcl``). On the new layout none is left, and the
+  tie repair adds 4,282 tie cells (most of them for the reset pins of registers without a
+  reset), where on 10ed455 it added 377 and removed 97 buffers behind tie cells.
+- The clock port drove the 1.8 mm wire to the tree's root buffer itself (256 fF). A drive-16
+  buffer beside the pin now takes that wire, put in once the tree stands (``flow/top/cts.tcl``).
+- One signal net over the 0.4 pF bound once routed (0.459 pF in the ECO stage's extraction,
+  1.006 of the current density bound at the sign-off). The ECO stage now splits every signal
+  net over the bound with a drive-4 buffer halfway to its farthest load (``flow/top/eco.tcl``).
+  Tried on the routed database of 10ed455 (a session of that section alone, 23:25 on
+  2026-12-21), it split four nets of 1.6 to 2.6 mm, routed them with 0 router violations in
+  4 min 39 s, and left no net over the bound.
+
+The first build of these scripts (commit 6eef453, 23:36 to 00:35 on 2026-12-22, in a build
+folder of its own beside the drc run below) met setup and hold at every corner in the ECO
+stage's own timing (+0.025 ns at slow, +0.090 ns hold at fast), and its sign-off run without
+the decks (00:36, 27 passed) failed only ``electrical``: nine data inputs of ``u_prof1_mem``
+at up to 1.45 ns of slew. Current density read 1.403 of the bound on a signal net and 1.337
+on a clock net. Three more changes followed, each read from that layout:
+
+- The global-route stage's hold repair had put drive-1 hold buffers on those inputs below the
+  memory's capture column, 780 um from the pins; the ECO stage moved only delay cells to
+  memory pins. It now moves hold buffers too (19 cells on the next build).
+- The ECO stage's search for nets over 0.4 pF read the load limit check, which holds a
+  drive-16 driver to its own limit (4.8 pF): a drive-16 repeater drove 2.2 mm (0.661 pF) to
+  ``u_ant3``. The search now reads each net's extracted load. Cut on the straight line, the
+  buffers of a net that crosses the partition array landed over a partition and were moved up
+  to 912 um by the legalizer, and the worst net grew from 0.661 to 0.726 pF (a session of that
+  section alone on the ECO database, 01:02); on the L-shaped way around the array, 1 of 7 nets
+  stayed over the bound, at 0.464 pF (01:09).
+- Cutting the clock net over the bound with two drive-8 buffers clocked the registers behind it
+  0.5 ns later at the fast corner: that build's stage timing read setup at -0.115 ns (slow)
+  and hold at -0.116 ns (fast), across the partition pins. Clock nets are now left whole.
+
+Trials to global routing on 2026-12-21 (23:27 to 23:35, scratch build folder), with the new
+views; setup is the worst slack at the slow corner, hold at the fast corner, in ns, on the
+flow's estimates. "Partitions" is each partition's clock pin arrival plus its view's insertion
+delay, against the mean arrival at the top's registers, at the slow corner on the global
+routes (the specification's target is within 0.3 ns).
+
+=================================================  ==========  ==========  ==========  ================
+Trial                                              After tree  Global      Hold        Partitions
+                                                   (setup)     route       (global     (ns)
+                                                               (setup)     route)
+=================================================  ==========  ==========  ==========  ================
+netlist of 10ed455, clock port buffer before the   +0.213      +0.093      +0.048      +0.12 to +0.37
+tree
+same, buffer after the tree                        +0.326      +0.106      +0.052      -0.18 to +0.09
+top synthesized on the new views, buffer after     +0.509      +0.463      +0.060      -0.30 to -0.02
+the tree (the build of 6eef453)
+=================================================  ==========  ==========  ==========  ================
+
+With the buffer put in before the tree, the builder balanced the tree from the pin and left the
+partitions late. Put in after it, the buffer keeps the tree's balance. The tree's own geometry
+did not change: the root buffer and the first levels stand in the shoulders and strips, since
+the partitions cover the die's middle, and a partition's clock path crosses the die up to three
+times (about 150 mm of clock wire in all). The registers' mean arrival on the global routes is
+3.43 ns at the slow corner on the build of 6eef453 (3.15 ns on 10ed455).
+
 Clock gates and long nets: trials to global routing
 ---------------------------------------------------
 
