@@ -34,10 +34,10 @@ File (per level)            Source
 ``<level>.<mode>.sdc``      func and shift
 ==========================  ================================================================
 
-We ran ``make -f flow/handoff.mk handoff`` on 2026-12-21: 12 files for each level, 66 MB for
-the partition and 171 MB for the top; a second run had nothing to do. Pointed at a missing
-views folder, and with the ECO folders absent, the target stopped with ``No rule to make
-target``.
+We ran ``make -k handoff handoff-eco`` on 2026-12-22 at 04:16 on the layouts above: 12 files
+for each of the four levels, 66 MB for each partition, 185 MB for the top and 187 MB for the
+top after the late change. Earlier (2026-12-21), a second run had nothing to do, and pointed at
+a missing views folder the target stopped with ``No rule to make target``.
 
 Pins
 ----

@@ -167,3 +167,60 @@ um2. Each level's folder holds its pictures and the record of its runs
      - 0
      - not recorded
      - the decoder's floor_code registers, clock gate and cones; sign-off not run
+   * - prach_ant
+     - c4a9a51
+     - routed, sign-off, release run
+     - +1.018 (sign-off)
+     - 0
+     - +0.135 (sign-off)
+     - --
+     - 0
+     - 214,680
+     - rebuilt in a new build folder, byte for byte the layout of 18:42; views now timed as the
+       sign-off times the partition; SIGNOFF PASS (23:42, 29 passed) and in the release run
+       (02:33, 30 passed)
+   * - prach_top
+     - trials of 2026-12-21 23:27 to 23:35 (in ``implementation.rst``)
+     - global route
+     - +0.093 to +0.463 (flow)
+     - 0
+     - +0.048 to +0.060 (flow)
+     - --
+     - --
+     - --
+     - the clock port's buffer before or after the tree, on the new partition views
+   * - prach_top
+     - 6eef453
+     - routed, ECO, sign-off without the decks
+     - +0.025 (sign-off, flat +0.027)
+     - 0
+     - +0.090
+     - --
+     - 0
+     - --
+     - tie nets whole, clock port buffer, long signal nets split; electrical failed (hold buffers
+       780 um from u_prof1_mem's data pins, 1.45 ns of slew); current density 1.403 (signal) and
+       1.337 (clock)
+   * - prach_top
+     - 8bdce55
+     - routed, ECO, sign-off without the decks
+     - +0.041 (sign-off), +0.043 (flat)
+     - 0
+     - +0.090 (sign-off and flat)
+     - --
+     - 0
+     - 476,236
+     - hold cells at the memory pins inside the capture columns, long signal nets cut on the way
+       around the partition array, clock nets left whole; 28 checks pass (02:50 and 03:05), drc and
+       lvs not run on it; current density 1.324 on one clock trunk net; u_ant2 0.340 ns early
+   * - prach_top (ECO)
+     - 0177ab0 (on the layout of 8bdce55)
+     - ECO with 208 new cells, sign-off without the decks
+     - +0.069 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - --
+     - 0
+     - 479,036
+     - 29 checks pass (03:48), frozen outline, pins and placement included; the new registers
+       join the scan chains; drc and lvs not run

@@ -15,6 +15,83 @@ measure-em measure-em-top power-final`` and ``make measure-antenna``), on both l
 from a clean build on a new machine, with the partition's sign-off run of 12:51 and the top's
 run of 13:28 as inputs: every figure below came out the same.
 
+Layout of commit 8bdce55
+------------------------
+
+Both levels were rebuilt on 2026-12-21 and 22 in a build folder of their own: the partition
+with the scripts of c4a9a51 (its layout byte for byte the earlier one, its views now timed as
+the sign-off times it), the top to its routed ECO stage from 23:36 and again from 02:22 with the
+scripts of 8bdce55. The measurements below read the sign-off runs of 23:42 (partition) and 02:50
+(top) and ran from 03:11 to 03:30 (``make -k measure-flat-ant measure-flat measure-scan
+measure-em measure-em-top power-final``), beside the drc run of ``runs/prach_top/signoff.txt``
+until 03:24.
+
+======================  ==============================  ==============================================  =======
+Script (target)         Build                           Figures                                         Verdict
+======================  ==============================  ==============================================  =======
+``flat_timing.py``      partition alone against its     every figure equal to the sign-off's (0.0 ps)   PASS
+(``measure-flat-ant``)  sign-off of 23:42               in both modes at three corners
+``flat_timing.py``      flat top with the four          func slow: setup +0.043 ns, hold +0.311 ns;     PASS
+(``measure-flat``)      partitions                      fast: +2.199 / +0.090 ns; into the partitions
+                                                        hold +0.166 ns, out of them +0.186 ns (fast).
+                                                        shift: +15.250 / +0.311 (slow), +16.862 /
+                                                        +0.090 ns (fast). The top's sign-off reads
+                                                        setup +0.041 ns through the views
+``scan_flush.py``       final netlists of both levels   8 chains of the top, 2 of the partition, each   PASS
+(``measure-scan``)                                      flushed end to end
+``em_check.py``         partition                       grid and signals within their limits (signal    PASS
+(``measure-em``)                                        bound 0.456)
+``em_check.py``         top, drop of the run of 02:50   grid 0.281 of the limit; signal bound 1.324 on  FAIL
+(``measure-em-top``)                                    the clock tree net ``clknet_4_1__f_clk``
+                                                        (0.614 pF at slow); the largest signal net
+                                                        0.431 pF
+``power.tcl``           final netlists, typical SPEF    idle / full load 10.97%; clock roots and        PASS
+(``power-final``)                                       always-on gates 7.89% (budget 8.5%)
+======================  ==============================  ==============================================  =======
+
+Clock insertion delay at the top's registers and each partition's (func, flat, earliest early
+to latest late arrival):
+
+=======  ========================  ==================  ==================================
+Corner   Top's registers           Partitions' means   Against the targets
+=======  ========================  ==================  ==================================
+slow     3.585 to 4.295 ns, mean   3.782, 4.039,       spread 0.710 ns (at most 1.0); the
+         3.927                     3.587, 3.631        means 0.145 before, 0.112 after,
+                                                       0.340 and 0.296 before the top's:
+                                                       ``u_ant2`` misses the 0.3 ns target
+fast     1.636 to 2.109 ns, mean   1.772, 1.986,       spread 0.473 ns; the means within
+         1.860                     1.709, 1.734        0.151 ns of the top's
+=======  ========================  ==================  ==================================
+
+Measurements of the ECO levels (``make -k measure-eco`` from 03:58, on the sign-off runs of
+23:50 for the ECO partition and 03:48 for the ECO top):
+
+======================  ==============================  ==============================================  =======
+Script (target)         Build                           Figures                                         Verdict
+======================  ==============================  ==============================================  =======
+``flat_timing.py``      ECO partition alone against     every figure equal to the sign-off's (0.0 ps)   PASS
+(``measure-flat-eco``)  its sign-off
+``flat_timing.py``      flat ECO top with the four ECO  func slow: setup +0.069 ns, hold +0.304 ns;     PASS
+(``measure-flat-eco``)  partitions                      fast: +2.200 / +0.090 ns; into the partitions
+                                                        hold +0.163 ns, out of them +0.187 ns (fast)
+``em_check.py``         ECO partition                   signal bound 0.456, grid 0.135                  PASS
+(``measure-em-eco``)
+``em_check.py``         ECO top                         grid 0.281; signal bound 1.325 on the same      FAIL
+(``measure-em-eco``)                                    clock tree net as the frozen top
+``scan_flush.py``       ECO netlists                    the partition's two chains flush (663           FAIL
+(``measure-scan-eco``)                                  flip-flops each), but its new register
+                                                        ``u_energy.held`` is on no chain; the top's
+                                                        eight chains trace (3,881 flip-flops, the 16
+                                                        new ones included), and the flush of the whole
+                                                        stops at the partition's fault
+``power.tcl``           ECO netlists, patched bench     idle / full load 10.99%; clock roots and        PASS
+                                                        always-on gates 7.90% (budget 8.5%)
+(``power-eco``)
+======================  ==============================  ==============================================  =======
+
+The clocks of the ECO top: the top's registers spread over 0.716 ns at slow; ``u_ant2``'s mean
+lies 0.342 ns before the top's (0.3 ns target), as on the frozen top.
+
 Layout of commit 10ed455
 ------------------------
 

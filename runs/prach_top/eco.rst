@@ -6,6 +6,67 @@ The decoder's part of the change of the specification's section "Per-occasion en
 (``make eco-top-change``, 2026-12-21 19:43 to 19:48). The top has no spare cells, so the change's
 cells are new.
 
+On the top of 8bdce55
+---------------------
+
+The same script, mended as below (commit 0177ab0), ran again on the routed top of the stage
+scripts of 8bdce55 (``make eco-top-change``, 2026-12-22 03:39 to 03:45), with the ECO
+partition's own views (``make eco-ant-views``). Three faults of the script showed on this
+session's tops, and were mended first:
+
+- The static floor's registers were found by the start of their names, and the tie cells beside
+  a register's pins now take names that begin with it: the script stopped at a tie cell. It now
+  takes flip-flops only.
+- The new clock buffers and their nets had the same names (``eco_floor_clock_N``). The netlist
+  then gave a wire and a cell one name, and the sign-off could read neither the netlist nor the
+  two nets' parasitics (run of 01:02 on the first top of 6eef453). The nets are now
+  ``eco_floor_leaf_N``.
+- The script moved every load of a static floor register but the next flip-flop's scan input
+  to the new register, and left the new registers outside the chains. Where a buffer carried
+  both the scan successor and functional loads, the buffer moved, and the chain was cut: the
+  flush of that ECO's netlist (02:57) found 135 of the top's flip-flops and the chains through
+  ``u_ant1`` on no chain from a scan input. Now every load moves, and each new register takes
+  its static register's output as its scan input: it joins the chain right after it. The flush
+  of the new ECO's netlist traces all eight top chains (3,881 flip-flops, the 16 new ones
+  included).
+
+=====================================  =============================  ============================
+Figure                                 Frozen top (sign-off, 02:50)   After the ECO (sign-off,
+                                                                      03:48)
+=====================================  =============================  ============================
+checks passed without the decks        27, then ``electrical``        29, ``frozen`` included
+router violations, antenna faults      0, 0                           0, 0
+instances added, removed, moved,       --                             208, 0, 0, 0 (0.73% of
+resized (``count_changes.py``)                                        28,444; no bound at the top)
+frozen outline, pins, pin order,       --                             0 changes each
+placement (sign-off ``frozen``)
+setup, func, slow / typical / fast     +0.041 / +1.520 / +2.198 ns    +0.069 / +1.521 / +2.198 ns
+hold, func, slow / typical / fast      +0.311 / +0.180 / +0.090 ns    +0.303 / +0.174 / +0.090 ns
+static IR drop, VDD                    0.373%                         0.374%
+power, workload                        89.10 mW                       89.11 mW
+=====================================  =============================  ============================
+
+The ECO stage's own timing (``flow/common/stage_timing.tcl``) equals both sign-off runs to
+0.0 ps at slow and fast. Of the 208 cells, 167 are the cone (165 cells, its 16 registers and
+clock gate among them) and the two clock buffers; 39 are repair buffers and hold cells that the
+script's repair put on nets of the frozen top, whose cells it kept from sizing; 2 are antenna
+diodes. 55 loads of the static floor registers moved to ``floor_code``, and 308 nets were
+routed again.
+
+The sign-off's ``equiv`` and ``rtl`` checks proved the ECO top's netlist equal to its synthesis
+and to the patched RTL (3,883 registers, 71 outputs, 916 macro inputs; run of 03:48); no
+equivalence run of the project's own was made at the top. DRC and LVS were not run on it
+(pending rows ``prach_top_eco:drc`` and ``prach_top_eco:lvs``).
+
+The project's measurements of the ECO levels are in ``runs/measurements.rst`` (section "Layout
+of commit 8bdce55"): flat timing passes (setup +0.069 ns, hold +0.090 ns), current density fails
+on the same clock net as the frozen top (1.325), and the scan flush fails on the ECO partition's
+new register ``u_energy.held``, which its ECO leaves on no chain (its scan input is its own
+output).
+
+On the top of 10ed455
+---------------------
+
 What the script does
 --------------------
 
@@ -50,8 +111,11 @@ the router moved neighbouring wires while it routed the change's nets.
 Not done
 --------
 
-- The top ECO's sign-off (``signoff/prach_top_eco.toml``, with its ``[frozen]`` table) has not
-  been run. Its decks need a session of their own, as the frozen top's do.
-- No equivalence check of the top's ECO netlist with the patched RTL has been run; the sign-off's
-  ``equiv`` and ``rtl`` checks will make it.
-- Flat timing, EM, IR and the idle power ratio of the ECO levels have not been measured.
+This section was written on the top of 10ed455; on the top of 8bdce55 (above) the ECO's
+sign-off without the decks, its equivalence by the sign-off's checks and the measurements of
+the ECO levels were made. Still open:
+
+- The decks (DRC and LVS) of the ECO top; they have not ended on the frozen top in any run.
+- The ECO partition's new register ``u_energy.held`` is on no scan chain, so the chain flush of
+  the ECO levels fails; its chains themselves flush.
+- The current density bound on one clock net, as on the frozen top.

@@ -145,7 +145,16 @@ from 0.05 ns before to 0.18 ns after the mean arrival at the top's registers (2.
 Verdict
 -------
 
-No verdict. The layout of commit 10ed455 (the clock tree and load bound above) was built on
+No verdict. The layout of the scripts of commit 8bdce55 passes 28 checks in runs without the
+decks (02:50 and 03:05; ``runs/prach_top/signoff.txt``): setup +0.041 ns and hold +0.090 ns,
+no electrical fault, IR drop 0.37%. Its flat timing agrees with the sign-off to 2 ps. Its
+decks were not run: drc alone, started first in the session on the layout of 10ed455 that
+stood in the build folder, was stopped after 4 h 7 min in its own layout build at 42 GB, and
+lvs has not been run since. The project's measurements find one clock tree net over the current
+density bound (1.324) and ``u_ant2``'s registers 0.340 ns before the top's at the slow corner
+(target 0.3 ns); ``runs/measurements.rst``.
+
+The layout of commit 10ed455 (the clock tree and load bound above) was built on
 2026-12-21 from 18:38 to 19:40, and its whole sign-off run started at 19:48 with no build or
 other sign-off run beside it (``runs/prach_top/signoff.txt``). It was stopped at 22:52 after
 3 h 4 min, before the end of the working session: 23 checks had passed, ``electrical`` had
