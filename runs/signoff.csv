@@ -24,11 +24,11 @@ prach_ant_eco,excepted_endpoints,0
 prach_ant_eco,exceptions,2
 prach_ant_eco,hold_slack_ns,0.135132
 prach_ant_eco,period_ns,8.333
-prach_ant_eco,power_mw,21.1813
+prach_ant_eco,power_mw,21.1814
 prach_ant_eco,setup_slack_ns,1.01787
 prach_ant_eco,synth_cells,11693
 prach_ant_eco,timed_endpoints,5605
-prach_ant_eco,wire_length_um,787742
+prach_ant_eco,wire_length_um,787761
 prach_top,bench_cycles,39875
 prach_top,bench_latency_cycles,6903
 prach_top,bench_occasion_cycles,5744

@@ -14,9 +14,10 @@
 #                   "reached"
 #   held            a new register on the hit's clock and reset: !rst AND (go ? on AND reached
 #                   : held)
-# The new register is outside the scan chains: its scan input is its own output, so that it
-# holds in shift mode. It takes the name that synthesis gives the patched RTL's register, so that
-# the equivalence check pairs the two.
+# The new register joins the hit's scan chain right behind the hit: its scan input is the hit's
+# output, and the scan input that read the hit's output reads the held register's instead, so
+# that the chain flush reaches it and the chain grows by one register. It takes the name that
+# synthesis gives the patched RTL's register, so that the equivalence check pairs the two.
 
 source flow/common/kit.tcl
 source flow/ant/spares.tcl
@@ -235,7 +236,23 @@ set held_next [gate {nor2} held_next [list $keep_n $reset]]
 attach $held_reg CLK [pin_net $hit_reg CLK]
 attach $held_reg RESET_B [pin_net $hit_reg RESET_B]
 attach $held_reg SCE [pin_net $hit_reg SCE]
-attach $held_reg SCD $held
+# SCAN CHAIN
+# The one scan input on the hit's output net is the hit's successor in its chain; the held
+# register goes between them.
+set hit_q [pin_net $hit_reg Q]
+set successors {}
+foreach iterm [$hit_q getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+    lappend successors $iterm
+  }
+}
+if {[llength $successors] != 1} {
+  error "eco: expected one scan input on the hit's output, found [llength $successors]"
+}
+set successor [[lindex $successors 0] getInst]
+puts $record "scan chain: [$hit_reg getName] -> held -> [$successor getName]"
+attach $held_reg SCD $hit_q
+attach $successor SCD $held
 attach $held_reg D $held_next
 attach $held_reg Q $held
 attach $held_reg Q_N $held_n

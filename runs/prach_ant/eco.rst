@@ -22,12 +22,16 @@ gates back to registers). The change is therefore made around that cone:
   ``energy_finish``; with ``go`` the hit's old next state is the comparator's result.
 - The hit's new next state is its old one OR (``go`` AND ``on`` AND ``held``).
 - ``held`` is a spare flip-flop on the hit's leaf clock and reset net, renamed
-  ``u_energy.held$_SDFFE_PP0P_`` as synthesis names the patched register. Its scan input is its
-  own output, so it holds in shift mode and is in no chain.
+  ``u_energy.held$_SDFFE_PP0P_`` as synthesis names the patched register. It joins the hit's
+  scan chain right behind the hit: its scan input is the hit's output, and the scan input that
+  read the hit's output (``u_energy.energy[21]``'s) reads the held register's instead, so the
+  chain grows by one register. (Until the ECO rebuilt on 2026-12-22 its scan input was its own
+  output, which left it on no chain and failed the chain flush of the ECO levels.)
 
 Fifteen spares were taken from groups 5 to 8 (four NOR2 and NAND2 of group 5, an inverter of
-drive 4, a MUX2 and the flip-flop), nearest the hit register. No cell moved. The 33 touched nets
-were routed again from incremental global routes.
+drive 4, a MUX2 and the flip-flop), nearest the hit register. No cell moved. The 34 touched nets
+(33 before the held register joined the chain) were routed again from incremental global
+routes.
 
 Results
 -------
@@ -45,14 +49,16 @@ equivalence with the patched RTL       NOT-EQUIVALENT (``det_hit``        EQUIVA
 stage timing, func, slow setup /       +1.018 / +0.135 ns (sign-off)      +1.018 / +0.135 ns
 fast hold                                                                 (``stage_timing.tcl``)
 sign-off                               SIGNOFF PASS (run of 18:42,        SIGNOFF PASS (run of
-                                       29 passed)                         19:22, 30 passed)
+                                       29 passed)                         2026-12-22 06:51, 30
+                                                                          passed)
 =====================================  =================================  ====================
 
 Sign-off
 --------
 
-``signoff run signoff/prach_ant_eco.toml --record -j 6 --out build/signoff/prach_ant_eco.full``
-(2026-12-21 19:22, ``runs/prach_ant/eco_signoff.txt``): SIGNOFF PASS, 30 checks passed. The
+``signoff run signoff/prach_ant_eco.toml --record --out build/signoff/prach_ant_eco.full``
+(2026-12-22 06:51 on the ECO with the held register in the chain, ``runs/prach_ant/eco_signoff.txt``;
+before it 2026-12-21 19:22 and 23:50): SIGNOFF PASS, 30 checks passed. The
 configuration includes the same locked limits, the patched RTL (``designs/prach_ant_eco.json``),
 the change's two bench runs (``floor``, ``hold``) beside the frozen twelve, and a ``[frozen]``
 table that holds pins, their order, the outline and the placement to the frozen DEF. Its one
