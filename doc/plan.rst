@@ -208,6 +208,17 @@ timed as the sign-off times the partition), so that the partitions' registers ar
 against the top's. The clock pin drives one drive-16 buffer beside it, which takes the wire to
 the tree's root, so that the chip's clock driver sees one cell's input.
 
+The partitions' clock pins face the strips at the middle of the die, the north row's on the
+north strip and the south row's on the south strip. The tree gives each pin a leaf buffer of
+its own; that buffer stands in the strip in front of the pin, two rows out, so that the long
+wire to it is part of the tree's trunk along the strips and shoulders, never a leaf net across
+the die, and no clock net crosses the channels between the partitions twice. Once the tree
+stands, a partition whose clock (its view's insertion delay added) comes more than 0.05 ns
+before the top registers' mean at the slow corner gets trim buffers (drive 4) in series at its
+pin, one at a time and measured after each, at most four: on the routed layout of 8bdce55 the
+partitions came 0.08 to 0.13 ns earlier against the top's registers than on the placement's
+estimate at the tree.
+
 We hold the tree to two skew targets at every corner, measured by the flat timing of both
 levels (mean, earliest and latest arrival of each group of registers):
 

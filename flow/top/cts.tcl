@@ -68,6 +68,56 @@ detailed_placement
 build_clock_tree 0.15
 set ::clock_tree_built 1
 
+# PARTITION CLOCK DRIVERS
+# The tree gives each partition's clock pin a leaf buffer of its own, but puts it where the
+# partition's branch of the tree lands and then moves it to the nearest legal place: on the
+# layout of 8bdce55 all four stood in the shoulders, the buffers of u_ant0 and u_ant1 1.65 mm
+# from their pins, and the net above them ran from the west shoulder to the east one through the
+# channel between the partition rows (0.61 pF, over the current density bound). The pins face
+# the strips at the middle of the die (north row on the north strip, south row on the south
+# strip), so each such buffer moves into the strip in front of its pin, two rows out. Its long
+# wire then belongs to the tree's trunk, which runs along the strip, and the leaf net is a few
+# microns long. The tree is then evened out again for the moved cells.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach partition $partitions {
+  set pin [$partition findITerm clk]
+  set net [$pin getNet]
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "NULL" || $loads != 1} {
+    puts "clock driver of [$partition getName]: the pin's net has [expr {$loads}] loads, left as built"
+    continue
+  }
+  set pin_box [$pin getBBox]
+  set part_box [$partition getBBox]
+  set master [$driver getMaster]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+  if {[$pin_box yMax] >= [$part_box yMax]} {
+    set y [expr {[$part_box yMax] + 2 * $row_height}]
+  } else {
+    set y [expr {[$part_box yMin] - 3 * $row_height}]
+  }
+  lassign [$driver getLocation] old_x old_y
+  $driver setLocation $x $y
+  puts [format "clock driver of %s: %s moved from (%.1f, %.1f) to (%.1f, %.1f)" [$partition getName] \
+    [$driver getName] [microns $old_x] [microns $old_y] [microns $x] [microns $y]]
+  incr moved
+}
+join_fences $fences
+detailed_placement
+estimate_parasitics -placement
+even_clock_tree 0.15
+join_fences $fences
+detailed_placement
+
 # CLOCK PORT
 # The clock enters at the middle of the north edge, and the tree builder puts its root buffer
 # among the sinks: 1.8 mm from the pin on the layout of 10ed455, in the east shoulder. The port
@@ -100,6 +150,59 @@ proc rising_arrival {pin corner} {
   }
   expr {($early + $late) / 2}
 }
+
+# PARTITION CLOCK TRIM
+# The specification holds each partition's mean clock arrival within 0.3 ns of the top
+# registers' mean. On the layout of 8bdce55 the tree left the south-row partitions 0.22 ns early
+# on the placement's estimate here, and routing moved every partition another 0.08 to 0.13 ns
+# earlier against the registers (u_ant2 0.340 ns early at sign-off, on the flat timing's worst
+# setup path, into u_ant2). A partition whose clock pin, its view's insertion delay added, comes
+# more than 0.05 ns before the registers' mean at the slow corner gets trim buffers in series at
+# its pin, one at a time and measured after each, until it arrives within 0.05 ns of that mean
+# or later; at most four. The buffers stand in the strip beside the pin and are kept from later
+# steps' resizing.
+set trim_cell sg13g2_buf_4
+set trimmed {}
+foreach partition $partitions {
+  set name [$partition getName]
+  set view [view_insertion_delay $abstract/prach_ant_slow.lib]
+  for {set count 0} {$count < 4} {incr count} {
+    set registers [mean_clock_arrival clk slow]
+    set text ""
+    with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $name/clk]}
+    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      error "clock trim: no clock arrival at $name/clk"
+    }
+    set offset [expr {($early + $late) / 2 + $view - $registers}]
+    puts [format "clock trim of %s: %d buffers, %.3f ns against the registers' mean" $name $count $offset]
+    if {$offset >= -0.05} break
+    set pin [$partition findITerm clk]
+    set pin_box [$pin getBBox]
+    set part_box [$partition getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMax] >= [$part_box yMax]} {
+      set y [expr {[$part_box yMax] + 2 * $row_height}]
+    } else {
+      set y [expr {[$part_box yMin] - 3 * $row_height}]
+    }
+    set buffer_name clock_trim_${name}_$count
+    insert_buffer -buffer_cell $trim_cell -net [get_nets [[$pin getNet] getName]] \
+      -location [list [microns $x] [microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend trimmed [[$iterm getInst] getName]
+      }
+    }
+    join_fences $fences
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+foreach buffer_name $trimmed {
+  set_dont_touch [get_cells $buffer_name]
+}
+puts "clock trim: [llength $trimmed] buffers"
+
 set record [open $build/partition_clock.txt w]
 puts $record "Clock arrival in ns, midway between early and late: the tree's at each partition's clock pin,"
 puts $record "the partition's own insertion delay from its view, their sum, and the mean at the top's registers."
