@@ -32,30 +32,30 @@ prach_ant_eco,wire_length_um,787761
 prach_top,bench_cycles,39875
 prach_top,bench_latency_cycles,6903
 prach_top,bench_occasion_cycles,5744
-prach_top,cell_area_um2,476236
+prach_top,cell_area_um2,475850
 prach_top,core_area_um2,5.61875e+06
 prach_top,die_area_um2,5.72075e+06
 prach_top,excepted_endpoints,0
 prach_top,exceptions,2
-prach_top,hold_slack_ns,0.090331
+prach_top,hold_slack_ns,0.094186
 prach_top,period_ns,8.333
-prach_top,power_mw,89.0992
-prach_top,setup_slack_ns,0.040761
+prach_top,power_mw,88.9714
+prach_top,setup_slack_ns,0.098254
 prach_top,synth_cells,14171
 prach_top,timed_endpoints,16548
-prach_top,wire_length_um,2.91266e+06
+prach_top,wire_length_um,2.89335e+06
 prach_top_eco,bench_cycles,39875
 prach_top_eco,bench_latency_cycles,6903
 prach_top_eco,bench_occasion_cycles,5744
-prach_top_eco,cell_area_um2,479036
+prach_top_eco,cell_area_um2,478637
 prach_top_eco,core_area_um2,5.61875e+06
 prach_top_eco,die_area_um2,5.72075e+06
 prach_top_eco,excepted_endpoints,0
 prach_top_eco,exceptions,2
-prach_top_eco,hold_slack_ns,0.090332
+prach_top_eco,hold_slack_ns,0.094221
 prach_top_eco,period_ns,8.333
-prach_top_eco,power_mw,89.1121
-prach_top_eco,setup_slack_ns,0.069326
+prach_top_eco,power_mw,88.9848
+prach_top_eco,setup_slack_ns,0.057714
 prach_top_eco,synth_cells,14299
 prach_top_eco,timed_endpoints,16614
-prach_top_eco,wire_length_um,2.94401e+06
+prach_top_eco,wire_length_um,2.92737e+06
