@@ -157,8 +157,11 @@ Bits         Content
 ``[47:44]``  mismatch flag per antenna
 ``[43:37]``  detection count (0 to 64)
 ``[36:32]``  exponent of the combined profile
-``[31:24]``  drop count: packets and bursts dropped since the previous summary
-             word (descriptor port and all four bin ports), saturating at 255
+``[31:24]``  drop count: bursts and packets that fail the header or packet checks
+             since the previous summary word (descriptor port and all four bin
+             ports), saturating at 255. What a partition drops (a burst by the
+             tag rules or a decision, bins beyond the 571st, the bins of an
+             occasion with LBT not clear) is not counted.
 ``[23:0]``   noise floor, bits ``[31:8]`` of the noise floor N
 ===========  ================================================================
 
