@@ -169,6 +169,10 @@ An occasion that is not processed (LBT not clear, gated, or every enabled antenn
 missing) has detection count, exponent and noise floor zero. Flags of antennas that
 the occasion's enable mask disables read zero.
 
+A bad burst is counted on its first word and a bad packet on its last. Each counted
+drop is in exactly one summary word: the first that enters the report queue after the
+drop is counted.
+
 Reset
 -----
 
