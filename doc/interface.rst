@@ -154,7 +154,8 @@ Bits         Content
 ``[53]``     LBT outcome
 ``[52]``     gated: LBT clear but no enabled antenna hit, so not processed
 ``[51:48]``  missing flag per antenna (bit A for antenna A)
-``[47:44]``  mismatch flag per antenna
+``[47:44]``  mismatch flag per antenna; 0 for an antenna flagged missing because
+             its ``det_*`` did not come
 ``[43:37]``  detection count (0 to 64)
 ``[36:32]``  exponent of the combined profile
 ``[31:24]``  drop count: bursts and packets that fail the header or packet checks
