@@ -300,9 +300,9 @@ For the record at the gate position (occasion G):
 - ``det_*`` words whose tag equals G are taken as they arrive; a word whose tag is
   older than G is taken and ignored; a newer one waits.
 - The missing-antenna timeout counts cycles in which at least one ``det_*`` for G has
-  been taken and every partition's ``go_ready`` is high. The occasion wait counts cycles
-  in which none has been taken and every ``go_ready`` is high. Both counts start at
-  zero when G reaches the gate position.
+  been taken, from any partition, disabled ones included, and every partition's
+  ``go_ready`` is high. The occasion wait counts cycles in which none has been taken and
+  every ``go_ready`` is high. Both counts start at zero when G reaches the gate position.
 - G is decided when every enabled antenna has answered, or the timeout count reaches
   the missing-antenna timeout, or the wait count reaches the occasion wait limit. An
   enabled antenna that has not answered by then is flagged missing.

@@ -420,8 +420,8 @@ no burst at the antenna           kept, and the antenna is flagged missing with 
                                   antenna has nothing to transform.
 antenna disabled by the mask      follows the bursts that the antenna still gets. The
                                   partition never sees the mask, so the change stays inside
-                                  the detector, and the gate ignores the antenna while it is
-                                  disabled.
+                                  the detector, and the gate ignores the antenna's hit and
+                                  absence while it is disabled.
 reset                             cleared. Reset restores every state of the partitions, and
                                   the occasion that the hit belonged to is lost.
 configuration packet              kept. The partition never sees configuration packets, and
