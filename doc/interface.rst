@@ -53,8 +53,10 @@ A burst whose first word does not carry the marker is dropped up to and includin
 first word on each bin port is taken as a header.
 
 The burst of an occasion is matched to the occasion by its tag. Tags are 8-bit
-sequence numbers and are compared modulo 256: with ``diff = (header_tag - tag) mod 256``,
-the header is equal for 0, newer for 1 to 127 and older for 128 to 255.
+sequence numbers: each descriptor's tag follows the previous descriptor's in sequence
+modulo 256, and a gap, such as one left by a dropped descriptor, is allowed. They are
+compared modulo 256: with ``diff = (header_tag - tag) mod 256``, the header is equal
+for 0, newer for 1 to 127 and older for 128 to 255.
 
 Descriptor stream
 ~~~~~~~~~~~~~~~~~
