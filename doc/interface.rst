@@ -306,8 +306,9 @@ For the record at the gate position (occasion G):
   ``go_ready`` is high. The occasion wait counts cycles in which none has been taken and
   every ``go_ready`` is high. Both counts start at zero when G reaches the gate position.
 - G is decided when every enabled antenna has answered, or the timeout count reaches
-  the missing-antenna timeout, or the wait count reaches the occasion wait limit. An
-  enabled antenna that has not answered by then is flagged missing.
+  or exceeds the missing-antenna timeout, or the wait count reaches or exceeds the
+  occasion wait limit. An enabled antenna that has not answered by then is flagged
+  missing.
 - The decision is run when LBT is clear and at least one enabled antenna hit, else
   skip. A run needs a free profile memory and waits for one; it is never skipped for
   that reason. ``go_*`` is sent when every partition's ``go_ready`` is high and G has
