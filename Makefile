@@ -12,7 +12,7 @@ include eco/eco.mk
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
 .PHONY: measure-flat-ant measure-flat measure-scan measure-em measure-em-top equiv-ant-final signoff power-final
-.PHONY: measure-antenna measure-stage measure-stage-ant-eco check-scripts
+.PHONY: measure-antenna measure-stage measure-stage-ant-eco check-scripts equiv-ant-place equiv-top-place
 
 all: abstract-ant synth-top
 
@@ -30,6 +30,8 @@ picture-ant: runs/prach_ant/placed.png runs/prach_ant/routed.png
 synth-top: $(TOP)/synth/synth.v
 equiv-ant: $(ANT)/equiv/verdict.txt
 equiv-ant-final: $(ANT)/equiv_final/verdict.txt
+equiv-ant-place: $(ANT)/equiv_place/verdict.txt
+equiv-top-place: $(TOP)/equiv_place/verdict.txt
 
 # The routed partition's whole sign-off, both modes
 signoff-ant: $(ANT)/final/final.odb
@@ -62,11 +64,13 @@ signoff:
 # Constraints of both levels held to their limits before routing
 early: early-ant early-top
 
-# What continuous integration runs: the bench with coverage and mutants, the partition's
-# equivalence, both levels' constraints, the placed levels against the floorplan targets, and the
-# project's own checks on their small cases.
-# The top's floorplan reads the partition's views, which come from its routed layout.
-ci: bench equiv-ant early abstract-ant check-layout check-scripts
+# What continuous integration runs: the bench with coverage and mutants, both levels'
+# constraints, the placed levels against the floorplan targets, the proofs that the last
+# netlists of its layout equal the RTL with scan held off (the placed and the routed partition,
+# and the placed top with its partitions compared at their pins), and the project's own checks
+# on their small cases. The top's floorplan reads the partition's views, which come from its
+# routed layout.
+ci: bench early abstract-ant check-layout equiv-ant-place equiv-ant-final equiv-top-place check-scripts
 
 # The project's own checks on small cases of their own, each seen to pass and to fail
 check-scripts:

@@ -99,15 +99,13 @@ $(ECO_ANT)/changes.txt: $(ECO_ANT)/eco.odb scripts/eco/count_changes.py
 	python3 scripts/eco/count_changes.py --frozen $(ANT)/final/final.def --eco $(ECO_ANT)/eco.def \
 	  --max-share 0.02 --out $@.new && mv $@.new $@
 
-# The partition's ECO netlist against the patched RTL
-ECO_ANT_EQUIV = $(realpath build)/prach_ant_eco/equiv
-
 $(ECO_ANT)/sources.txt: $(ECO_SRC)/patched
 	@mkdir -p $(@D)
 	ls $(ECO_SRC)/rtl/common/*.sv $(ECO_SRC)/rtl/ant/*.sv | sort > $@
 
-$(ECO_ANT)/equiv/verdict.txt: $(ECO_ANT)/eco.odb $(ECO_ANT)/sources.txt scripts/equiv/drop_outputs.py
-	$(call equiv_routed,prach_ant,$(ECO_ANT)/sources.txt,$(ECO_ANT)/eco.v,$(ECO_ANT_EQUIV))
+# The partition's ECO netlist against the patched RTL
+$(ECO_ANT)/equiv/verdict.txt: $(ECO_ANT)/eco.odb $(ECO_ANT)/sources.txt $(EQUIV_SCRIPTS)
+	$(call equiv_netlist,prach_ant,$(ECO_ANT)/sources.txt,$(ECO_ANT)/eco.v,$(ECO_ANT)/equiv)
 
 # Views of the ECO partition for the top's ECO, as the frozen partition's are written (one corner
 # a session, the sign-off's Liberty, the ECO layout's wires as the sign-off extracts them)

@@ -81,56 +81,6 @@ $(TOP)/synth/synth.v: $(TOP)/synth/inputs.sha256
 	$(SYNTHESIS) tools/synth.tcl top=prach_top out=$(TOP)/synth/units sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) counts=1 > $(TOP)/synth/units.log 2>&1
 	$(SYNTHESIS) tools/synth.tcl top=prach_top out=$(TOP)/synth sdc=flow/sdc/prach_top.func.sdc files=$(TOP)/synth/sources.txt box=prach_ant box_lib=$(TOP_BOX_LIB) 2>&1 | tee $(TOP)/synth/synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# EQUIVALENCE of the partition's synthesized netlist with its RTL, the SRAMs compared at their
-# pins. The checker refuses paths through a link and inputs in its working folder, so it runs in
-# the real folder behind build/, with its inputs one folder below.
-ANT_EQUIV = $(realpath build)/prach_ant/equiv
-
-$(ANT)/equiv/verdict.txt: $(ANT)/synth/synth.v
-	rm -rf $(ANT_EQUIV) && mkdir -p $(ANT_EQUIV)/in
-	$(SYNTHESIS) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) -o $(ANT_EQUIV)/in/ref.v \
-	  --findings $(ANT_EQUIV)/in/findings.txt $$(cat $(ANT)/synth/sources.txt) > $(ANT_EQUIV)/ref.log 2>&1
-	cp $(ANT)/synth/synth.v $(ANT_EQUIV)/in/synth.v
-	cp -r $(ANT)/synth/stages $(ANT_EQUIV)/in/stages
-	printf '%s\n' "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/synth.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'prach_ant'" \
-	  "verilog_design2_top: 'prach_ant'" \
-	  "liberty_files: [$$(printf "'%s', " $(KIT_LIBERTY) | sed 's/, $$//')]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk']" \
-	  "hints: ['in/stages']" \
-	  "budget_wall_s: 900" > $(ANT_EQUIV)/job.yaml
-	cd $(ANT_EQUIV) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 > verdict.txt; cat verdict.txt; exit $$status
-
-# The routed partition's netlist against its RTL, with scan held off and the scan outputs, which
-# the RTL ties low and the netlist drives from the chains, left out on both sides
-ANT_EQUIV_FINAL = $(realpath build)/prach_ant/equiv_final
-
-$(ANT)/equiv_final/verdict.txt: $(ANT)/final/final.odb scripts/equiv/drop_outputs.py
-	rm -rf $(ANT_EQUIV_FINAL) && mkdir -p $(ANT_EQUIV_FINAL)/in
-	$(SYNTHESIS) ref --top prach_ant $(addprefix --lib ,$(KIT_LIBERTY)) --remove-port scan_out -o $(ANT_EQUIV_FINAL)/in/ref.v \
-	  --findings $(ANT_EQUIV_FINAL)/in/findings.txt $$(cat $(ANT)/synth/sources.txt) > $(ANT_EQUIV_FINAL)/ref.log 2>&1
-	python3 scripts/equiv/drop_outputs.py $(ANT)/final/final.v $(ANT_EQUIV_FINAL)/in/final.v scan_out
-	printf '%s\n' "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/final.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'prach_ant'" \
-	  "verilog_design2_top: 'prach_ant'" \
-	  "liberty_files: [$$(printf "'%s', " $(KIT_LIBERTY) | sed 's/, $$//')]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk']" \
-	  "constants: {scan_en: 0}" \
-	  "budget_wall_s: 900" > $(ANT_EQUIV_FINAL)/job.yaml
-	cd $(ANT_EQUIV_FINAL) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  grep -o 'Verdict: .*' eqcheck.log | cut -c1-200 > verdict.txt; cat verdict.txt; exit $$status
-
 # PARTITION STAGES
 
 $(ANT)/floorplan/inputs.sha256: $(ANT)/synth/synth.v FORCE

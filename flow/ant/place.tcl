@@ -53,3 +53,4 @@ report_level_timing $out prach_ant
 
 write_db $out/place.odb
 write_def $out/placed.def
+write_verilog $out/place.v

@@ -171,3 +171,4 @@ report_level_timing $build prach_top
 
 write_db $build/place.odb
 write_def $build/placed.def
+write_verilog $build/place.v
