@@ -12,7 +12,7 @@ include eco/eco.mk
 .PHONY: abstract-ant picture-ant signoff-ant synth-top
 .PHONY: equiv-ant sim early early-ant early-top bench check-layout power power-rtl ci clean-ant
 .PHONY: measure-flat-ant measure-flat measure-scan measure-em measure-em-top equiv-ant-final signoff power-final
-.PHONY: measure-antenna measure-stage measure-stage-ant-eco check-scripts equiv-ant-place equiv-top-place
+.PHONY: measure-antenna measure-stage measure-stage-ant-eco check-scripts equiv-ant-place equiv-top-place check-equiv
 
 all: abstract-ant synth-top
 
@@ -68,14 +68,19 @@ early: early-ant early-top
 # constraints, the placed levels against the floorplan targets, the proofs that the last
 # netlists of its layout equal the RTL with scan held off (the placed and the routed partition,
 # and the placed top with its partitions compared at their pins), and the project's own checks
-# on their small cases. The top's floorplan reads the partition's views, which come from its
-# routed layout.
-ci: bench early abstract-ant check-layout equiv-ant-place equiv-ant-final equiv-top-place check-scripts
+# on their small cases, and each proof seen to fail on a netlist with one fault. The top's
+# floorplan reads the partition's views, which come from its routed layout.
+ci: bench early abstract-ant check-layout equiv-ant-place equiv-ant-final equiv-top-place check-scripts check-equiv
 
 # The project's own checks on small cases of their own, each seen to pass and to fail
 check-scripts:
 	bash tests/cases/eco_count/run.sh
 	bash tests/cases/stage_agreement/run.sh
+
+# The equivalence proofs of ci, each seen to pass on its netlist and to fail, not equivalent, on a
+# copy with one fault (tests/cases/equiv_fault)
+check-equiv: equiv-ant-place equiv-ant-final equiv-top-place
+	$(EQUIV_ENV) bash tests/cases/equiv_fault/run.sh
 
 # MEASUREMENTS of the routed levels besides those in tools/flow.mk
 
