@@ -100,14 +100,15 @@ if {$moved > 0} {
 # driver's Metal1 carried 1.006 of the current density limit at the slow corner; on the layout
 # of 6eef453 a drive-16 repeater drove 2.2 mm to a partition pin (1.403 of the limit) and one
 # clock tree net spanned the die between the shoulders (1.337). Each signal net whose extracted
-# load exceeds the bound is cut into pieces of about 0.3 pF: drive-4 buffers stand evenly on a
-# way from its driver to its farthest load (below), and each load hangs on the nearest of the
-# driver and the buffers. This runs before the repair rounds below, which then see the new
-# wires. Clock nets are counted, not cut: in a build that cut that clock net with two drive-8
+# load exceeds the bound (0.4 pF at the slow corner, 0.357 pF in this stage's nominal
+# extraction) is cut into pieces of about 0.3 pF: drive-4 buffers stand evenly on a way from its
+# driver to its farthest load (below), and each load hangs on the nearest of the driver and the
+# buffers. This runs before the repair rounds below, which then see the new wires, and again
+# after them. Clock nets are counted, not cut: in a build that cut that clock net with two drive-8
 # buffers, the registers behind it were clocked 0.5 ns later at the fast corner, and the
 # stage's timing read setup at -0.115 ns (slow) and hold at -0.116 ns (fast) across the
 # partition pins.
-proc nets_over_load_bound {block} {
+proc nets_over_load_bound {block bound} {
   extract_for_timing [top_extraction_rules] 1
   set nets {}
   foreach net [$block getNets] {
@@ -118,7 +119,7 @@ proc nets_over_load_bound {block} {
       error "eco: no timing net [$net getName]"
     }
     set load [get_property $timing_net capacitance]
-    if {$load > 0.4} {
+    if {$load > $bound} {
       lappend nets [list $net $load]
     }
   }
@@ -140,9 +141,11 @@ proc timing_pin {iterm} {
 
 # The cut places: PIECES - 1 points at even steps along a way from FROM to TO. Of the two
 # L-shaped ways and the straight line, the one with the fewest points over a macro is taken: a
-# buffer over a partition or an SRAM is moved by the legalizer to the nearest free row, up to
-# 900 um away in a trial, while the L-shaped ways follow the strips and shoulders around the
-# partition array, where the rows are.
+# buffer over a partition joins the nearer strip's fence and is legalized there (join_fences),
+# up to 900 um from its place, while the L-shaped ways follow the strips and shoulders around the
+# partition array, where the rows are. The channels between the partitions hold no cells
+# (floorplan.tcl), so a net from one strip straight across the array to a partition's pins
+# keeps its whole crossing behind one driver.
 proc point_over_macro {point} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -196,85 +199,96 @@ proc cut_places {from to pieces} {
   return $best
 }
 
-set long_nets [nets_over_load_bound $block]
-set rerouted {}
-global_route -start_incremental
-set clock_nets_over 0
-set cut_nets 0
-foreach entry $long_nets {
-  lassign $entry net load
-  if {[$net getSigType] eq "CLOCK"} {
-    puts "eco: clock net [$net getName] ([format %.3f $load] pF) is over the load bound, and is not cut"
-    incr clock_nets_over
-    continue
-  }
-  incr cut_nets
-  set pieces [expr {min(4, int(ceil($load / 0.3)))}]
-  set cell sg13g2_buf_4
-  set driver [$net getFirstOutput]
-  set from [lrange [$driver getAvgXY] 1 2]
-  set loads {}
-  set farthest $from
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-    set at [lrange [$iterm getAvgXY] 1 2]
-    lappend loads [list $iterm $at]
-    if {[manhattan $from $at] > [manhattan $from $farthest]} {
-      set farthest $at
+# The cut of every signal net over BOUND pF in this stage's extraction, routed; PASS names the
+# report of the route and the records. Returns the number of nets cut.
+proc cut_long_nets {bound pass} {
+  global block fences build records
+  set long_nets [nets_over_load_bound $block $bound]
+  set rerouted {}
+  global_route -start_incremental
+  set clock_nets_over 0
+  set cut_nets 0
+  foreach entry $long_nets {
+    lassign $entry net load
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco: clock net [$net getName] ([format %.3f $load] pF) is over the load bound, and is not cut"
+      incr clock_nets_over
+      continue
     }
-  }
-  # Places of the buffers, the nearest to the driver first, and each load's nearest place
-  # (0 is the driver)
-  set places [list $from {*}[cut_places $from $farthest $pieces]]
-  set hung [dict create]
-  foreach entry_load $loads {
-    lassign $entry_load iterm at
-    set best 0
-    for {set k 1} {$k < $pieces} {incr k} {
-      if {[manhattan [lindex $places $k] $at] < [manhattan [lindex $places $best] $at]} {
-        set best $k
+    incr cut_nets
+    set pieces [expr {min(4, int(ceil($load / 0.3)))}]
+    set cell sg13g2_buf_4
+    set driver [$net getFirstOutput]
+    set from [lrange [$driver getAvgXY] 1 2]
+    set loads {}
+    set farthest $from
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set at [lrange [$iterm getAvgXY] 1 2]
+      lappend loads [list $iterm $at]
+      if {[manhattan $from $at] > [manhattan $from $farthest]} {
+        set farthest $at
       }
     }
-    dict lappend hung $best [timing_pin $iterm]
-  }
-  # The farthest buffer first; each nearer one also drives the input of the one after it
-  set next_input {}
-  set made 0
-  for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
-    set pins [concat [expr {[dict exists $hung $k] ? [dict get $hung $k] : {}}] $next_input]
-    if {[llength $pins] == 0} continue
-    set place [lindex $places $k]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]] -buffer_name long_net -net_name long_net]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    set next_input [list [get_pins [get_full_name $buffer]/A]]
-    incr made
-    foreach buffer_iterm [$buffer_inst getITerms] {
-      set buffer_net [$buffer_iterm getNet]
-      if {$buffer_net ne "NULL" && ![$buffer_net isSpecial] && $buffer_net ni $rerouted} {
-        lappend rerouted $buffer_net
+    # Places of the buffers, the nearest to the driver first, and each load's nearest place
+    # (0 is the driver)
+    set places [list $from {*}[cut_places $from $farthest $pieces]]
+    set hung [dict create]
+    foreach entry_load $loads {
+      lassign $entry_load iterm at
+      set best 0
+      for {set k 1} {$k < $pieces} {incr k} {
+        if {[manhattan [lindex $places $k] $at] < [manhattan [lindex $places $best] $at]} {
+          set best $k
+        }
+      }
+      dict lappend hung $best [timing_pin $iterm]
+    }
+    # The farthest buffer first; each nearer one also drives the input of the one after it
+    set next_input {}
+    set made 0
+    for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+      set pins [concat [expr {[dict exists $hung $k] ? [dict get $hung $k] : {}}] $next_input]
+      if {[llength $pins] == 0} continue
+      set place [lindex $places $k]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]] -buffer_name long_net -net_name long_net]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      set next_input [list [get_pins [get_full_name $buffer]/A]]
+      incr made
+      foreach buffer_iterm [$buffer_inst getITerms] {
+        set buffer_net [$buffer_iterm getNet]
+        if {$buffer_net ne "NULL" && ![$buffer_net isSpecial] && $buffer_net ni $rerouted} {
+          lappend rerouted $buffer_net
+        }
       }
     }
+    if {$net ni $rerouted} {
+      lappend rerouted $net
+    }
+    puts "eco: [$net getName] ([$net getSigType], [format %.3f $load] pF, [format %.0f [microns [manhattan $from $farthest]]] um to its farthest load) gets $made buffers for [llength $loads] loads"
   }
-  if {$net ni $rerouted} {
-    lappend rerouted $net
+  join_fences $fences
+  detailed_placement
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  puts "eco: [$net getName] ([$net getSigType], [format %.3f $load] pF, [format %.0f [microns [manhattan $from $farthest]]] um to its farthest load) gets $made buffers for [llength $loads] loads"
-}
-join_fences $fences
-detailed_placement
-foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  global_route -end_incremental
+  if {$cut_nets > 0} {
+    route_within_time $build/drc_long_nets_[string map {" " _} $pass].rpt 1 1200
   }
+  puts "eco: $pass: $cut_nets signal nets over [format %.3f $bound] pF cut, $clock_nets_over clock nets over it left"
+  lappend records "$pass: signal nets over [format %.3f $bound] pF, each cut by buffers: $cut_nets"
+  lappend records "$pass: clock nets over [format %.3f $bound] pF, left whole: $clock_nets_over"
+  return $cut_nets
 }
-global_route -end_incremental
-if {$cut_nets > 0} {
-  route_within_time $build/drc_long_nets.rpt 1 1200
-}
-puts "eco: $cut_nets signal nets over the load bound cut, $clock_nets_over clock nets over it left"
-lappend records "signal nets over 0.4 pF after routing, each cut by buffers: $cut_nets"
-lappend records "clock nets over 0.4 pF after routing, left whole: $clock_nets_over"
+
+# The bound as this stage's nominal extraction reads it: the current density check reads the
+# slow corner's wires, whose capacitance is 1.12 times the nominal.
+set load_bound [expr {0.4 / 1.12}]
+cut_long_nets $load_bound "before the repair rounds"
 
 # LONG WIRES
 # The sign-off's extraction loads the longest wires over the partitions more than the flow's:
@@ -348,6 +362,13 @@ foreach net $upsized_nets {
 global_route -end_incremental
 route_within_time $build/drc_drivers.rpt 1 1200
 
+# LONG NETS AGAIN
+# The repair rounds and the stronger drivers above make new nets, and a repair buffer can drive a
+# long wire on its own: on the layout of 325eb5d one drive-4 buffer of the load repair in the
+# east shoulder drove one load in the north strip 2.35 mm away, and its Metal1 carried 1.055 of
+# the current density limit at the slow corner. The cut runs again on the nets as they now are.
+cut_long_nets $load_bound "after the repairs"
+
 # ROUTER VIOLATIONS
 # Antenna violations get diodes and a route first. A further call of the router goes on from
 # the routed wires. Where it leaves violations, the wires of the nets that they name are taken
@@ -418,7 +439,7 @@ check_antennas -report_file $build/antenna.rpt
 
 # WHAT THE STAGE LEAVES, for its record: nets over the load bound in this stage's extraction, and
 # buffers or inverters behind tie cells (place.tcl stops on any after the tie repair)
-lappend records "nets over 0.4 pF at the end: [llength [nets_over_load_bound $block]]"
+lappend records "nets over [format %.3f $load_bound] pF at the end: [llength [nets_over_load_bound $block $load_bound]]"
 lappend records "buffers and inverters behind tie cells at the end: [llength [constant_buffers $block]]"
 
 set channel [open $build/eco.txt w]
