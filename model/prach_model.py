@@ -246,9 +246,43 @@ def search(profile, ncs, threshold):
             distance = min(distance, POINTS - distance)
             if stronger and distance <= 4:
                 explained = True
-        if not explained:
+        if not explained and not lobe_explained(peaks, v):
             found.append((v, index - zone_first(v, ncs), peak))
     return found
+
+
+# SIDELOBE RULE
+
+# Attenuation lines (a, b) of the sidelobe bound in 1/128 of a binary order: g(d) = min(a + b*d)
+LOBE_LINES = ((41, 64), (560, 16), (1080, 4), (1501, 1))
+
+
+def lobe_log(value):
+    """lg(x): 8 * (position of the leading one) + the three bits below it; lg(0) = 0."""
+    if value == 0:
+        return 0
+    exponent = value.bit_length() - 1
+    return 8 * exponent + (((value << 3) >> exponent) & 7)
+
+
+def lobe_attenuation(distance):
+    """g(d) of the sidelobe bound, in 1/128 of a binary order."""
+    return min(a + b * distance for a, b in LOBE_LINES)
+
+
+def lobe_explained(peaks, v):
+    """True when some other zone's peak bounds the peak of zone v by its sidelobe envelope."""
+    peak, index = peaks[v]
+    level = 16 * lobe_log(peak)
+    for w in range(ZONES):
+        if w == v:
+            continue
+        other, other_index = peaks[w]
+        distance = abs(other_index - index)
+        distance = min(distance, POINTS - distance)
+        if level + lobe_attenuation(distance) <= 16 * lobe_log(other):
+            return True
+    return False
 
 
 def detection_word(tag, v, ta, exp, peak):

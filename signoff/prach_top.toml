@@ -90,3 +90,10 @@ hold = { scan_en = 0, "u_ant*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and linked into chains after global placement, through the partitions' own chains, whose scan inputs the stitching joins to the top's chains; in functional mode, with scan_en low, a partition's scan inputs are read by nothing"
+
+# The design's own bench list holds the twelve runs that the check allows; the sidelobe case
+# runs as a further run of the same bench
+[[extra_bench]]
+top = "prach_tb"
+files = ["tb/prach_tb.sv"]
+plusargs = ["+test=lobes"]

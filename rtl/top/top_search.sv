@@ -1,4 +1,6 @@
-// Per-zone peak search of a combined profile, judging and reporting each zone while the profile is read.
+// Per-zone peak search of a combined profile: the zones are judged against their neighbours
+// while the profile is read, then against the sidelobes of every stronger peak in two sweeps
+// over the table of zone peaks, and the reported zones' peaks are read again for their words.
 module top_search (
   input  logic        clk,
   input  logic        rst,
@@ -39,11 +41,15 @@ module top_search (
   input  logic        result_taken
 );
 
-  localparam logic [2:0] IDLE   = 3'd0;
-  localparam logic [2:0] WAIT   = 3'd1;
-  localparam logic [2:0] READ   = 3'd2;
-  localparam logic [2:0] FINISH = 3'd3;
-  localparam logic [2:0] DONE   = 3'd4;
+  localparam logic [3:0] IDLE   = 4'd0;
+  localparam logic [3:0] WAIT   = 4'd1;
+  localparam logic [3:0] READ   = 4'd2;
+  localparam logic [3:0] FINISH = 4'd3;
+  localparam logic [3:0] SETTLE = 4'd4;
+  localparam logic [3:0] RIGHT  = 4'd5;
+  localparam logic [3:0] LEFT   = 4'd6;
+  localparam logic [3:0] DRAIN  = 4'd7;
+  localparam logic [3:0] DONE   = 4'd8;
 
   // Index i sits at position i * 571 + 512, whose bits [19:10] are its delay.
   // The walk starts one index ahead, at index 1, and index 513 has delay 286.
@@ -70,13 +76,16 @@ module top_search (
   logic        split_clk;
   logic        border_clk;
   logic        border_record_clk;
-  logic        lower_out_clk;
-  logic        lower_out_data_clk;
-  logic        upper_out_clk;
-  logic        upper_out_data_clk;
+  logic        pending_clk;
+  logic        candidate_clk;
+  logic        sweep_clk;
+  logic        report_clk;
+  logic        report_data_clk;
+  logic        out_clk;
+  logic        out_data_clk;
   logic        count_clk;
 
-  logic [2:0]  state;
+  logic [3:0]  state;
   logic        control_enable;
   logic        take;
   logic        start;
@@ -184,7 +193,6 @@ module top_search (
   logic [5:0]  lower_wait_zone;
   logic [31:0] lower_wait_peak;
   logic [9:0]  lower_wait_index;
-  logic [3:0]  lower_wait_ta;
   logic        lower_wait_explained;
   logic [9:0]  lower_distance;
   logic        lower_near;
@@ -198,7 +206,6 @@ module top_search (
   logic [5:0]  upper_wait_zone;
   logic [31:0] upper_wait_peak;
   logic [9:0]  upper_wait_index;
-  logic [3:0]  upper_wait_ta;
   logic        upper_wait_explained;
   logic [9:0]  upper_distance;
   logic        upper_near;
@@ -206,17 +213,59 @@ module top_search (
   logic        upper_decide;
   logic        upper_report;
 
-  // detection outputs
-  logic        lower_out_valid;
-  logic [5:0]  lower_out_zone;
-  logic [3:0]  lower_out_ta;
-  logic [31:0] lower_out_peak;
-  logic        upper_out_valid;
-  logic [5:0]  upper_out_zone;
-  logic [3:0]  upper_out_ta;
-  logic [31:0] upper_out_peak;
-  logic        lower_out_free;
-  logic        upper_out_free;
+  // zone table writes
+  logic        lower_write;
+  logic        pending_valid;
+  logic [5:0]  pending_zone;
+  logic [31:0] pending_peak;
+  logic [9:0]  pending_index;
+  logic [3:0]  pending_ta;
+  logic        table_write;
+  logic [5:0]  table_zone;
+  logic [31:0] table_peak;
+  logic [9:0]  table_index;
+  logic [3:0]  table_ta;
+  logic [7:0]  table_level;
+  logic [9:0]  table_peak_index;
+  logic [3:0]  table_peak_ta;
+
+  // candidates: zones above the threshold that no neighbour explains
+  logic [63:0] candidate;
+  logic [63:0] lower_set;
+  logic [63:0] upper_set;
+  logic [63:0] right_clear;
+
+  // sidelobe sweeps
+  logic [5:0]  sweep_zone;
+  logic        sweep_load;
+  logic        sweep_clear;
+  logic        swept_valid;
+  logic        swept_left;
+  logic [5:0]  swept_zone;
+  logic [9:0]  swept_index;
+  logic [3:0]  swept_ta;
+  logic        swept_explained;
+  logic        report_load;
+
+  // report reads and the detection output
+  logic        scan_read;
+  logic        report_read;
+  logic        report_valid;
+  logic [5:0]  report_zone;
+  logic [3:0]  report_ta;
+  logic        report_half;
+  logic        report1_valid;
+  logic [5:0]  report1_zone;
+  logic [3:0]  report1_ta;
+  logic        report1_half;
+  logic        report2_valid;
+  logic [5:0]  report2_zone;
+  logic [3:0]  report2_ta;
+  logic        report2_half;
+  logic        out_valid;
+  logic [5:0]  out_zone;
+  logic [3:0]  out_ta;
+  logic [31:0] out_peak;
 
   // ZONE TABLE
   // gap_end is 571 - 63 * Ncs. The upper half starts at delay 286, either in the
@@ -242,25 +291,33 @@ module top_search (
   assign upper_start_boundary = zone_table[9:0];
 
   // CONTROL
-  // The whole search moves in lockstep and stands still while a detection
+  // The whole search moves in lockstep and stands still while the detection
   // output cannot be emptied in this cycle. A read is issued only in a moving
   // cycle, so the data of a read stays at the memory pins while the search
   // stands still: the memory is not accessed until the capture has taken it.
+  // After the profile read and its end steps, one cycle lets the last table
+  // write settle; the sweep to the right visits zones 1 to 63 and 0, the sweep
+  // to the left zones 0, 63 down to 1, and the drain empties the report reads.
   assign take           = (state == IDLE) & noise_valid;
   assign start          = (state == WAIT) & emit_allow;
-  assign lower_out_free = ~lower_out_valid | det_ready;
-  assign upper_out_free = ~upper_out_valid | (det_ready & ~lower_out_valid);
-  assign advance        = lower_out_free & upper_out_free;
+  assign advance        = ~out_valid | det_ready;
   assign read_last      = read_addr == 9'd511;
-  assign read_valid     = (state == READ) & advance;
+  assign scan_read      = (state == READ) & advance;
+  assign report_read    = report_valid & advance;
+  assign read_valid     = scan_read | report_read;
   assign search_active  = state != IDLE;
   assign search_done    = (state == DONE) & ~det_valid;
+  assign sweep_load     = (state == RIGHT) | (state == LEFT);
+  assign sweep_clear    = (state == SETTLE) | ((state == LEFT) & advance & (sweep_zone == 6'd0));
 
   assign control_enable = take
                         | noise_take
                         | start
-                        | (read_valid & read_last)
+                        | (scan_read & read_last)
                         | ((state == FINISH) & advance & end_step)
+                        | (state == SETTLE)
+                        | (advance & sweep_load)
+                        | ((state == DRAIN) & advance)
                         | ((state == DONE) & result_taken)
                         | release_valid;
 
@@ -292,12 +349,38 @@ module top_search (
           end
         end
         READ: begin
-          if (read_valid & read_last) begin
+          if (scan_read & read_last) begin
             state <= FINISH;
           end
         end
         FINISH: begin
           if (advance & end_step) begin
+            state <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          state      <= RIGHT;
+          sweep_zone <= 6'd1;
+        end
+        RIGHT: begin
+          if (advance) begin
+            if (sweep_zone == 6'd0) begin
+              state <= LEFT;
+            end else begin
+              sweep_zone <= sweep_zone + 6'd1;
+            end
+          end
+        end
+        LEFT: begin
+          if (advance) begin
+            sweep_zone <= sweep_zone - 6'd1;
+            if (sweep_zone == 6'd1) begin
+              state <= DRAIN;
+            end
+          end
+        end
+        DRAIN: begin
+          if (advance & ~swept_valid & ~report_valid & ~report1_valid & ~report2_valid) begin
             state <= DONE;
           end
         end
@@ -332,9 +415,11 @@ module top_search (
   assign release_prof = read_prof;
 
   // READ ADDRESS
+  // The profile read counts through the words; a reported zone's peak is read
+  // again at the word of its index.
   clk_gate u_read_gate (
     .clk     (clk),
-    .enable  (start | read_valid),
+    .enable  (start | scan_read | (advance & report_load)),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (read_clk)
@@ -343,8 +428,10 @@ module top_search (
   always_ff @(posedge read_clk) begin
     if (rst | start) begin
       read_addr <= 9'd0;
-    end else begin
+    end else if (state == READ) begin
       read_addr <= read_addr + 9'd1;
+    end else begin
+      read_addr <= swept_index[8:0];
     end
   end
 
@@ -352,7 +439,7 @@ module top_search (
   // Valid bits of the word in the memory and of the word in the capture register
   clk_gate u_pipe_gate (
     .clk     (clk),
-    .enable  (advance & (read_valid | pipe1_valid | pipe2_valid)),
+    .enable  (advance & (scan_read | pipe1_valid | pipe2_valid)),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (pipe_clk)
@@ -363,7 +450,7 @@ module top_search (
       pipe1_valid <= 1'b0;
       pipe2_valid <= 1'b0;
     end else begin
-      pipe1_valid <= read_valid;
+      pipe1_valid <= scan_read;
       pipe2_valid <= pipe1_valid;
     end
   end
@@ -459,7 +546,7 @@ module top_search (
   // CAPTURE AT THE MEMORY PINS
   clk_gate u_capture0_gate (
     .clk     (clk),
-    .enable  (advance & pipe1_valid & ~read_prof),
+    .enable  (advance & (pipe1_valid | report1_valid) & ~read_prof),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (capture0_clk)
@@ -467,7 +554,7 @@ module top_search (
 
   clk_gate u_capture1_gate (
     .clk     (clk),
-    .enable  (advance & pipe1_valid & read_prof),
+    .enable  (advance & (pipe1_valid | report1_valid) & read_prof),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (capture1_clk)
@@ -724,7 +811,6 @@ module top_search (
     lower_wait_zone      <= lower_current_zone;
     lower_wait_peak      <= lower_current_peak;
     lower_wait_index     <= lower_current_index;
-    lower_wait_ta        <= lower_ta;
     lower_wait_explained <= (push_step & border_next_explains) | (lower_near & ~lower_current_larger);
   end
 
@@ -754,83 +840,194 @@ module top_search (
     upper_wait_zone      <= upper_current_zone;
     upper_wait_peak      <= upper_current_peak;
     upper_wait_index     <= upper_current_index;
-    upper_wait_ta        <= upper_ta;
     upper_wait_explained <= upper_near & ~upper_current_larger;
   end
 
-  // DETECTION OUTPUTS
-  // One register per judge; the lower one is emitted first.
-  clk_gate u_lower_out_gate (
+  // ZONE TABLE WRITES
+  // Each zone is written when its tracker closes it. The lower tracker's close
+  // at the push step is the border zone again, which the upper tracker wrote.
+  // The table takes one write a cycle: a lower close waits in the pending
+  // register while the upper tracker writes, which it never does in two cycles
+  // running while a lower close waits.
+  assign lower_write = lower_close & ~push_step;
+  assign table_write = upper_close | pending_valid;
+  assign table_zone  = upper_close ? upper_current_zone : pending_zone;
+  assign table_peak  = upper_close ? upper_current_peak : pending_peak;
+  assign table_index = upper_close ? upper_current_index : pending_index;
+  assign table_ta    = upper_close ? upper_ta : pending_ta;
+
+  clk_gate u_pending_gate (
     .clk     (clk),
-    .enable  ((advance & lower_report) | lower_out_valid),
+    .enable  (advance & (lower_write | pending_valid)),
     .reset   (rst),
     .test_en (scan_en),
-    .gclk    (lower_out_clk)
+    .gclk    (pending_clk)
   );
 
-  always_ff @(posedge lower_out_clk) begin
+  always_ff @(posedge pending_clk) begin
     if (rst) begin
-      lower_out_valid <= 1'b0;
-    end else if (advance) begin
-      lower_out_valid <= lower_report;
+      pending_valid <= 1'b0;
     end else begin
-      lower_out_valid <= ~det_ready;
+      pending_valid <= lower_write | (pending_valid & upper_close);
+    end
+    if (lower_write) begin
+      pending_zone  <= lower_current_zone;
+      pending_peak  <= lower_current_peak;
+      pending_index <= lower_current_index;
+      pending_ta    <= lower_ta;
     end
   end
 
-  clk_gate u_lower_out_data_gate (
-    .clk     (clk),
-    .enable  (advance & lower_report),
-    .reset   (rst),
-    .test_en (scan_en),
-    .gclk    (lower_out_data_clk)
+  top_zone_table u_table (
+    .clk         (clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .write_valid (advance & table_write),
+    .write_zone  (table_zone),
+    .write_peak  (table_peak),
+    .write_index (table_index),
+    .write_ta    (table_ta),
+    .read_zone   (sweep_zone),
+    .read_level  (table_level),
+    .read_index  (table_peak_index),
+    .read_ta     (table_peak_ta)
   );
 
-  always_ff @(posedge lower_out_data_clk) begin
-    lower_out_zone <= lower_wait_zone;
-    lower_out_ta   <= lower_wait_ta;
-    lower_out_peak <= lower_wait_peak;
-  end
-
-  clk_gate u_upper_out_gate (
-    .clk     (clk),
-    .enable  ((advance & upper_report) | upper_out_valid),
-    .reset   (rst),
-    .test_en (scan_en),
-    .gclk    (upper_out_clk)
-  );
-
-  always_ff @(posedge upper_out_clk) begin
-    if (rst) begin
-      upper_out_valid <= 1'b0;
-    end else if (advance) begin
-      upper_out_valid <= upper_report;
-    end else begin
-      upper_out_valid <= ~(det_ready & ~lower_out_valid);
+  // CANDIDATES
+  // Set by the judges, cleared by the sweep to the right for a zone that a
+  // stronger peak's sidelobes explain from the right.
+  always_comb begin
+    for (int v = 0; v < 64; v++) begin
+      lower_set[v]   = lower_report & (lower_wait_zone == 6'(v));
+      upper_set[v]   = upper_report & (upper_wait_zone == 6'(v));
+      right_clear[v] = swept_explained & ~swept_left & (swept_zone == 6'(v));
     end
   end
 
-  clk_gate u_upper_out_data_gate (
+  clk_gate u_candidate_gate (
     .clk     (clk),
-    .enable  (advance & upper_report),
+    .enable  (start | (advance & (lower_report | upper_report | (swept_explained & ~swept_left)))),
     .reset   (rst),
     .test_en (scan_en),
-    .gclk    (upper_out_data_clk)
+    .gclk    (candidate_clk)
   );
 
-  always_ff @(posedge upper_out_data_clk) begin
-    upper_out_zone <= upper_wait_zone;
-    upper_out_ta   <= upper_wait_ta;
-    upper_out_peak <= upper_wait_peak;
+  always_ff @(posedge candidate_clk) begin
+    if (start) begin
+      candidate <= 64'd0;
+    end else begin
+      candidate <= (candidate | lower_set | upper_set) & ~right_clear;
+    end
   end
 
-  assign det_valid = lower_out_valid | upper_out_valid;
-  assign det_zone  = lower_out_valid ? lower_out_zone : upper_out_zone;
-  assign det_ta    = lower_out_valid ? lower_out_ta : upper_out_ta;
-  assign det_peak  = lower_out_valid ? lower_out_peak : upper_out_peak;
+  // SIDELOBE SWEEPS
+  // The table is read at the sweep's zone; the zone register of the sweep
+  // holds the zone being tested against the maxima of the zones before it.
+  top_lobe_sweep u_sweep (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .advance    (advance),
+    .clear      (sweep_clear),
+    .load       (sweep_load),
+    .load_left  (state == LEFT),
+    .load_zone  (sweep_zone),
+    .load_level (table_level),
+    .load_index (table_peak_index),
+    .load_ta    (table_peak_ta),
+    .zone_valid (swept_valid),
+    .zone_left  (swept_left),
+    .zone       (swept_zone),
+    .zone_index (swept_index),
+    .zone_ta    (swept_ta),
+    .explained  (swept_explained)
+  );
+
+  // REPORT READS
+  // A candidate that neither sweep explains is reported: its peak is read again
+  // at the word of its index, taken by the capture register and then emitted.
+  assign report_load = swept_valid & swept_left & candidate[swept_zone] & ~swept_explained;
+
+  clk_gate u_report_gate (
+    .clk     (clk),
+    .enable  (advance & (report_load | report_valid | report1_valid | report2_valid)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    if (rst) begin
+      report_valid  <= 1'b0;
+      report1_valid <= 1'b0;
+      report2_valid <= 1'b0;
+    end else begin
+      report_valid  <= report_load;
+      report1_valid <= report_valid;
+      report2_valid <= report1_valid;
+    end
+  end
+
+  clk_gate u_report_data_gate (
+    .clk     (clk),
+    .enable  (advance & (report_load | report_valid | report1_valid)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (report_data_clk)
+  );
+
+  always_ff @(posedge report_data_clk) begin
+    report_zone  <= swept_zone;
+    report_ta    <= swept_ta;
+    report_half  <= swept_index[9];
+    report1_zone <= report_zone;
+    report1_ta   <= report_ta;
+    report1_half <= report_half;
+    report2_zone <= report1_zone;
+    report2_ta   <= report1_ta;
+    report2_half <= report1_half;
+  end
+
+  // DETECTION OUTPUT
+  clk_gate u_out_gate (
+    .clk     (clk),
+    .enable  ((advance & report2_valid) | out_valid),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid <= report2_valid;
+    end else begin
+      out_valid <= 1'b1;
+    end
+  end
+
+  clk_gate u_out_data_gate (
+    .clk     (clk),
+    .enable  (advance & report2_valid),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    out_zone <= report2_zone;
+    out_ta   <= report2_ta;
+    out_peak <= report2_half ? upper_sample : lower_sample;
+  end
+
+  assign det_valid = out_valid;
+  assign det_zone  = out_zone;
+  assign det_ta    = out_ta;
+  assign det_peak  = out_peak;
 
   // DETECTION COUNT
-  // Detections are counted as they leave; the count is complete once both outputs are empty.
+  // Detections are counted as they leave; the count is complete once the output is empty.
   clk_gate u_count_gate (
     .clk     (clk),
     .enable  (start | (det_valid & det_ready)),
@@ -853,6 +1050,7 @@ module top_search (
   lower_neighbours: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(lower_close & lower_wait_valid) || (lower_current_zone + 6'd1 == lower_wait_zone));
   upper_neighbours: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(upper_close & upper_wait_valid) || (upper_current_zone + 6'd1 == upper_wait_zone));
   split_merged: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(merge_step & split_valid) || lower_current_valid);
+  table_write_free: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(advance & lower_write & pending_valid & upper_close));
   border_kept: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(push_step & lower_wait_valid) || border_valid);
 
 endmodule

@@ -1059,6 +1059,75 @@ def case_hold():
     return case
 
 
+# SIDELOBES
+# Single strong preambles whose interpolation lobes pass the threshold two to four zones
+# away. The noise has rms 1,000 per component, and a bin amplitude of 4,472 (14,142) puts
+# each bin 10 dB (20 dB) above it.
+
+SIGMA_LOBES = 1000.0 * np.sqrt(2.0)
+LOBE_FLOOR = 0x0010
+
+
+def shifted_spectrum(u, ncs, v, d, amplitude, rng):
+    """571-point DFT of preamble v at a delay of d samples, which may be fractional.
+
+    The delay is a phase ramp over the 571 bins in order, as a timing offset gives over the
+    occasion's contiguous subcarriers; for a whole d it equals the cyclic shift of
+    preamble_spectrum.
+    """
+    base = zadoff_chu(u)
+    n = np.arange(L)
+    phase = np.exp(2j * np.pi * rng.random())
+    spectrum = np.fft.fft(amplitude * phase * base[(n + v * ncs) % L]) / np.sqrt(L)
+    return spectrum * np.exp(-2j * np.pi * n * d / L)
+
+
+def lobe_occasion(case, cycle, tag, ncs, v, d, snr_db):
+    """One preamble at snr_db per bin on all four antennas, each with its own phase.
+
+    The noise is drawn again while the occasion reports other than the preamble.
+    """
+    occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(case.rng), ncs=ncs)
+    record = occasion.record
+    occasion.preambles = [(v, d)]
+    occasion.check = True
+    amplitude = SIGMA_LOBES * np.sqrt(10.0 ** (snr_db / 10.0) / 2.0)
+    for attempt in range(8):
+        bins = {}
+        for antenna in range(4):
+            noise = (case.rng.standard_normal(L) + 1j * case.rng.standard_normal(L)) * (SIGMA_LOBES / np.sqrt(2))
+            bins[antenna] = quantize(shifted_spectrum(record.u, ncs, v, d, amplitude, case.rng) + noise)
+        outcomes = [pm.Outcome("burst", bins[antenna]) for antenna in range(4)]
+        if case.detections_correct(occasion, pm.occasion_words(record, outcomes, 0)):
+            break
+        case.redraws += 1
+    else:
+        raise AssertionError((case.name, tag, "no clean noise draw"))
+    for antenna in range(4):
+        case.deliver(occasion, antenna, cycle, bins[antenna])
+    return occasion
+
+
+def case_lobes():
+    case = Case("lobes", 116)
+    case.config(0, floor=LOBE_FLOOR, factor=0x40, mask=0xF)
+    cycle = 1000
+    tag = 0x90
+    # Ncs 8: preamble 0 (lobes across the end of the profile into zone 2) and preamble 1
+    # (lobes into zones 0, 3 and 4), each at 10 and 20 dB per bin
+    for v in (0, 1):
+        for snr_db in (10.0, 20.0):
+            lobe_occasion(case, cycle, tag, 8, v, 0, snr_db)
+            tag += 1
+            cycle += BEST + 600
+    # Ncs 4: one preamble at a delay of 1.5 samples, 10 dB per bin, in four zones
+    for v in case.rng.choice(pm.ZONES, size=4, replace=False):
+        lobe_occasion(case, cycle, tag, 4, int(v), 1.5, 10.0)
+        tag += 1
+        cycle += BEST + 600
+    return case
+
+
 def main():
     cases = [
         case_workload(),
@@ -1075,6 +1144,7 @@ def main():
         case_random("random2", 202),
         case_floor(),
         case_hold(),
+        case_lobes(),
     ]
     for case in cases:
         extra = 40000 if case.name in ("backpressure", "random1", "random2") else 0
