@@ -321,8 +321,10 @@ Combining, noise, search and reports (top)
 The combiner writes profile word n of the reserved memory as each pass-10 output
 arrives, checks that the four streams carry the same index, and flags an index error
 if not. The noise floor and threshold follow. Once the occasion is the oldest one not
-yet reported, the search reads words 0 to 511 and queues each detection word for
-``rpt_*`` as soon as its zone is judged; the summary word follows the last one. When
+yet reported, the search reads words 0 to 511, judges each zone against its neighbours,
+then tests the zones' peaks against each other's sidelobes in two sweeps over them, and
+queues each detection word for ``rpt_*`` as the second sweep finds it; the summary word
+follows the last one. When
 the queue is full the search waits, the profile memory stays reserved, and
 back-pressure reaches the partitions through the gate.
 
@@ -414,15 +416,57 @@ Search and reports
 
 The peak of zone v is the largest S[i] over its indices, at the lowest such index
 ``i_v`` if several are equal; its timing advance is ``i_v - first(v)``. Zone v is
-reported when its peak exceeds the threshold and no neighbour zone w (v - 1 or
-v + 1, within 0..63) explains it. w explains v when its peak is larger (or equal with
-w < v) and the cyclic distance ``min(|i_w - i_v|, 1024 - |i_w - i_v|)`` is at most 4.
-This removes the interpolation lobes that a strong peak near a zone edge throws into
-the next zone. The rule applies to the zones' peaks as found, not to what is
-reported, so a suppressed zone still explains its other neighbour. A zone can thus be
-judged as soon as the peaks of its neighbour zones are known, in any order. Zone 0
-begins at index 0 and zone 1 ends at index 1023, so the cyclic distance compares their
-peaks across the end of the profile.
+reported when its peak exceeds the threshold, no neighbour zone explains it, and no
+other zone's sidelobes explain it. Both rules apply to the zones' peaks as found, not to
+what is reported, so a dropped zone still explains others, and the result does not depend
+on the order in which zones are judged. The distance of two peaks is the cyclic one,
+``d = min(|i_w - i_v|, 1024 - |i_w - i_v|)``: zone 0 begins at index 0 and zone 1 ends at
+index 1023, so peaks are compared across the end of the profile.
+
+Neighbours. A neighbour zone w (v - 1 or v + 1, within 0..63) explains v when its peak
+is larger (or equal with w < v) and d is at most 4. This removes the main lobe of a peak
+near a zone edge, whose second sample falls into the next zone.
+
+Sidelobes. One preamble at a delay between two indices gives, x indices from its true
+position, the amplitude ``|D(x)| / 571`` of its peak, with
+``D(x) = sin(571 pi x / 1024) / sin(pi x / 1024)``; a whole or fractional delay is a phase
+ramp over the 571 bins, and the four antennas' powers add with the same shape. The peak
+sample lies within half an index of the true position, so it has at least ``D(1/2) / 571``
+(0.877) of the true peak, and a sample d indices from it lies at least d - 1/2 from it.
+The power of every such sample relative to the peak sample is thus at most the envelope::
+
+    E(d) = max over x >= d - 1/2 of (D(x) / D(1/2))^2
+
+which is -12.1 dB at d = 2 and 3, -16.7 dB at 4, -21.8 dB at 8, -28.3 dB at 16, -33.9 dB
+at 32, -39.8 dB at 64, -45.7 dB at 128, -51.0 dB at 256 and -54.0 dB at 512. For large d it
+falls off only as about ``(1024 / (571 pi d))^2``, 6 dB per doubling, while the noise floor of the
+unassigned region rises far less with the same peak; so from about 10 dB per bin a lobe two
+to four zones away (for small Ncs) passes a threshold of 4 times the floor, and at high
+levels one anywhere in the profile can. The rule therefore applies at every distance and for
+every zone's peak. Its bound lies at least 6 dB above E(d) from d = 2 on: the margin covers
+two peaks whose lobes add in phase at one sample (twice the amplitude), or a lobe at the
+threshold with noise added. The bound is taken on a level of two binary digits of
+resolution::
+
+    lg(x)  = 8 * e + m       e the position of the leading one of x, m the three bits below it
+                             (lg(0) = 0); 8 log2(x) - 1.69 < lg(x) <= 8 log2(x)
+    g(d)   = min(41 + 64 d, 560 + 16 d, 1080 + 4 d, 1501 + d)     in 1/128 of a binary order
+
+Zone w explains zone v (w not v, any distance) when::
+
+    16 * lg(peak_v) + g(d) <= 16 * lg(peak_w)
+
+g(d) / 128 binary orders, with the 0.64 dB that lg can lose, stays below the attenuation of
+E(d) less 6 dB for every d from 2 to 512, by at most 3.1 dB from d = 5 on. Since g(1) = 105,
+w explains v only with a larger level, so two zones never explain each other.
+
+Cost. A weaker preamble d indices from a stronger one is reported only if its peak is above
+``2^(-g(d) / 128)`` of the stronger peak (within the resolution of lg): -4.0 dB at d = 2,
+-8.5 dB at 5, -13.0 dB at 8, -18.4 dB at 14, -23.7 dB at 28, -31.4 dB at 64, -37.4 dB at 128,
+-41.3 dB at 256 and -47.3 dB at 512. For Ncs 8 (14 indices a zone) a preamble in the zone next
+to a strong one but one must be within about 24 dB of it, and for Ncs 4 (7 indices) within
+about 18 dB; a weaker preamble is lost where it lies below that, as a lobe of the same level
+would be dropped there.
 
 Antenna partition ports
 -----------------------

@@ -28,7 +28,7 @@ powers of pass 10 to the top, where they are added, searched and reported.
 
 Each partition finishes an occasion every 5,846 cycles at most, against the 6,400
 cycles (nine occasions per 0.5 ms slot) that the requirements ask for. The latency
-from the last bin of an occasion to its summary word is 6,488 cycles by budget,
+from the last bin of an occasion to its summary word is 6,558 cycles by budget,
 against 7,200.
 
 Antenna partition ``prach_ant``
@@ -85,25 +85,29 @@ Top ``prach_top``
 
 Planned at about 13,000 cells of its own logic.
 
-=================  ============================================================
-Unit               Function
-=================  ============================================================
-``top_bin_port``   one per antenna; port registers, skid buffer, header check
-``top_desc_dec``   packet checks, configuration registers, inverse root, record
-                   writes
-``top_occ_table``  ``OCC_RECORDS`` records, each behind its own clock gate;
-                   tail, announcement, gate and head positions; ``occ_*``
-``top_gate``       ``det_*`` receivers, timeouts, run or skip, profile memory
-                   reservation, ``go_*``
-``top_pair_add``   south strip: adds antennas 2 and 3 with aligned exponents
-``top_combine``    north strip: adds antennas 0, 1 and the pair sum, checks the
-                   indices, writes the profile memory
-``top_noise``      noise floor over the unassigned region, threshold
-``top_search``     lower-half and upper-half zone trackers that judge each zone
-                   as soon as its neighbours' peaks are known, merge of the zone
-                   at index 512, neighbour suppression, threshold compare
-``top_report``     report queue, summary words, drop count
-=================  ============================================================
+==================  ============================================================
+Unit                Function
+==================  ============================================================
+``top_bin_port``    one per antenna; port registers, skid buffer, header check
+``top_desc_dec``    packet checks, configuration registers, inverse root, record
+                    writes
+``top_occ_table``   ``OCC_RECORDS`` records, each behind its own clock gate;
+                    tail, announcement, gate and head positions; ``occ_*``
+``top_gate``        ``det_*`` receivers, timeouts, run or skip, profile memory
+                    reservation, ``go_*``
+``top_pair_add``    south strip: adds antennas 2 and 3 with aligned exponents
+``top_combine``     north strip: adds antennas 0, 1 and the pair sum, checks the
+                    indices, writes the profile memory
+``top_noise``       noise floor over the unassigned region, threshold
+``top_search``      lower-half and upper-half zone trackers that judge each zone
+                    against its neighbours as soon as their peaks are known, merge
+                    of the zone at index 512, threshold compare; the sidelobe
+                    sweeps' control and the report reads
+``top_zone_table``  the 64 zone peaks as level lg, index and timing advance
+``top_lobe_sweep``  sidelobe test of one zone a cycle against the zones swept
+                    before it, four lines of the attenuation g(d)
+``top_report``      report queue, summary words, drop count
+==================  ============================================================
 
 Memories: ``u_prof0_mem`` and ``u_prof1_mem`` (RM_IHPSG13_1P_512x64_c2_bm_bist), used
 in turn, each with a register holding its occasion's tag.
@@ -113,11 +117,27 @@ records. It changes how far descriptors can run ahead of their bursts; throughpu
 the same at every value. The released value is 8, which brings the top's own logic
 nearest its planned size (see the README for the counts at 8 and 16).
 
-The search emits detections while it reads the profile, so it keeps no table of
-zone results. A zone is judged once both neighbour peaks are known; inside each half
-of the profile that is the next zone, and only zone 0, the zone split at index 512
-and the zones beside it wait for the other half. The search starts reading only when
-its occasion is next in the report order, so detections never wait in a store.
+The search judges each zone against its neighbours while it reads the profile. A zone
+is judged once both neighbour peaks are known; inside each half of the profile that is
+the next zone, and only zone 0, the zone split at index 512 and the zones beside it wait
+for the other half. Each zone's peak goes into the zone table as its tracker closes it
+(one write a cycle; a lower-half zone that closes with an upper-half one waits a cycle),
+and each zone that passes the threshold and its neighbours is marked a candidate.
+
+The sidelobe rule compares every zone with every other one, which a pass over the zones
+in index order does with a running maximum for each line of g(d): for the lines
+``a + b d``, zone w explains zone v to its left when
+``16 lg_v + a + b i_v <= 16 lg_w + b i_w``, and across the end of the profile when
+``16 lg_v + a + 1024 b + b (1023 - i_v) <= 16 lg_w + b (1023 - i_w)``, so the maxima of
+``16 lg + b i`` and ``16 lg + b (1023 - i)`` over the zones swept so far decide each zone
+in turn. A sweep to the right (zones 1 to 63, then 0) clears the candidates that zones of
+higher index explain, and a sweep to the left (zone 0, then 63 down to 1) tests the rest
+against zones of lower index and reports them; the slopes b are 64, 16, 4 and 1, so the
+products are shifts. The two sweeps take 128 cycles for 64 zones, where a test of every
+pair would take 4,032. A reported zone's peak is read again from the profile memory at
+its index, so the table holds 22 bits a zone (1,408 flip-flops) and not the 32-bit peak.
+The search starts reading only when its occasion is next in the report order, so
+detections never wait in a store.
 
 Cycle budgets
 -------------
@@ -134,16 +154,18 @@ passes 1 to 9, 512 + 12 each              4,716       4,716
 pass 10 with readout and combining        540         540
 noise floor and threshold                 16
 peak search, 512 reads and pipeline       540
-suppression and report, up to 65 words    70
-**total**                                 **6,488**   **5,846**
+two sidelobe sweeps and up to 65 words    140
+**total**                                 **6,558**   **5,846**
 ========================================  ==========  ===============
 
 The limits are 7,200 and 6,400. Each cycle of pipeline between a pass's last read and
 its last write beyond 12 costs ten cycles of latency, so the pass overhead is the
 number to watch. With one antenna missing, the missing-antenna timeout (at most 600
-cycles) adds to the latency: 6,488 + 600 = 7,088.
+cycles) adds to the latency: 6,558 + 600 = 7,158.
 
-The bench measures both figures in its ``throughput`` and ``latency`` runs.
+The bench measures both figures in its ``throughput`` and ``latency`` runs: 7,034 cycles of
+latency (the third occasion of ``latency``, which waits for the missing-antenna timeout) and
+5,744 cycles between summary words.
 
 Flow control and the review cases
 ---------------------------------
@@ -166,7 +188,9 @@ hanging:
   healthy antenna missing.
 - The occasion wait closes an occasion that no enabled antenna delivers.
 - The search drops a zone's peak that a stronger peak in a neighbour zone explains
-  (the interpolation lobe of a peak near a zone edge).
+  (the second sample of a peak near a zone edge), and every zone's peak that a stronger
+  peak's sidelobe envelope explains, at any distance ("Search and reports" in the document
+  "Interface and data formats").
 
 Reset
 -----
@@ -460,10 +484,10 @@ preamble above both floors, a field below the static floor, the limit of ``16'h3
 16,382 and 16,383 x 512, and static floors of ``16'h8EC0`` and ``16'hC000``. ``hold`` covers the
 hold and each edge case above.
 
-What was run on the patches: the patched bench passes all fourteen runs on the patched RTL,
-in the four-state simulator and in a two-state build (about 16 s for all fourteen), with the
-same figures as the frozen design (latency 6,903 cycles, occasion interval 5,744, workload
-39,875). The frozen bench on the frozen RTL passes its twelve runs and fails ``floor`` and
+What was run on the patches: the patched bench passes all fifteen runs (the frozen twelve,
+``floor``, ``hold`` and ``lobes``) on the patched RTL, in the four-state simulator and in a
+two-state build (about 15 s for all fifteen), with the same figures as the frozen design
+(latency 7,034 cycles, occasion interval 5,744, workload 40,006). The frozen bench on the frozen RTL passes its twelve runs and fails ``floor`` and
 ``hold`` at their first occasion that the change gates. Each of ten single edits of the
 changed logic (the hold, its reset, the mark, the field's limit, the static floor's code)
 fails ``floor`` or ``hold``. Synthesis, the layout ECO, equivalence and the sign-off have not

@@ -1125,7 +1125,83 @@ def case_lobes():
         lobe_occasion(case, cycle, tag, 4, int(v), 1.5, 10.0)
         tag += 1
         cycle += BEST + 600
+    # A weak preamble near a strong one, just above and just below the bound, at distances
+    # where each of the four lines of the attenuation is the least, on either side of the
+    # strong preamble and across the end of the profile
+    for strong, weak in LOBE_PAIRS:
+        for above in (True, False):
+            edge_occasion(case, cycle, tag, strong, weak, above)
+            tag += 1
+            cycle += BEST + 600
+    # A preamble 0.4 index from the middle of the two samples at a zone edge: its weaker
+    # sample, one index away and about 1.3 dB down, is dropped by the neighbour rule, which
+    # the sidelobe rule does not reach at that distance. In the lower half (Ncs 8, stronger
+    # sample in zone 50, weaker in 49) and at the border zone (Ncs 6, zone 48 spans index
+    # 512, stronger sample in zone 46, weaker in the border zone 47).
+    for ncs, zone, side in ((8, 50, -0.6), (6, 47, -0.4)):
+        edge = pm.zone_first(zone - 1, ncs)
+        position = (edge + side) * L / pm.POINTS
+        lobe_occasion(case, cycle, tag, ncs, zone, position - pm.zone_start(zone, ncs), 20.0)
+        tag += 1
+        cycle += BEST + 600
     return case
+
+
+# Pairs ((v, d) strong, (v, d) weak) with Ncs 8: 9, 27, 70 and 283 indices apart with the weak
+# one after the strong one, 27 and 283 before it, and 27 across the end either way
+LOBE_PAIRS = [
+    ((30, 4), (29, 1)),
+    ((30, 4), (28, 3)),
+    ((30, 4), (25, 3)),
+    ((30, 4), (10, 2)),
+    ((28, 3), (30, 4)),
+    ((10, 2), (30, 4)),
+    ((2, 4), (0, 3)),
+    ((0, 2), (2, 4)),
+]
+EDGE_STEP_DB = 0.3
+
+
+def edge_occasion(case, cycle, tag, strong, weak, above):
+    """A strong preamble at 20 dB per bin over tiny noise and a weaker one whose level lies
+    EDGE_STEP_DB above (reported) or below (dropped) the least level that the rule reports."""
+    occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(case.rng), ncs=8)
+    record = occasion.record
+    amplitude = SIGMA_LOBES * np.sqrt(10.0)
+    parts = []
+    for antenna in range(4):
+        noise = (case.rng.standard_normal(L) + 1j * case.rng.standard_normal(L)) * (SIGMA_TINY / np.sqrt(2))
+        parts.append((shifted_spectrum(record.u, 8, strong[0], strong[1], amplitude, case.rng),
+                      shifted_spectrum(record.u, 8, weak[0], weak[1], amplitude, case.rng), noise))
+
+    def bins_at(drop_db):
+        scale = 10.0 ** (-drop_db / 20.0)
+        return [quantize(s + scale * w + n) for s, w, n in parts]
+
+    def weak_reported(drop_db):
+        outcomes = [pm.Outcome("burst", b) for b in bins_at(drop_db)]
+        words = pm.occasion_words(record, outcomes, 0)
+        return weak[0] in [(word >> 49) & 0x3F for word in words[:-1]]
+
+    # the largest drop at which the weak preamble is still reported, to a twentieth of a dB
+    low, high = 0.0, 60.0
+    assert weak_reported(low) and not weak_reported(high), (case.name, tag)
+    while high - low > 0.05:
+        middle = (low + high) / 2
+        if weak_reported(middle):
+            low = middle
+        else:
+            high = middle
+    drop_db = low - EDGE_STEP_DB if above else high + EDGE_STEP_DB
+    bins = bins_at(drop_db)
+    occasion.preambles = [strong, weak] if above else [strong]
+    occasion.check = True
+    outcomes = [pm.Outcome("burst", b) for b in bins]
+    words = pm.occasion_words(record, outcomes, 0)
+    assert case.detections_correct(occasion, words), (case.name, tag, drop_db, [((w >> 49) & 0x3F, (w >> 41) & 0xFF) for w in words[:-1]])
+    for antenna in range(4):
+        case.deliver(occasion, antenna, cycle, bins[antenna])
+    return occasion
 
 
 def main():
