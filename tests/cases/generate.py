@@ -1059,6 +1059,151 @@ def case_hold():
     return case
 
 
+# SIDELOBES
+# Single strong preambles whose interpolation lobes pass the threshold two to four zones
+# away. The noise has rms 1,000 per component, and a bin amplitude of 4,472 (14,142) puts
+# each bin 10 dB (20 dB) above it.
+
+SIGMA_LOBES = 1000.0 * np.sqrt(2.0)
+LOBE_FLOOR = 0x0010
+
+
+def shifted_spectrum(u, ncs, v, d, amplitude, rng):
+    """571-point DFT of preamble v at a delay of d samples, which may be fractional.
+
+    The delay is a phase ramp over the 571 bins in order, as a timing offset gives over the
+    occasion's contiguous subcarriers; for a whole d it equals the cyclic shift of
+    preamble_spectrum.
+    """
+    base = zadoff_chu(u)
+    n = np.arange(L)
+    phase = np.exp(2j * np.pi * rng.random())
+    spectrum = np.fft.fft(amplitude * phase * base[(n + v * ncs) % L]) / np.sqrt(L)
+    return spectrum * np.exp(-2j * np.pi * n * d / L)
+
+
+def lobe_occasion(case, cycle, tag, ncs, v, d, snr_db):
+    """One preamble at snr_db per bin on all four antennas, each with its own phase.
+
+    The noise is drawn again while the occasion reports other than the preamble.
+    """
+    occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(case.rng), ncs=ncs)
+    record = occasion.record
+    occasion.preambles = [(v, d)]
+    occasion.check = True
+    amplitude = SIGMA_LOBES * np.sqrt(10.0 ** (snr_db / 10.0) / 2.0)
+    for attempt in range(8):
+        bins = {}
+        for antenna in range(4):
+            noise = (case.rng.standard_normal(L) + 1j * case.rng.standard_normal(L)) * (SIGMA_LOBES / np.sqrt(2))
+            bins[antenna] = quantize(shifted_spectrum(record.u, ncs, v, d, amplitude, case.rng) + noise)
+        outcomes = [pm.Outcome("burst", bins[antenna]) for antenna in range(4)]
+        if case.detections_correct(occasion, pm.occasion_words(record, outcomes, 0)):
+            break
+        case.redraws += 1
+    else:
+        raise AssertionError((case.name, tag, "no clean noise draw"))
+    for antenna in range(4):
+        case.deliver(occasion, antenna, cycle, bins[antenna])
+    return occasion
+
+
+def case_lobes():
+    case = Case("lobes", 116)
+    case.config(0, floor=LOBE_FLOOR, factor=0x40, mask=0xF)
+    cycle = 1000
+    tag = 0x90
+    # Ncs 8: preamble 0 (lobes across the end of the profile into zone 2) and preamble 1
+    # (lobes into zones 0, 3 and 4), each at 10 and 20 dB per bin
+    for v in (0, 1):
+        for snr_db in (10.0, 20.0):
+            lobe_occasion(case, cycle, tag, 8, v, 0, snr_db)
+            tag += 1
+            cycle += BEST + 600
+    # Ncs 4: one preamble at a delay of 1.5 samples, 10 dB per bin, in four zones
+    for v in case.rng.choice(pm.ZONES, size=4, replace=False):
+        lobe_occasion(case, cycle, tag, 4, int(v), 1.5, 10.0)
+        tag += 1
+        cycle += BEST + 600
+    # A weak preamble near a strong one, just above and just below the bound, at distances
+    # where each of the four lines of the attenuation is the least, on either side of the
+    # strong preamble and across the end of the profile
+    for strong, weak in LOBE_PAIRS:
+        for above in (True, False):
+            edge_occasion(case, cycle, tag, strong, weak, above)
+            tag += 1
+            cycle += BEST + 600
+    # A preamble 0.4 index from the middle of the two samples at a zone edge: its weaker
+    # sample, one index away and about 1.3 dB down, is dropped by the neighbour rule, which
+    # the sidelobe rule does not reach at that distance. In the lower half (Ncs 8, stronger
+    # sample in zone 50, weaker in 49) and at the border zone (Ncs 6, zone 48 spans index
+    # 512, stronger sample in zone 46, weaker in the border zone 47).
+    for ncs, zone, side in ((8, 50, -0.6), (6, 47, -0.4)):
+        edge = pm.zone_first(zone - 1, ncs)
+        position = (edge + side) * L / pm.POINTS
+        lobe_occasion(case, cycle, tag, ncs, zone, position - pm.zone_start(zone, ncs), 20.0)
+        tag += 1
+        cycle += BEST + 600
+    return case
+
+
+# Pairs ((v, d) strong, (v, d) weak) with Ncs 8: 9, 27, 70 and 283 indices apart with the weak
+# one after the strong one, 27 and 283 before it, and 27 across the end either way
+LOBE_PAIRS = [
+    ((30, 4), (29, 1)),
+    ((30, 4), (28, 3)),
+    ((30, 4), (25, 3)),
+    ((30, 4), (10, 2)),
+    ((28, 3), (30, 4)),
+    ((10, 2), (30, 4)),
+    ((2, 4), (0, 3)),
+    ((0, 2), (2, 4)),
+]
+EDGE_STEP_DB = 0.3
+
+
+def edge_occasion(case, cycle, tag, strong, weak, above):
+    """A strong preamble at 20 dB per bin over tiny noise and a weaker one whose level lies
+    EDGE_STEP_DB above (reported) or below (dropped) the least level that the rule reports."""
+    occasion = case.descriptor(cycle - DESC_LEAD, tag, u=random_root(case.rng), ncs=8)
+    record = occasion.record
+    amplitude = SIGMA_LOBES * np.sqrt(10.0)
+    parts = []
+    for antenna in range(4):
+        noise = (case.rng.standard_normal(L) + 1j * case.rng.standard_normal(L)) * (SIGMA_TINY / np.sqrt(2))
+        parts.append((shifted_spectrum(record.u, 8, strong[0], strong[1], amplitude, case.rng),
+                      shifted_spectrum(record.u, 8, weak[0], weak[1], amplitude, case.rng), noise))
+
+    def bins_at(drop_db):
+        scale = 10.0 ** (-drop_db / 20.0)
+        return [quantize(s + scale * w + n) for s, w, n in parts]
+
+    def weak_reported(drop_db):
+        outcomes = [pm.Outcome("burst", b) for b in bins_at(drop_db)]
+        words = pm.occasion_words(record, outcomes, 0)
+        return weak[0] in [(word >> 49) & 0x3F for word in words[:-1]]
+
+    # the largest drop at which the weak preamble is still reported, to a twentieth of a dB
+    low, high = 0.0, 60.0
+    assert weak_reported(low) and not weak_reported(high), (case.name, tag)
+    while high - low > 0.05:
+        middle = (low + high) / 2
+        if weak_reported(middle):
+            low = middle
+        else:
+            high = middle
+    drop_db = low - EDGE_STEP_DB if above else high + EDGE_STEP_DB
+    bins = bins_at(drop_db)
+    occasion.preambles = [strong, weak] if above else [strong]
+    occasion.check = True
+    outcomes = [pm.Outcome("burst", b) for b in bins]
+    words = pm.occasion_words(record, outcomes, 0)
+    assert case.detections_correct(occasion, words), (case.name, tag, drop_db, [((w >> 49) & 0x3F, (w >> 41) & 0xFF) for w in words[:-1]])
+    for antenna in range(4):
+        case.deliver(occasion, antenna, cycle, bins[antenna])
+    return occasion
+
+
 def main():
     cases = [
         case_workload(),
@@ -1075,6 +1220,7 @@ def main():
         case_random("random2", 202),
         case_floor(),
         case_hold(),
+        case_lobes(),
     ]
     for case in cases:
         extra = 40000 if case.name in ("backpressure", "random1", "random2") else 0
