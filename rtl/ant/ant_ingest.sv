@@ -115,7 +115,7 @@ module ant_ingest (
   logic [15:0] ann_floor;
 
   logic        det_open;               // the result register holds the open occasion's word
-  logic        det_taken;
+  logic        det_taken;              // that word was accepted, the occasion not yet closed
 
   logic [7:0]  go_tag_q;
   logic        go_run_q;
@@ -166,6 +166,7 @@ module ant_ingest (
   logic        det_accept;
   logic        det_valid_next;
   logic        det_open_next;
+  logic        det_taken_next;
 
   logic        go_accept;
   logic        match_open;
@@ -178,6 +179,7 @@ module ant_ingest (
   logic        close_by_go;
   logic        close_by_det;
   logic        close;
+  logic        fill_wait_next;
   logic        run_pending_next;
   logic        run_zero_next;
   logic        go_ready_next;
@@ -194,6 +196,7 @@ module ant_ingest (
   logic [63:0] complete_word;
   logic        ingest_enable;
 
+  logic        store_open;
   logic        stored_valid_next;
 
   logic [8:0]  write_pointer_next;
@@ -334,12 +337,18 @@ module ant_ingest (
   assign free_stored = go_pending & match_stored & ~run_data;
   assign free_open = go_pending & match_open & ~run_data;
   assign close_by_go = go_pending & match_open;
-  assign close_by_det = det_taken & det_open & ~close_by_go;
+  assign close_by_det = det_taken & det_open & open_complete & ~close_by_go;
   assign close = close_by_go | close_by_det;
+
+  // A short burst's result is accepted while its zero fill runs. The decision must not
+  // arrive before the fill ends, so go_ready falls in the cycle after the transfer (the gate
+  // sends nothing in that cycle) and stays low until the fill ends. Stored words of an older
+  // occasion come first: their decision frees the space that the fill may be waiting for.
+  assign fill_wait_next = det_taken & det_open_next & (state_next != SENT) & ~stored_valid_next;
 
   assign run_pending_next = (go_pending & go_run_q) | (run_pending & ~load_start_next);
   assign run_zero_next = go_pending ? ~run_data : run_zero;
-  assign go_ready_next = ~(go_accept | run_pending_next | load_start_next | (load_count_next != 10'd0));
+  assign go_ready_next = ~(go_accept | run_pending_next | load_start_next | (load_count_next != 10'd0) | fill_wait_next);
   assign decision_enable = go_accept | go_pending | load_start_next | load_running | (go_ready != go_ready_next);
 
   clk_gate u_go_data_gate (
@@ -385,6 +394,7 @@ module ant_ingest (
   assign det_accept = det_valid & det_ready;
   assign det_valid_next = det_load | (det_valid & ~det_ready);
   assign det_open_next = det_load | (det_open & ~close);
+  assign det_taken_next = (det_accept & det_open) | (det_taken & ~close);
 
   clk_gate u_det_data_gate (
     .clk     (clk),
@@ -424,7 +434,7 @@ module ant_ingest (
     end else begin
       det_valid <= det_valid_next;
       det_open <= det_open_next;
-      det_taken <= det_accept & det_open;
+      det_taken <= det_taken_next;
     end
   end
 
@@ -516,6 +526,7 @@ module ant_ingest (
           end
         end
 
+        // The result leaves when the burst is measured, as for a full burst
         PAD: begin
           complete_word = 64'd0;
           if (can_complete) begin
@@ -524,10 +535,15 @@ module ant_ingest (
               state_next = FINISH;
             end
           end
+          if (energy_done && !det_valid && !det_open) begin
+            det_load = 1'b1;
+          end
         end
 
         FINISH: begin
-          if ((!ann_lbt || energy_done) && !hold_valid && !det_valid) begin
+          if (det_open && !hold_valid) begin
+            state_next = SENT;
+          end else if ((!ann_lbt || energy_done) && !hold_valid && !det_valid) begin
             det_load = 1'b1;
             state_next = SENT;
           end
@@ -613,11 +629,14 @@ module ant_ingest (
   end
 
   // STORED OCCASION
-  assign stored_valid_next = (close_by_det & open_full) | (stored_valid & ~(go_pending & match_stored));
+  // Only an occasion that keeps its words takes the tag. One closed without words (LBT not
+  // clear, missing) must not relabel the stored words, whose decision may still be on its way.
+  assign store_open = close_by_det & open_full;
+  assign stored_valid_next = store_open | (stored_valid & ~(go_pending & match_stored));
 
   clk_gate u_stored_gate (
     .clk     (clk),
-    .enable  (close_by_det | go_pending),
+    .enable  (store_open | go_pending),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (stored_gclk)
@@ -629,7 +648,7 @@ module ant_ingest (
       stored_tag <= 8'd0;
     end else begin
       stored_valid <= stored_valid_next;
-      if (close_by_det) begin
+      if (store_open) begin
         stored_tag <= ann_tag;
       end
     end
@@ -806,7 +825,8 @@ module ant_ingest (
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(load_start) || (load_ready));
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) used_words <= BUFFER_WORDS);
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(occ_accept) || (!hold_valid));
-  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((close_by_det && open_full)) || (!stored_valid));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(store_open) || (!stored_valid));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && match_open && go_run_q && !go_zero_q)) || (open_complete));
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && match_open && run_data)) || ((read_pointer == open_base)));
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && run_data)) || ((used_words >= {1'b0, OCCASION_WORDS})));
 

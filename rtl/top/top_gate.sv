@@ -60,6 +60,7 @@ module top_gate (
   logic [3:0][1:0]  count;
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
+  logic             result_moved;       // a result moved in the previous cycle
 
   // answers for the occasion at the gate position
   logic [3:0]  answered;
@@ -148,11 +149,13 @@ module top_gate (
       write_pointer <= '0;
       read_pointer  <= '0;
       det_ready     <= '0;
+      result_moved  <= 1'b0;
     end else begin
       count         <= count_next;
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ pop;
       det_ready     <= ready_next;
+      result_moved  <= |push;
     end
   end
 
@@ -226,10 +229,12 @@ module top_gate (
   assign gate_mismatch = gate_mask & answered & mismatch;
 
   // SEND
-  // A decision is a single-cycle pulse: it is raised only while all four go_ready are high,
-  // and a partition lowers go_ready only after taking a decision.
+  // A decision is a single-cycle pulse: it is raised only while all four go_ready are high.
+  // A partition lowers go_ready after taking a decision, and also in the cycle after its
+  // result moved while it still fills a short burst with zeros, so nothing is sent in the
+  // cycle after a result moved.
   assign memory_ok = ~gate_run | (|prof_free);
-  assign send      = decided & ~sent & gate_announced & memory_ok & all_go_ready;
+  assign send      = decided & ~sent & gate_announced & memory_ok & all_go_ready & ~result_moved;
 
   assign gate_advance = sent;
 

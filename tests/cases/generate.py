@@ -1087,5 +1087,104 @@ def main():
         case.write(extra)
 
 
+# STORED OCCASIONS AND SHORT BURSTS
+# Each case meets a partition that holds one occasion's words while it closes the next one, or a
+# short burst whose result leaves before its zero fill ends. The edges are those at which the
+# design takes the words, so the cases are tight in time where they say so.
+
+def case_stored_busy():
+    """Antenna 0 alone; its busy burst 1 ends before the timeout decides occasion 0."""
+    case = Case("stored_busy", 301)
+    rng = case.rng
+    case.config(0, floor=0, factor=0x40, mask=0xF, wait=30000, timeout=600)
+    first = case.descriptor(3, 0, u=random_root(rng), ncs=8)
+    busy = case.descriptor(6, 1, lbt=0, u=random_root(rng), ncs=8)
+    # One antenna against a factor of 4.0 also reports noise peaks
+    bins = case.occasion_bins(first, pick_preambles(rng, 8, 1), present=(0,), check=False)
+    end = case.deliver(first, 0, 28, bins[0])
+    bins = case.occasion_bins(busy, (), check=False)
+    case.deliver(busy, 0, end + 1, bins[0])
+    return case
+
+
+def case_stored_missing():
+    """Antenna 1 lacks burst 1; its burst 2 header follows burst 0 at once and closes 1 as missing."""
+    case = Case("stored_missing", 302)
+    rng = case.rng
+    case.config(0, timeout=600)
+    occasions = [case.descriptor(3 + 3 * tag, tag, u=random_root(rng), ncs=8) for tag in range(3)]
+    bins = case.occasion_bins(occasions[0], pick_preambles(rng, 8, 2))
+    ends = [case.deliver(occasions[0], antenna, 49 + antenna, bins[antenna]) for antenna in range(4)]
+    bins = case.occasion_bins(occasions[1], pick_preambles(rng, 8, 2), present=(0, 2, 3))
+    for antenna in (0, 2, 3):
+        ends[antenna] = case.deliver(occasions[1], antenna, ends[antenna] + 1, bins[antenna])
+    bins = case.occasion_bins(occasions[2], pick_preambles(rng, 8, 2))
+    for antenna in range(4):
+        case.deliver(occasions[2], antenna, ends[antenna] + 1, bins[antenna])
+    return case
+
+
+def case_stored_memory():
+    """Reports held back: occasion 2 waits for a profile memory while the busy bursts of 3 end."""
+    case = Case("stored_memory", 303)
+    rng = case.rng
+    case.config(0, factor=0)
+    case.hold_reports(0, 40000)
+    cycle = 50
+    for tag in range(5):
+        occasion = case.descriptor(3 + 3 * tag, tag, lbt=int(tag != 3), u=random_root(rng), ncs=8)
+        cycle = case.all_bursts(occasion, cycle, pick_preambles(rng, 8, 2), check=False) + 1
+    return case
+
+
+def case_short_burst():
+    """A 200-bin burst whose last bin comes with the others' at a timeout of 100.
+
+    Then, at a timeout of 600, antenna 3 holds occasion 1's words, undecided while antenna 1
+    is awaited, when its 10-bin burst of occasion 2 comes: the fill of 2 must wait for space
+    until the decision of 1, which go_ready must not hold back. The burst of occasion 3
+    follows at once and waits for that fill. Antenna 1 sends only bursts 2 and 3, after the
+    timeout has decided occasion 1.
+    """
+    case = Case("short_burst", 304)
+    rng = case.rng
+    case.config(0, timeout=100)
+    occasion = case.descriptor(3, 0, u=random_root(rng), ncs=8)
+    bins = case.occasion_bins(occasion, pick_preambles(rng, 8, 2), counts={3: 200})
+    for antenna in range(3):
+        case.deliver(occasion, antenna, 64, bins[antenna])
+    case.deliver(occasion, 3, 435, bins[3], count=200)
+
+    cycle = 9000
+    case.config(cycle - DESC_LEAD - 50, timeout=600)
+    held = case.descriptor(cycle - DESC_LEAD, 1, u=random_root(rng), ncs=8)
+    short = case.descriptor(cycle - DESC_LEAD + 10, 2, u=random_root(rng), ncs=8)
+    following = case.descriptor(cycle - DESC_LEAD + 20, 3, u=random_root(rng), ncs=8)
+    bins = case.occasion_bins(held, pick_preambles(rng, 8, 2), present=(0, 2, 3))
+    ends = {antenna: case.deliver(held, antenna, cycle, bins[antenna]) for antenna in (0, 2, 3)}
+    held_end = ends[0]
+    bins = case.occasion_bins(short, pick_preambles(rng, 8, 2), counts={3: 10})
+    for antenna in (0, 2, 3):
+        count = 10 if antenna == 3 else L
+        ends[antenna] = case.deliver(short, antenna, ends[antenna] + 1, bins[antenna], count=count)
+    # Between the decision of occasion 1, about 610 cycles after its last bin, and the end of
+    # the timeout of occasion 2, about 1,790 cycles after it (the load of 1 stops the count)
+    case.deliver(short, 1, held_end + 900, bins[1])
+    bins = case.occasion_bins(following, pick_preambles(rng, 8, 2))
+    for antenna in (0, 2, 3):
+        case.deliver(following, antenna, ends[antenna] + 1, bins[antenna])
+    case.deliver(following, 1, cycle + 4000, bins[1])
+    return case
+
+
+def main_stored():
+    """Write the cases of stored occasions and short bursts."""
+    case_stored_busy().write()
+    case_stored_missing().write(2 * BEST)
+    case_stored_memory().write(40000 + 4 * BEST)
+    case_short_burst().write(2 * BEST)
+
+
 if __name__ == "__main__":
     main()
+    main_stored()
