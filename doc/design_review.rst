@@ -134,8 +134,10 @@ Second review
      - Detector results that arrived while the gate waited for a profile memory had
        nowhere to go, and the gate hung.
      - serious
-     - ``det_*`` has a ready; a result waits in its partition.
-     - run ``backpressure``
+     - ``det_*`` has a ready, and the gate holds two results of each partition. A
+       partition keeps an answered occasion's words under their own tag while it
+       closes the next occasions.
+     - runs ``backpressure`` and ``stored_memory``
    * - R4
      - The timeout ran while good antennas stalled for buffer space, so they were
        flagged missing and the occasion was lost.

@@ -229,8 +229,18 @@ until one is. A burst of other than 571 bins sets T's mismatch flag: bins beyond
 571st are dropped, and a short burst is completed with zero bins before the next
 header is taken.
 
+A short burst's ``det_*`` word also leaves at ``bin_last``, and the zero fill (one word
+every other cycle) is written after it. ``go_ready`` is low from the edge after the one at
+which that word moved until the fill is written, so that no decision loads a partly
+filled occasion. A partition that still holds the words of an older occasion does not
+lower ``go_ready`` for the fill, because the decision for that occasion comes first and
+frees the space that the fill may be waiting for.
+
 The partition closes T, and raises ``occ_ready`` again, when its ``det_*`` word for T
-has been accepted or when ``go_*`` for T arrives, whichever is first. A ``go_*`` for T
+has been accepted and T's zero fill, if any, is written, or when ``go_*`` for T arrives,
+whichever is first. A partition keeps the words of an occasion that it has closed
+this way until ``go_*`` for that occasion arrives, and closes the next occasions
+meanwhile. A ``go_*`` for T
 that arrives before T's burst is complete makes the partition free the words that T
 already holds and drop the rest of that burst through ``bin_last``; the run then uses
 zeros for this antenna and sends no ``det_*`` for T.
@@ -301,7 +311,9 @@ For the record at the gate position (occasion G):
 - The decision is run when LBT is clear and at least one enabled antenna hit, else
   skip. A run needs a free profile memory and waits for one; it is never skipped for
   that reason. ``go_*`` is sent when every partition's ``go_ready`` is high and G has
-  been announced to every partition. ``go_zero`` is set for the antennas that G's
+  been announced to every partition, and never at the edge after one at which a
+  ``det_*`` word moved, since a partition may lower ``go_ready`` at that edge (see
+  "Ingest and alignment"). ``go_zero`` is set for the antennas that G's
   enable mask disables and for those flagged missing, so a burst that completes
   while the decision is on its way never enters the sum of an antenna reported
   missing.
@@ -451,7 +463,8 @@ Port                Dir    Width  Use
 ``det_missing``     out    1      closed by a newer header before its burst came
 ``det_mismatch``    out    1      older header dropped or wrong bin count
 ``go_valid``        in     1      run or skip decision
-``go_ready``        out    1      high with no decision pending and no load running
+``go_ready``        out    1      high with no decision pending, no load running and
+                                  no zero fill after an accepted ``det_*``
 ``go_tag``          in     8
 ``go_run``          in     1      1 run, 0 skip
 ``go_zero``         in     1      run on zeros (antenna disabled or missing)

@@ -157,13 +157,22 @@ hanging:
 - The top announces one occasion at a time to each partition and keeps every later
   one in its table, so no partition needs a queue of its own, whatever
   ``OCC_RECORDS`` is.
-- ``det_*`` has a ready. A result for an occasion that the gate has not reached waits
-  in the partition, and its antenna takes no further burst meanwhile.
+- ``det_*`` has a ready, and the gate holds up to two results of each partition for
+  occasions that it has not reached. A partition keeps the words of an occasion that it
+  has answered, under that occasion's tag, until the decision for it arrives. Meanwhile it
+  closes the next occasions (LBT not clear, or missing) and takes the next burst as far as
+  the ingest buffer has room. Once the gate holds two of its results, the next one waits
+  in the partition, whose occasion stays open.
+- A short burst is answered at its last bin, and its zero fill is written before its
+  decision can load it and before the next header is taken. The partition holds
+  ``go_ready`` low for that, except while it keeps an older occasion's words, whose
+  decision comes first. The gate sends no decision in the cycle in which a partition may
+  lower ``go_ready`` in this way.
 - A decision closes its occasion in every partition. A burst that is still arriving
   is cut off and its words are freed, so a late burst cannot hold buffer space.
-- The timeout and the occasion wait count only cycles in which no partition is
-  loading or holding a decision, so time spent stalled for buffer space never marks a
-  healthy antenna missing.
+- The timeout and the occasion wait count only cycles in which every ``go_ready`` is
+  high, with no partition loading, holding a decision or writing a zero fill after its
+  result, so time spent stalled for buffer space never marks a healthy antenna missing.
 - The occasion wait closes an occasion that no enabled antenna delivers.
 - The search drops a zone's peak that a stronger peak in a neighbour zone explains
   (the interpolation lobe of a peak near a zone edge).
