@@ -1145,6 +1145,12 @@ def case_short_burst():
     until the decision of 1, which go_ready must not hold back. The burst of occasion 3
     follows at once and waits for that fill. Antenna 1 sends only bursts 2 and 3, after the
     timeout has decided occasion 1.
+
+    Last, antenna 0's result for a short burst (occasion 6) moves in the cycle before every
+    go_ready rises at the end of the load of occasion 4. The gate has decided occasion 5 (a
+    run, in which antenna 0 is missing) and must not send it in the next cycle, at whose end
+    antenna 0 lowers go_ready for its fill. The last bin's cycle is exact: a cycle earlier or
+    later misses that cycle.
     """
     case = Case("short_burst", 304)
     rng = case.rng
@@ -1174,6 +1180,26 @@ def case_short_burst():
     for antenna in (0, 2, 3):
         case.deliver(following, antenna, ends[antenna] + 1, bins[antenna])
     case.deliver(following, 1, cycle + 4000, bins[1])
+
+    # Antenna 3's late burst holds the decision of occasion 4 back, so that occasion 5 is
+    # decided during its load and waits only for every go_ready. Antennas 0 and 3 close 5 as
+    # missing at the header of 6.
+    cycle = 32000
+    loaded = case.descriptor(cycle - DESC_LEAD, 4, u=random_root(rng), ncs=8)
+    waiting = case.descriptor(cycle - DESC_LEAD + 10, 5, u=random_root(rng), ncs=8)
+    short = case.descriptor(cycle - DESC_LEAD + 20, 6, u=random_root(rng), ncs=8)
+    bins = case.occasion_bins(loaded, pick_preambles(rng, 8, 2))
+    ends = {antenna: case.deliver(loaded, antenna, cycle + (300 if antenna == 3 else 0), bins[antenna])
+            for antenna in range(4)}
+    bins = case.occasion_bins(waiting, pick_preambles(rng, 8, 2), present=(1, 2))
+    for antenna in (1, 2):
+        ends[antenna] = case.deliver(waiting, antenna, ends[antenna] + 1, bins[antenna])
+    bins = case.occasion_bins(short, pick_preambles(rng, 8, 2), counts={0: 100})
+    last_bin = cycle + 1452
+    gaps = [last_bin - 99 - (ends[0] + 1)] + [1] * 99
+    case.deliver(short, 0, ends[0] + 1, bins[0], count=100, gap=gaps)
+    for antenna in (1, 2, 3):
+        case.deliver(short, antenna, ends[antenna] + 1, bins[antenna])
     return case
 
 
