@@ -9,13 +9,13 @@
 # registers, under the pins.
 #
 # Outline. The starting utilization is the standard-cell area at synthesis over the core area
-# that is free of the SRAMs and their halos: 52%. Every size below derives from the synthesized
+# that is free of the SRAMs and their halos: 52.1%. Every size below derives from the synthesized
 # area of the units that fill each part (build/prach_ant/synth/units/unit_cells.txt):
 #   column width   = widest SRAM + two halos
 #   ingest band    = area of the ingest units / (column width x local density)
 #   butterfly gap  = area of the butterfly and bank units / (column width x local density)
 #   core height    = the three SRAMs, each with a halo above and below, + band + gap
-#   free target    = cell area at synthesis / 52%
+#   free target    = cell area at synthesis / 52.1%
 #   logic column   = (free target - free area in the macro column) / core height,
 #                    but at least as wide as the pins need on two layers
 # The numbers of a run are written to build/prach_ant/floorplan/outline.txt.
@@ -33,10 +33,13 @@ read_sdc flow/sdc/prach_ant.func.sdc
 set_kit_wire_rc
 
 # PLAN FIGURES
-# utilization: standard-cell area at synthesis over the free core area
+# utilization: standard-cell area at synthesis over the free core area; 52.1% keeps the outline
+#   of 889.44 x 967.68 um, on which the top's floorplan and the die area goal stand, with the
+#   ingest's cells of the stored-occasion and short-burst rules (410 um2 more, which at 52% took
+#   one site more)
 # local_density: the same ratio inside the ingest band and the butterfly gap, which leaves room
 #   for the scan flip-flops, the clock tree and timing repair
-set utilization 0.52
+set utilization 0.521
 set local_density 0.60
 set die_margin 10.0
 set halo 10.0
@@ -240,7 +243,7 @@ record_line $record "core height" [format "%.2f + %.2f + %.2f + 6 x %.0f + %.2f 
 record_line $record "column free" [format "%.2f x %.2f - %.0f" $column_width $core_height $sram_blocked] \
     [format %.0f $column_free] um2
 puts $record "LOGIC COLUMN"
-record_line $record "free target" [format "%.0f um2 / %.2f" $cell_area $utilization] [format %.0f $free_target] um2
+record_line $record "free target" [format "%.0f um2 / %.3f" $cell_area $utilization] [format %.0f $free_target] um2
 record_line $record "by area" [format "(%.0f - %.0f) / %.2f" $free_target $column_free $core_height] \
     [format %.2f [expr {($free_target - $column_free) / $core_height}]] um
 record_line $record "by pins" [format "%d x %.2f / %d layers + 2 x %.0f" $ports $pin_track [llength $vertical_pin_layers] $halo] \
