@@ -341,9 +341,9 @@ module ant_ingest (
   assign close = close_by_go | close_by_det;
 
   // A short burst's result is accepted while its zero fill runs. The decision must not
-  // arrive before the fill ends, so go_ready falls in the cycle after the transfer (the gate
-  // sends nothing in that cycle) and stays low until the fill ends. Stored words of an older
-  // occasion come first: their decision frees the space that the fill may be waiting for.
+  // arrive before the fill ends, so go_ready falls at the end of the cycle after the transfer,
+  // in which the gate sends nothing, and stays low until the fill ends. Stored words of an
+  // older occasion come first, since their decision frees the space the fill may wait for.
   assign fill_wait_next = det_taken & det_open_next & (state_next != SENT) & ~stored_valid_next;
 
   assign run_pending_next = (go_pending & go_run_q) | (run_pending & ~load_start_next);

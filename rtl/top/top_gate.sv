@@ -230,9 +230,9 @@ module top_gate (
 
   // SEND
   // A decision is a single-cycle pulse: it is raised only while all four go_ready are high.
-  // A partition lowers go_ready after taking a decision, and also in the cycle after its
-  // result moved while it still fills a short burst with zeros, so nothing is sent in the
-  // cycle after a result moved.
+  // A partition lowers go_ready after taking a decision, and also at the end of the cycle
+  // after its result moved while it still fills a short burst with zeros, so nothing is sent
+  // in the cycle after a result moved.
   assign memory_ok = ~gate_run | (|prof_free);
   assign send      = decided & ~sent & gate_announced & memory_ok & all_go_ready & ~result_moved;
 

@@ -1151,6 +1151,10 @@ def case_short_burst():
     run, in which antenna 0 is missing) and must not send it in the next cycle, at whose end
     antenna 0 lowers go_ready for its fill. The last bin's cycle is exact: a cycle earlier or
     later misses that cycle.
+
+    Then antenna 0 fills a 101-bin burst (occasion 8) while the timeout of occasion 7 runs,
+    which stops the count. Antenna 3's burst of 7 ends one cycle too late for it: go_ready
+    rising a cycle later after the fill would let it in.
     """
     case = Case("short_burst", 304)
     rng = case.rng
@@ -1198,6 +1202,19 @@ def case_short_burst():
     last_bin = cycle + 1452
     gaps = [last_bin - 99 - (ends[0] + 1)] + [1] * 99
     case.deliver(short, 0, ends[0] + 1, bins[0], count=100, gap=gaps)
+    for antenna in (1, 2, 3):
+        case.deliver(short, antenna, ends[antenna] + 1, bins[antenna])
+
+    # Antenna 0 closes occasion 7 as missing at once, so its count starts, and stops for the
+    # fill of 8. Antenna 3's result for 7 comes in the cycle after the count ends.
+    cycle = 54000
+    timed = case.descriptor(cycle - DESC_LEAD, 7, u=random_root(rng), ncs=8)
+    short = case.descriptor(cycle - DESC_LEAD + 10, 8, u=random_root(rng), ncs=8)
+    bins = case.occasion_bins(timed, pick_preambles(rng, 8, 2), present=(1, 2))
+    ends = {antenna: case.deliver(timed, antenna, cycle, bins[antenna]) for antenna in (1, 2)}
+    ends[3] = case.late(timed, 3, cycle + 494, bins[3])
+    bins = case.occasion_bins(short, pick_preambles(rng, 8, 2), counts={0: 101})
+    case.deliver(short, 0, cycle, bins[0], count=101)
     for antenna in (1, 2, 3):
         case.deliver(short, antenna, ends[antenna] + 1, bins[antenna])
     return case
