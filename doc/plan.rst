@@ -166,7 +166,7 @@ hanging:
 - A short burst is answered at its last bin, and its zero fill is written before its
   decision can load it and before the next header is taken. The partition holds
   ``go_ready`` low for that, except while it keeps an older occasion's words, whose
-  decision comes first. The gate sends no decision in the cycle in which a partition may
+  decision comes first. The gate sends no decision in a cycle at whose end a partition may
   lower ``go_ready`` in this way.
 - A decision closes its occasion in every partition. A burst that is still arriving
   is cut off and its words are freed, so a late burst cannot hold buffer space.
