@@ -137,7 +137,7 @@ Second review
      - ``det_*`` has a ready, and the gate holds two results of each partition. A
        partition keeps an answered occasion's words under their own tag while it
        closes the next occasions.
-     - runs ``backpressure`` and ``stored_memory``
+     - run ``backpressure``
    * - R4
      - The timeout ran while good antennas stalled for buffer space, so they were
        flagged missing and the occasion was lost.

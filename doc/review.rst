@@ -77,9 +77,9 @@ assertions live in the RTL and fire in every run.
      - ``alignment``: a burst that arrives after the timeout closed its occasion
      - passes
    * - R3
-     - ``backpressure``: detector results while the gate waits for a profile memory;
-       ``stored_memory``: the busy occasion's results while the waiting run's words are
-       stored
+     - ``backpressure``: detector results while the gate waits for a profile memory,
+       and in its part ``stored_memory`` the busy occasion's results while the waiting
+       run's words are stored
      - passes
    * - R4
      - ``backpressure``: an antenna lacking occasion N+1 while the others stall

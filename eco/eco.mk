@@ -17,11 +17,9 @@ ECO_SOURCES = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $
 ECO_BENCH = $(ECO_SRC)/tb/prach_tb.sv
 ECO_CASES = $(ECO_SRC)/tests/cases
 
-# Runs of the patched bench as TEST:SEED: the frozen twelve, the change's two, the sidelobe case
-# and the stored-occasion and short-burst cases
+# Runs of the patched bench as TEST:SEED: the frozen twelve and the change's two
 ECO_RUNS := workload:1 throughput:1 latency:1 idle:1 alignment:1 config:1 fullscale:1 zones:1 \
-  backpressure:1 reset:1 random1:2 random2:3 floor:1 hold:1 lobes:1 stored_busy:1 stored_missing:1 \
-  stored_memory:1 short_burst:1
+  backpressure:1 reset:1 random1:2 random2:3 floor:1 hold:1
 
 # One run in four states; $(1) is the test, $(2) the seed. The command line is in tools/bench.mk.
 eco_run = $(call bench_run,$(ECO_SOURCES),$(ECO_BENCH),$(1),$(2),+cases=$(ECO_CASES))

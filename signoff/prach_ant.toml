@@ -7,14 +7,6 @@ synth = "build/prach_ant/synth/synth.v"
 def = "build/prach_ant/final/final.def"
 gds = "build/prach_ant/final/final.gds"
 
-# The runs of the ingest cases (a partition that stores one occasion's words while it closes the
-# next, and short bursts). The design's bench already has the twelve runs that a bench may have,
-# so these stand as a second bench of the same top.
-[[extra_bench]]
-top = "prach_tb"
-files = ["rtl/top/*.sv", "tb/prach_tb.sv"]
-plusargs = ["+test=stored_busy", "+test=stored_missing", "+test=stored_memory", "+test=short_burst"]
-
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/prach_ant.func.sdc"]

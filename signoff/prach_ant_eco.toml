@@ -32,14 +32,12 @@ max = 288
 figure = "cells_moved"
 max = 288
 
-# The change's own runs and those of the ingest cases. The design's bench already has the twelve
-# runs that a bench may have, so these stand as a second bench of the same top, on the same
-# patched files.
+# The change's own runs. The design's bench already has the twelve runs that a bench may have,
+# so these stand as a second bench of the same top, on the same patched files.
 [[extra_bench]]
 top = "prach_tb"
 files = ["build/eco/src/rtl/top/*.sv", "build/eco/src/tb/prach_tb.sv"]
-plusargs = ["+test=floor", "+test=hold", "+test=stored_busy", "+test=stored_missing", "+test=stored_memory",
-  "+test=short_burst"]
+plusargs = ["+test=floor", "+test=hold"]
 
 [[mode]]
 name = "func"

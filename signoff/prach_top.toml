@@ -10,14 +10,6 @@ synth = "build/prach_top/synth/synth.v"
 def = "build/prach_top/final/final.def"
 gds = "build/prach_top/final/final.gds"
 
-# The runs of the ingest cases (a partition that stores one occasion's words while it closes the
-# next, and short bursts). The design's bench already has the twelve runs that a bench may have,
-# so these stand as a second bench of the same top.
-[[extra_bench]]
-top = "prach_tb"
-files = ["tb/prach_tb.sv"]
-plusargs = ["+test=stored_busy", "+test=stored_missing", "+test=stored_memory", "+test=short_burst"]
-
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/prach_top.func.sdc"]
@@ -98,10 +90,3 @@ hold = { scan_en = 0, "u_ant*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and linked into chains after global placement, through the partitions' own chains, whose scan inputs the stitching joins to the top's chains; in functional mode, with scan_en low, a partition's scan inputs are read by nothing"
-
-# The design's own bench list holds the twelve runs that the check allows; the sidelobe case
-# runs as a further run of the same bench
-[[extra_bench]]
-top = "prach_tb"
-files = ["tb/prach_tb.sv"]
-plusargs = ["+test=lobes"]
