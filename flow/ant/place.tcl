@@ -33,7 +33,12 @@ stitch_scan_chains 2
 # A buffer between every switching port and the logic, so that the top sees one small, known
 # load or driver at each pin. scan_en is held by case analysis in the functional constraints,
 # which buffer_ports skips; its buffer tree from repair_design starts with a buffer too.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+# Outputs get drive-4 buffers that the repairs may not resize: the top's wires load a pin with up
+# to the view's limit of 0.3 pF, and the drive-1 buffers that the repairs left behind took 3.85 ns
+# there, which sent the top's timing repair round the die.
+buffer_ports -inputs -buffer_cell sg13g2_buf_2
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
+set_dont_touch [get_cells output*]
 
 # REPAIR
 estimate_parasitics -placement

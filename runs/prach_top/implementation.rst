@@ -9,6 +9,39 @@ route, detailed route, ECO on the routed database, and fill with the GDS. The si
 partition's run on the same GDS and RTL. ``make signoff`` does all of it from a clean checkout:
 both levels to GDS, both sign-off runs (partition first), then the project's own measurements.
 
+Mended RTL: the sidelobe rule and the partition's output drivers (2026-12-23)
+------------------------------------------------------------------------------
+
+The sidelobe rule of the search (``top_zone_table``, 64 entries of 22 bits, and
+``top_lobe_sweep``) and the mended ingest changed both levels. The top's own cells at synthesis
+went from 14,222 to 19,985 (``u_search`` from 2,522 to 7,884 cells, the zone table alone
+85,573 um2), and its north-strip cells after scan to 471,579 um2. At the starting utilization
+of 55% the floorplan's rule (the north strip alone holds the north logic) gives a die of
+2,492.64 x 2,494.80 um, over the outline goal of 5,720,800 um2 (pending row ``prach_top:goals``).
+
+Four runs to global routing and one to detailed routing, all with the top's RTL of c930d5d:
+
+=============================================  =========  ===========  ===========================
+Partition under the top                        Groute     Over         Note
+                                               WNS (ns)   capacity
+=============================================  =========  ===========  ===========================
+RTL before the ingest mend (trial)             -0.041     185          tightest gcell 107%
+mended, 889.92 um wide (52% utilization)       --         33,450       global route failed;
+                                                                       tree stage WNS -1.505
+mended, 889.44 um (52.1%), drive-1 outputs     -0.840     15,599       routed below
+mended, 889.44 um, drive-4 outputs kept        +0.358     207          tightest gcell 108%
+=============================================  =========  ===========  ===========================
+
+The run with drive-1 outputs was routed: the detailed route stopped at its 50-minute limit with
+12 violations on TopMetal1, 56 after the antenna repair's route, and the repair on the routed
+wires read setup -2.157 ns (total -159 ns) with 229 pins over their slew or load limit; its ECO
+stage was stopped. Its worst path left ``u_ant0/pwr_lo[10]`` at 3.852 ns: the partition's port
+buffer, which the partition's repairs had sized down to sg13g2_buf_1, drove 0.302 pF of top
+wire, and the top's repair strung buffers through both shoulders below the memories on the way
+to ``u_combine``. With the partition's output buffers kept at drive 4 (``flow/ant/place.tcl``,
+``set_dont_touch``), the partition signs off as before and the top's global route is back to
+the trial's congestion, with setup met.
+
 Partition views, tie cells, clock port and long nets (commit 6eef453)
 ---------------------------------------------------------------------
 
