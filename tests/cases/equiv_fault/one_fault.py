@@ -13,11 +13,16 @@ import sys
 
 
 def invert_port(text, port):
-    pattern = re.compile(r"(^\s*)sg13g2_buf_(\d+)(\s+\S+\s*\([^;]*?\.)X(\(\s*%s\s*\)\s*\)\s*;)" % re.escape(port), re.M)
-    found = pattern.findall(text)
+    # A buffer's pins may stand in either order in the instance
+    statement = re.compile(r"^(\s*)sg13g2_buf_(\d+)(\s+\S+\s*\()([^;]*?)\)\s*;", re.M)
+    output = re.compile(r"\.X(\(\s*%s\s*\))" % re.escape(port))
+    found = [match for match in statement.finditer(text) if output.search(match.group(4))]
     if len(found) != 1:
         sys.exit("one_fault: %d buffers drive port %s" % (len(found), port))
-    return pattern.sub(r"\1sg13g2_inv_\2\3Y\4", text)
+    match = found[0]
+    pins = output.sub(r".Y\1", match.group(4))
+    inverter = "%ssg13g2_inv_%s%s%s);" % (match.group(1), match.group(2), match.group(3), pins)
+    return text[:match.start()] + inverter + text[match.end():]
 
 
 def swap_pins(text, instance, first, second):
