@@ -2,18 +2,18 @@ name,figure,value
 prach_ant,bench_cycles,40006
 prach_ant,bench_latency_cycles,7034
 prach_ant,bench_occasion_cycles,5744
-prach_ant,cell_area_um2,214966
+prach_ant,cell_area_um2,215393
 prach_ant,core_area_um2,821470
 prach_ant,die_area_um2,860693
 prach_ant,excepted_endpoints,0
 prach_ant,exceptions,2
-prach_ant,hold_slack_ns,0.135722
+prach_ant,hold_slack_ns,0.139032
 prach_ant,period_ns,8.333
-prach_ant,power_mw,21.2757
-prach_ant,setup_slack_ns,0.986019
+prach_ant,power_mw,21.354
+prach_ant,setup_slack_ns,0.998298
 prach_ant,synth_cells,11657
 prach_ant,timed_endpoints,5601
-prach_ant,wire_length_um,789855
+prach_ant,wire_length_um,799836
 prach_ant_eco,bench_cycles,39875
 prach_ant_eco,bench_latency_cycles,6903
 prach_ant_eco,bench_occasion_cycles,5744
