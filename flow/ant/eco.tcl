@@ -237,21 +237,32 @@ attach $held_reg CLK [pin_net $hit_reg CLK]
 attach $held_reg RESET_B [pin_net $hit_reg RESET_B]
 attach $held_reg SCE [pin_net $hit_reg SCE]
 # SCAN CHAIN
-# The one scan input on the hit's output net is the hit's successor in its chain; the held
-# register goes between them.
+# The hit's successor in its chain is the one scan input that the hit's output reaches, directly
+# or through the hold buffers of the shift path; the held register goes in front of it, behind
+# those buffers.
 set hit_q [pin_net $hit_reg Q]
 set successors {}
-foreach iterm [$hit_q getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
-    lappend successors $iterm
+set reached [list $hit_q]
+while {[llength $reached] > 0} {
+  set net [lindex $reached 0]
+  set reached [lrange $reached 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend successors $iterm
+    } elseif {[regexp {^hold} [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend reached [pin_net $inst X]
+    }
   }
 }
 if {[llength $successors] != 1} {
-  error "eco: expected one scan input on the hit's output, found [llength $successors]"
+  error "eco: expected one scan input behind the hit's output, found [llength $successors]"
 }
 set successor [[lindex $successors 0] getInst]
+set shift_in [[lindex $successors 0] getNet]
 puts $record "scan chain: [$hit_reg getName] -> held -> [$successor getName]"
-attach $held_reg SCD $hit_q
+attach $held_reg SCD $shift_in
 attach $successor SCD $held
 attach $held_reg D $held_next
 attach $held_reg Q $held
