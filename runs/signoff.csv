@@ -14,21 +14,21 @@ prach_ant,setup_slack_ns,0.998298
 prach_ant,synth_cells,11657
 prach_ant,timed_endpoints,5601
 prach_ant,wire_length_um,799836
-prach_ant_eco,bench_cycles,39875
-prach_ant_eco,bench_latency_cycles,6903
+prach_ant_eco,bench_cycles,40006
+prach_ant_eco,bench_latency_cycles,7034
 prach_ant_eco,bench_occasion_cycles,5744
-prach_ant_eco,cell_area_um2,214676
+prach_ant_eco,cell_area_um2,215393
 prach_ant_eco,core_area_um2,821470
 prach_ant_eco,die_area_um2,860693
 prach_ant_eco,excepted_endpoints,0
 prach_ant_eco,exceptions,2
-prach_ant_eco,hold_slack_ns,0.135132
+prach_ant_eco,hold_slack_ns,0.116197
 prach_ant_eco,period_ns,8.333
-prach_ant_eco,power_mw,21.1814
-prach_ant_eco,setup_slack_ns,1.01787
-prach_ant_eco,synth_cells,11693
+prach_ant_eco,power_mw,21.3546
+prach_ant_eco,setup_slack_ns,0.998298
+prach_ant_eco,synth_cells,11675
 prach_ant_eco,timed_endpoints,5605
-prach_ant_eco,wire_length_um,787761
+prach_ant_eco,wire_length_um,800645
 prach_top,bench_cycles,39875
 prach_top,bench_latency_cycles,6903
 prach_top,bench_occasion_cycles,5744
