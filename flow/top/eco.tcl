@@ -103,8 +103,11 @@ if {$moved > 0} {
 # load exceeds the bound (0.4 pF at the slow corner, 0.357 pF in this stage's nominal
 # extraction) is cut into pieces of about 0.3 pF: drive-4 buffers stand evenly on a way from its
 # driver to its farthest load (below), and each load hangs on the nearest of the driver and the
-# buffers. This runs before the repair rounds below, which then see the new wires, and again
-# after them. Clock nets are counted, not cut: in a build that cut that clock net with two drive-8
+# buffers. This runs before the repair rounds below, which then see the new wires. A second cut
+# after the repairs, with no repair round behind it, was tried on the layout of 6fe1986: the
+# stage's setup fell from +0.167 ns (the route stage) to -0.287 ns, a cut buffer taking 0.73 ns
+# on the path from u_ant3/go_ready to the gate, and to -0.964 ns when nets with little slack
+# were left out of it, since then a drive-1 repair buffer kept 0.5 pF. Clock nets are counted, not cut: in a build that cut that clock net with two drive-8
 # buffers, the registers behind it were clocked 0.5 ns later at the fast corner, and the
 # stage's timing read setup at -0.115 ns (slow) and hold at -0.116 ns (fast) across the
 # partition pins.
@@ -305,8 +308,10 @@ repair_routed_wires rounds 3 setup_margin 0.05 hold_margin 0.05 slew_margin 10 c
 # STRONGER DRIVERS
 # Read as the sign-off loads the wires over the partitions (their obstructions taken for
 # grounded metal), every buffer or inverter of drive 1 or 2 whose output carries over 85% of
-# its load limit, or over 100 fF on a path with under 0.1 ns of setup slack, takes the drive-4
-# cell of its kind, whose limit is four times higher. Such wires cross a partition with no
+# its load limit or over 100 fF takes the drive-4 cell of its kind, whose limit is four times
+# higher. The setup slack of this session is not a guide here: on the layout of 6fe1986 a
+# drive-1 repair buffer drove 0.5 pF (3.2 ns of slew) on a path that the stage's own timing,
+# read as the sign-off reads it, put 1.05 ns short. Such wires cross a partition with no
 # place for a repeater; the sign-off read up to 8% more load on them than the flow. The cells
 # are legalized, and their nets routed again.
 time_by_signoff_tables 0.99
@@ -331,6 +336,16 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.1 
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || [get_property $net capacitance] < 0.1} continue
     dict set weak [get_full_name [get_cells -of_objects $pin]] setup
+  }
+}
+foreach inst [$block getInsts] {
+  if {[drive_4 [[$inst getMaster] getName]] eq ""} continue
+  set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set timing_net [get_nets -quiet [$net getName]]
+  if {$timing_net ne "" && [get_property $timing_net capacitance] > 0.1} {
+    dict set weak [$inst getName] wire
   }
 }
 set upsized_nets {}
@@ -361,13 +376,6 @@ foreach net $upsized_nets {
 }
 global_route -end_incremental
 route_within_time $build/drc_drivers.rpt 1 1200
-
-# LONG NETS AGAIN
-# The repair rounds and the stronger drivers above make new nets, and a repair buffer can drive a
-# long wire on its own: on the layout of 325eb5d one drive-4 buffer of the load repair in the
-# east shoulder drove one load in the north strip 2.35 mm away, and its Metal1 carried 1.055 of
-# the current density limit at the slow corner. The cut runs again on the nets as they now are.
-cut_long_nets $load_bound "after the repairs"
 
 # ROUTER VIOLATIONS
 # Antenna violations get diodes and a route first. A further call of the router goes on from
