@@ -29,9 +29,9 @@ module top_zone_table (
   logic [9:0]  held_index;
   logic [3:0]  held_ta;
 
-  logic [7:0]  entry_level [64];
-  logic [9:0]  entry_index [64];
-  logic [3:0]  entry_ta    [64];
+  logic [63:0][7:0] entry_level;
+  logic [63:0][9:0] entry_index;
+  logic [63:0][3:0] entry_ta;
 
   // LEVEL
   // lg(x) = 8 * (position of the leading one) + the three bits below it, and lg(0) = 0
