@@ -267,6 +267,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+# The hold repair puts delay cells on the profile memories' data inputs, whose weak outputs then
+# drove the wire to the pin: on the layout of 6fe1986 six A_DIN pins of u_prof1_mem read up to
+# 0.913 ns of slew at the slow corner against 0.595. A last design repair sizes or buffers them.
+repair_design
 join_fences $fences
 detailed_placement
 foreach inst $frozen_cells {
