@@ -86,9 +86,13 @@ proc aim_at_signoff {} {
 # drive-16 inverter, carried 1.3 times that limit at two transitions a cycle. In trials to global
 # route, this bound cost 0.11 ns of setup, one of 0.3 pF cost 1.2 ns, and a bound on wire length
 # placed chains of drive-1 buffers of 0.5 to 1 ns each.
+# The repairs take no buffer or inverter under drive 4: the top's repair buffers drive long wires
+# between the strips and shoulders, and in two builds of the same function the load repair's
+# drive-1 and drive-2 buffers drove 0.2 to 0.5 pF with up to 3 ns of slew, which set the timing
+# repair stringing buffers round the die (setup -2.25 ns at global route).
 proc set_top_rules {} {
   global kit_dont_use
-  set_dont_use [concat $kit_dont_use {sg13g2_decap_* sg13g2_fill_*}]
+  set_dont_use [concat $kit_dont_use {sg13g2_decap_* sg13g2_fill_* sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}]
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
   set_max_capacitance 0.4 [current_design]
 }
