@@ -29,33 +29,33 @@ prach_ant_eco,setup_slack_ns,0.998298
 prach_ant_eco,synth_cells,11675
 prach_ant_eco,timed_endpoints,5605
 prach_ant_eco,wire_length_um,800645
-prach_top,bench_cycles,39875
-prach_top,bench_latency_cycles,6903
+prach_top,bench_cycles,40006
+prach_top,bench_latency_cycles,7034
 prach_top,bench_occasion_cycles,5744
-prach_top,cell_area_um2,475850
-prach_top,core_area_um2,5.61875e+06
-prach_top,die_area_um2,5.72075e+06
+prach_top,cell_area_um2,664553
+prach_top,core_area_um2,6.11227e+06
+prach_top,die_area_um2,6.21864e+06
 prach_top,excepted_endpoints,0
 prach_top,exceptions,2
-prach_top,hold_slack_ns,0.094186
+prach_top,hold_slack_ns,0.079656
 prach_top,period_ns,8.333
-prach_top,power_mw,88.9714
-prach_top,setup_slack_ns,0.098254
-prach_top,synth_cells,14171
-prach_top,timed_endpoints,16548
-prach_top,wire_length_um,2.89335e+06
-prach_top_eco,bench_cycles,39875
-prach_top_eco,bench_latency_cycles,6903
+prach_top,power_mw,90.2299
+prach_top,setup_slack_ns,0.286595
+prach_top,synth_cells,19666
+prach_top,timed_endpoints,23490
+prach_top,wire_length_um,3.26337e+06
+prach_top_eco,bench_cycles,40006
+prach_top_eco,bench_latency_cycles,7034
 prach_top_eco,bench_occasion_cycles,5744
-prach_top_eco,cell_area_um2,478637
-prach_top_eco,core_area_um2,5.61875e+06
-prach_top_eco,die_area_um2,5.72075e+06
+prach_top_eco,cell_area_um2,667091
+prach_top_eco,core_area_um2,6.11227e+06
+prach_top_eco,die_area_um2,6.21864e+06
 prach_top_eco,excepted_endpoints,0
 prach_top_eco,exceptions,2
-prach_top_eco,hold_slack_ns,0.094221
+prach_top_eco,hold_slack_ns,0.076212
 prach_top_eco,period_ns,8.333
-prach_top_eco,power_mw,88.9848
-prach_top_eco,setup_slack_ns,0.057714
-prach_top_eco,synth_cells,14299
-prach_top_eco,timed_endpoints,16614
-prach_top_eco,wire_length_um,2.92737e+06
+prach_top_eco,power_mw,90.2438
+prach_top_eco,setup_slack_ns,0.27968
+prach_top_eco,synth_cells,19765
+prach_top_eco,timed_endpoints,23556
+prach_top_eco,wire_length_um,3.30226e+06
