@@ -215,9 +215,14 @@ set desc_x1 [expr {$centre_x + $ant_width / 4.0}]
 set_io_pin_constraint -region top:$desc_x0-$desc_x1 -group -order \
   -pin_names [port_names {desc_* clk}]
 
-# The reset reaches every ready register in the cycle that samples it low, and the bin ports of
-# antennas 2 and 3 are the farthest of them, so its pin stands at the west end of the north edge.
-set_io_pin_constraint -region top:[expr {$core_x0 + 2 * $die_margin}]-[expr {$core_x0 + 6 * $die_margin}] -pin_names rst_n
+# The reset reaches every ready register and the partitions' reset pins in the cycle that
+# samples it low. The farthest of them are the bin ports at both ends of the west edge and the
+# south-row partitions' pins by the centre channel, so its pin stands on the west edge level with
+# the channel between the partition rows, about 2.2 mm from each. At the west end of the north
+# edge it was 3.4 mm from u_ant2's pin, and that path missed setup by 0.061 ns in a build of
+# c8a033e.
+set reset_y [expr {$south_row_y + $ant_height + $channel_y / 2.0}]
+set_io_pin_constraint -region left:[expr {$reset_y - 2 * $die_margin}]-[expr {$reset_y + 2 * $die_margin}] -pin_names rst_n
 set_io_pin_constraint -region top:$desc_x0-$desc_x1 \
   -pin_names [port_names {scan_en scan_in* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_io_pin_constraint -region bottom:[expr {$centre_x - 15 * $die_margin}]-[expr {$centre_x + 15 * $die_margin}] \
