@@ -3,13 +3,14 @@ Chip integration of prach_top
 
 Notes for integrating the routed top ``prach_top`` into the chip: its pins, clock, reset, scan,
 supply, constraints and views, what we read back from the views, and what was not checked. The
-block is 2,390.88 um by 2,392.74 um. Ports, formats and reset behaviour are specified in
+block is 2,492.64 um by 2,494.80 um. Ports, formats and reset behaviour are specified in
 "Interface and data formats"; units, clocking, modes, floorplan and power grid in
 "mignonette-prach specification".
 
-All figures are of the layout of the stage scripts of commit 8bdce55 (views written on
+The outline and the pins are those of the layout of the stage scripts of commit 6ea5090
+(2026-12-23). The other figures are of the layout of commit 8bdce55 (views written on
 2026-12-22 at 02:50, sign-off run without the decks started at 02:50, read-back at 03:25),
-unless a line names another.
+unless a line names another; they were not measured again on the current layout.
 
 Hand-off set
 ------------
@@ -48,18 +49,19 @@ wide, on every fourth track (1.68 um apart).
 ======  =====  =========  =================================================================
 Edge    Pins   Layer      Groups, in order along the edge
 ======  =====  =========  =================================================================
-west    140    Metal3     ``bin1_*`` and ``bin0_*`` (35 each) at y = 2,145.8 to 2,261.7 um,
+west    141    Metal3     ``bin1_*`` and ``bin0_*`` (35 each) at y = 2,145.8 to 2,261.7 um,
                           level with the north strip; ``bin3_*`` and ``bin2_*`` at y = 35.7
                           to 151.6 um, level with the south strip. Each antenna: 32 data,
-                          ``valid``, ``last`` in, ``ready`` out
-north   50     Metal4     ``rst_n`` alone at x = 68.6 um (west end, nearest the bin ports of
-                          antennas 2 and 3, which it reaches in the cycle that samples it);
-                          ``scan_out[3:0]`` at x = 994 to 1,000 um; ``scan_en`` and
-                          ``scan_in[7:0]`` at x = 1,094 to 1,261 um; ``desc_*`` (35) at
-                          x = 1,263 to 1,328 um; ``clk`` at x = 1,330.1 um
+                          ``valid``, ``last`` in, ``ready`` out. ``rst_n`` alone at
+                          y = 1,168.0 um, level with the channel between the partition rows,
+                          about 2.2 mm from its farthest registers and partition pins
+north   49     Metal4     ``desc_*`` (35) at x = 1,024.8 to 1,090.1 um; ``clk`` at
+                          x = 1,092.0 um; ``scan_out[3:0]`` at x = 1,180 to 1,207 um;
+                          ``scan_in[7:0]`` at x = 1,157 to 1,334 um; ``scan_en`` at
+                          x = 1,468.3 um
 east    67     Metal3     ``rpt_*`` (64 data, ``valid``, ``last`` out, ``ready`` in) at
-                          y = 2,189.5 to 2,300.3 um, level with the north strip
-south   4      Metal4     ``scan_out[7:4]`` at x = 1,218 to 1,226 um, where the chains that
+                          y = 2,194.5 to 2,305.4 um, level with the north strip
+south   4      Metal4     ``scan_out[7:4]`` at x = 1,271 to 1,276 um, where the chains that
                           end in the south-row partitions leave
 ======  =====  =========  =================================================================
 

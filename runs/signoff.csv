@@ -32,18 +32,18 @@ prach_ant_eco,wire_length_um,800645
 prach_top,bench_cycles,40006
 prach_top,bench_latency_cycles,7034
 prach_top,bench_occasion_cycles,5744
-prach_top,cell_area_um2,664553
+prach_top,cell_area_um2,699244
 prach_top,core_area_um2,6.11227e+06
 prach_top,die_area_um2,6.21864e+06
 prach_top,excepted_endpoints,0
 prach_top,exceptions,2
-prach_top,hold_slack_ns,0.079656
+prach_top,hold_slack_ns,0.084798
 prach_top,period_ns,8.333
-prach_top,power_mw,90.2299
-prach_top,setup_slack_ns,0.286595
+prach_top,power_mw,90.4846
+prach_top,setup_slack_ns,0.273314
 prach_top,synth_cells,19666
 prach_top,timed_endpoints,23490
-prach_top,wire_length_um,3.26337e+06
+prach_top,wire_length_um,3.29068e+06
 prach_top_eco,bench_cycles,40006
 prach_top_eco,bench_latency_cycles,7034
 prach_top_eco,bench_occasion_cycles,5744

@@ -42,6 +42,27 @@ to ``u_combine``. With the partition's output buffers kept at drive 4 (``flow/an
 ``set_dont_touch``), the partition signs off as before and the top's global route is back to
 the trial's congestion, with setup met.
 
+The layout of 6fe1986 routed with 0 violations (setup +0.167 ns after the route stage's
+repair); its sign-off run without the decks passed slack and electrical but stopped at the rtl
+check, which read the zone table's unpacked entry arrays as a memory cell. With the entries as
+packed arrays (5b1a57d, same function, new register names) the same scripts went wrong again:
+global route at -2.250 ns with 22,945 tracks over capacity, the load repair's drive-1 and
+drive-2 buffers driving 0.2 to 0.5 pF. The top's repairs now take no buffer or inverter under
+drive 4 (c8a033e): global route +0.097 ns, 153 tracks over capacity, detailed route clean.
+
+The ECO stage of these builds also changed. A second cut of long nets after the repair rounds
+gave -0.287 ns (a cut buffer on the go_ready path), and leaving nets with little slack out of it
+-0.964 ns; without it, -1.049 ns (a drive-1 repair buffer on 0.5 pF). The stage now cuts once,
+before the repairs, and gives drive 4 to every drive-1 or drive-2 buffer or inverter over
+100 fF (4b6adf2).
+
+The sign-off run without the decks on the layout of c8a033e failed two items: setup -0.061 ns
+from ``rst_n`` (its pin at the west end of the north edge) to u_ant2's reset pin by the centre
+channel, about 3.4 mm, and port skew 0.547 ns (the bin port ready register of antenna 2 at
+3.039 ns against a mean of 3.587 ns). The reset pin moved to the west edge, level with the
+channel between the partition rows (6ea5090): global route +0.331 ns with 199 tracks over
+capacity, route stage +0.175 ns, ECO stage setup +0.273 ns and hold +0.085 ns.
+
 Partition views, tie cells, clock port and long nets (commit 6eef453)
 ---------------------------------------------------------------------
 
