@@ -224,3 +224,46 @@ um2. Each level's folder holds its pictures and the record of its runs
      - 479,036
      - 29 checks pass (03:48), frozen outline, pins and placement included; the new registers
        join the scan chains; drc and lvs not run
+   * - prach_ant
+     - 6fe1986 (RTL of 5b1a57d)
+     - routed, sign-off
+     - +0.998
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 215,393
+     - mended ingest; outline held at 889.44 x 967.68 um by 52.1% starting utilization; output
+       port buffers of drive 4; SIGNOFF PASS, 29 checks (03:14); the ECO partition 30 (03:27)
+   * - prach_top
+     - fc1d47b (RTL of c930d5d)
+     - routed, repair on routed wires
+     - -2.157
+     - -159
+     - -0.062
+     - 15,599 at global route
+     - 56
+     - 688,853 (global route)
+     - sidelobe rule's zone table; drive-1 partition outputs drove up to 0.3 pF of top wire;
+       stopped in the ECO stage
+   * - prach_top
+     - c8a033e (RTL of 5b1a57d)
+     - routed, ECO, sign-off without the decks
+     - -0.061 (sign-off)
+     - -0.113
+     - met (sign-off)
+     - 153
+     - 0
+     - 714,580 (global route)
+     - repairs without cells under drive 4; rst_n to u_ant2 3.4 mm misses setup; port skew 0.547 ns
+   * - prach_top
+     - 6ea5090 (RTL of 5b1a57d)
+     - routed, ECO, sign-off without the decks
+     - +0.273 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 199
+     - 0
+     - 699,240
+     - reset pin on the west edge; 27 checks pass (04:03); die 2,492.64 x 2,494.80 um over the
+       outline goal; drc and lvs not run

@@ -15,6 +15,30 @@ measure-em measure-em-top power-final`` and ``make measure-antenna``), on both l
 from a clean build on a new machine, with the partition's sign-off run of 12:51 and the top's
 run of 13:28 as inputs: every figure below came out the same.
 
+Layout of commit 6ea5090
+------------------------
+
+Both levels were built on 2026-12-23 on the RTL of 5b1a57d: the partition with the scripts of
+6fe1986, the top with those of 6ea5090 (03:44 to 04:01). The measurements below read the
+sign-off runs of 03:14 (partition) and 04:03 (top) and ran from 04:24 (``make -k measure-flat
+measure-em-top measure-scan power-final measure-eco``; ``make -k measure-scan measure-flat-ant
+measure-em`` at 03:08 on the same partition).
+
+- Flat timing of both netlists with their SPEF passes: func slow setup +0.273 ns, func fast hold
+  +0.085 ns; into the partitions +0.416 / +0.344 ns, out of them +0.735 / +0.198 ns (setup at
+  slow, hold at fast). The partition alone reads as its sign-off (setup +0.998 ns).
+- Clock arrival at the slow corner: the top's 5,566 registers from 2.654 to 3.922 ns (spread
+  1.267 ns, over the target of 1.0 ns), mean 2.905 ns; the partitions' register means 2.751,
+  2.714, 3.044 and 3.029 ns. At the fast corner the spread is 0.739 ns and the partitions' means
+  lie within 0.131 ns of the top's 1.330 ns.
+- Scan flush: the partition's 2 chains of 663 flip-flops and the top's 8 chains (1,357 to 1,359
+  flip-flops through the partitions) pass.
+- Current density: the top fails at 1.002 of the bound on the clock net ``clknet_0__00544_``
+  (Metal1 at its driver, 0.160 mA); 0.86% of the VDD and 0.99% of the VSS current of the drop
+  analysis lands on no shape. The partition's check fails by its own rule: 1.05% of its VSS
+  current lands on no shape (bound 1%), its worst matched shape at 0.139 of the limit.
+@POWER@
+
 Layout of commit 8bdce55
 ------------------------
 
