@@ -809,7 +809,7 @@ proc check_top {} {
     }
 
     # PINS BY EDGE
-    foreach {pattern edge} {bin* west desc* north rpt* east clk north rst_n north} {
+    foreach {pattern edge} {bin* west desc* north rpt* east clk north rst_n west} {
         check $level "pins $pattern on the $edge edge" {
             lassign [ports_off_edge $block $pattern $edge] count wrong
             list [expr {![llength $wrong]}] \
