@@ -37,7 +37,9 @@ measure-em`` at 03:08 on the same partition).
   (Metal1 at its driver, 0.160 mA); 0.86% of the VDD and 0.99% of the VSS current of the drop
   analysis lands on no shape. The partition's check fails by its own rule: 1.05% of its VSS
   current lands on no shape (bound 1%), its worst matched shape at 0.139 of the limit.
-@POWER@
+- Power at the typical corner on the bench's idle and workload runs over the final netlists:
+  idle 6.437 mW against 58.994 mW at full load, 10.91% (limit 15%); clock roots and always-on
+  gates 7.81% (budget 8.5%).
 
 Layout of commit 8bdce55
 ------------------------
