@@ -40,6 +40,10 @@ measure-em`` at 03:08 on the same partition).
 - Power at the typical corner on the bench's idle and workload runs over the final netlists:
   idle 6.437 mW against 58.994 mW at full load, 10.91% (limit 15%); clock roots and always-on
   gates 7.81% (budget 8.5%).
+- The ECO levels (``make measure-eco``): flat timing passes (setup +0.219 ns, hold +0.069 ns),
+  the scan flush passes on both, idle power is 10.92% of full load (clock roots and always-on
+  gates 7.82%); current density stopped at the ECO partition by the same rule as the frozen
+  partition (1.05% of its VSS current on no shape), so the ECO top's was not measured.
 
 Layout of commit 8bdce55
 ------------------------
