@@ -38,6 +38,75 @@ proc view_insertion_delay {view} {
   return $delay
 }
 
+# CLOCK GATES ACROSS THE CHANNEL
+# A clock gate whose registers stand on both sides of the channel between the partition rows
+# would drive one subtree across the die and back. On the layout of 6ea5090 the energy gate's
+# send gate stood in the north strip with 82 of its 107 registers (the decisions for the south
+# row's partitions) in the south strip; the tree builder rooted that subtree in the south strip,
+# 2.2 mm from the gate, and the gate's registers in the north strip were clocked 1.0 ns after the
+# top registers' mean (spread of the top's registers 1.267 ns at the slow corner, 0.704 ns
+# without this gate's registers). Such a gate gets a copy, with the same clock, enable and test
+# enable, for its registers on the far side of the channel, placed at their centre; each gate
+# then drives the registers of one side, and only the enable crosses the channel.
+proc registers_of_gate {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set ant_boxes [lmap partition $partitions {$partition getBBox}]
+set south_row_top [tcl::mathfunc::max {*}[lmap box [lrange $ant_boxes 2 3] {$box yMax}]]
+set north_row_bottom [tcl::mathfunc::min {*}[lmap box [lrange $ant_boxes 0 1] {$box yMin}]]
+set channel_y [expr {($south_row_top + $north_row_bottom) / 2}]
+set copied 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_north [expr {$gate_y >= $channel_y}]
+  set far {}
+  foreach iterm [registers_of_gate $gate] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {($y >= $channel_y) != $gate_north} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set name "[$gate getName]_[expr {$gate_north ? {south} : {north}}]"
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set gated [odb::dbNet_create $block ${name}_gclk]
+  [$copy findITerm GCLK] connect $gated
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  set count [llength $far]
+  $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $copy setPlacementStatus PLACED
+  puts [format "clock gate %s: %d of its registers across the channel go to its copy %s at (%.1f, %.1f)" \
+    [$gate getName] $count $name [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]]
+  incr copied
+}
+puts "clock gates across the channel: $copied copied"
+global_connect
+join_fences $fences
+detailed_placement
+
 # CLOCK GATE OUTPUTS
 # The kit's clock gate has drive 1, and the tree builder starts each gated subtree at the centre
 # of its registers, so a gate that stands by its enable logic drove the whole way to that centre
