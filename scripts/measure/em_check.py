@@ -2,9 +2,19 @@
 """Current density of a routed level against the technology LEF's DCCURRENTDENSITY limits.
 
 Supply grid: each segment of the static drop analysis's current files (ir/NET.current.csv, in
-amperes, as the sign-off writes them) is matched to the supply wire or via of the DEF that
-carries it. A wire's density is its current over its width (mA/um); a via's is its current over
-its number of cuts (mA per cut), each against the limit of its layer.
+amperes, as the sign-off writes them) is matched to the shapes of its own net that carry it: the
+net's special wires and vias in the DEF, and the supply pins of the placed macros and standard
+cells that the DEF's special net joins. The solver lays segments along a cell's pin fingers as
+well as along rails and straps, and one segment can run from one cell's finger across the rail
+into the finger of the cell in the next row: a segment is matched when its shapes together cover
+it end to end, and its width is that of the narrowest of them. A standard cell's stretch of the
+row's rail is not one of its shapes, so that current on a rail that the DEF does not hold stays
+unmatched. A via segment is matched to the nearest via of the net whose cut layer lies between
+the segment's two layers; a via of other layers can stand nearer, where a strap's via and a
+macro pin's via stack at one crossing. A wire's density is its current over its width (mA/um);
+a via's is its current over its number of cuts (mA per cut), each against the limit of its
+layer. Shapes of the DEF and macro pins are reported as grid, the standard cells' pin shapes as
+pin; both are judged.
 
 Signal wires: a bound, not an analysis. Each net's charge C x V moves through its driver's end
 at every transition; with two transitions per clock cycle (as a clock net switches), the average
@@ -72,15 +82,17 @@ def read_lef_limits(path):
 
 
 def read_def(path, supply_nets):
-    """Supply shapes, via cut counts, and each signal net's pins, layers and vias, from a DEF."""
+    """Supply shapes per net, the pins that each supply net joins, via cut counts, and each signal
+    net's pins, layers and vias, from a DEF."""
     units = 1000
     via_cuts = {}
     via_cut_layer = {}
     rules = {}
     components = {}
     placements = {}
-    wires = {}  # layer -> list of (x0, y0, x1, y1)
-    vias = {}  # (x, y) -> list of (via name)
+    wires = {net: {} for net in supply_nets}  # net -> layer -> list of (x0, y0, x1, y1, kind)
+    vias = {net: {} for net in supply_nets}  # net -> (x, y) -> list of (via name)
+    joined = {net: {} for net in supply_nets}  # net -> instance or "*" -> set of pin names
     nets = {}  # name -> {"pins": [(inst, pin)], "wires": {layer: width}, "vias": [via names], "rule": name}
     section = None
     statement = []
@@ -122,8 +134,12 @@ def read_def(path, supply_nets):
                 if placed:
                     placements[words[1]] = (words[2], int(placed.group(1)), int(placed.group(2)), placed.group(3))
             elif section == "SPECIALNETS":
-                if words[1] not in supply_nets:
+                net_name = words[1]
+                if net_name not in supply_nets:
                     continue
+                for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0]):
+                    if inst != "PIN":
+                        joined[net_name].setdefault(inst, set()).add(pin)
                 for part in re.split(r"\+ ROUTED|\bNEW\b", text)[1:]:
                     tokens = part.replace("(", " ( ").replace(")", " ) ").split()
                     layer = tokens[0]
@@ -145,13 +161,13 @@ def read_def(path, supply_nets):
                             via = tokens[position]
                             position += 1
                     if via is not None and points:
-                        vias.setdefault(points[-1], []).append(via)
+                        vias[net_name].setdefault(points[-1], []).append(via)
                     for start, end in zip(points, points[1:]):
                         half = width // 2
-                        wires.setdefault(layer, []).append((min(start[0], end[0]) - (half if start[1] == end[1] else half),
-                                                            min(start[1], end[1]) - half,
-                                                            max(start[0], end[0]) + half,
-                                                            max(start[1], end[1]) + half))
+                        wires[net_name].setdefault(layer, []).append((min(start[0], end[0]) - half,
+                                                                      min(start[1], end[1]) - half,
+                                                                      max(start[0], end[0]) + half,
+                                                                      max(start[1], end[1]) + half, "grid"))
             elif section == "NETS":
                 name = words[1]
                 pins = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
@@ -166,11 +182,12 @@ def read_def(path, supply_nets):
                                                                              "TAPERRULE", "STYLE", "SHIELD"):
                             net["vias"].append(token)
                 nets[name] = net
-    return units, via_cuts, via_cut_layer, rules, components, placements, wires, vias, nets
+    return units, via_cuts, via_cut_layer, rules, components, placements, wires, vias, joined, nets
 
 
-def read_macro_supply_pins(files):
-    """Supply pin rectangles of macros, in um relative to the macro's origin, and each macro's size."""
+def read_supply_pins(files, kind):
+    """Supply pin rectangles of each cell of LEF files (macros, kind grid, or standard cells, kind
+    pin), in um relative to the cell's origin, by pin name, and each cell's size."""
     found = {}
     for file in files:
         macro = None
@@ -183,7 +200,7 @@ def read_macro_supply_pins(files):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                found[macro] = {"size": None, "rects": []}
+                found[macro] = {"size": None, "pins": {}, "kind": kind}
             elif macro and words[0] == "SIZE":
                 found[macro]["size"] = (float(words[1]), float(words[3]))
             elif macro and words[0] == "PIN":
@@ -194,7 +211,14 @@ def read_macro_supply_pins(files):
             elif macro and pin and supply and words[0] == "LAYER":
                 layer = words[1]
             elif macro and pin and supply and words[0] == "RECT":
-                found[macro]["rects"].append((layer, *map(float, words[1:5])))
+                x0, y0, x1, y1 = map(float, words[1:5])
+                # A standard cell's stretch of the row's rail, the full width of the cell, is left
+                # out: the DEF's rail must carry the rail's current, and a cell whose rail is not
+                # joined to the grid then shows as current on no shape.
+                size = found[macro]["size"]
+                if kind == "pin" and size and x0 <= 0 and x1 >= size[0]:
+                    continue
+                found[macro]["pins"].setdefault(pin, []).append((layer, x0, y0, x1, y1))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return found
@@ -214,20 +238,27 @@ ORIENTATIONS = {
 }
 
 
-def place_macro_pins(macros, placements, units, wires):
-    """Adds the placed macros' supply pins to the supply wires, in any of the eight orientations."""
+def place_supply_pins(cells, placements, units, wires, joined):
+    """Adds the placed cells' supply pins to the shapes of the supply net that the DEF joins each
+    pin to, in any of the eight orientations; a macro's pins are grid shapes, a standard cell's
+    are pin shapes."""
     for name, (cell, x, y, orientation) in placements.items():
-        if cell not in macros:
+        if cell not in cells:
             continue
         if orientation not in ORIENTATIONS:
             raise SystemExit(f"FAIL em_check: {name} has orientation {orientation}, which DEF does not define")
         turn = ORIENTATIONS[orientation]
-        width, height = macros[cell]["size"]
-        for layer, x0, y0, x1, y1 in macros[cell]["rects"]:
-            ax, ay = turn(x0, y0, width, height)
-            bx, by = turn(x1, y1, width, height)
-            wires.setdefault(layer, []).append((x + round(min(ax, bx) * units), y + round(min(ay, by) * units),
-                                                x + round(max(ax, bx) * units), y + round(max(ay, by) * units)))
+        width, height = cells[cell]["size"]
+        kind = cells[cell]["kind"]
+        for pin, rects in cells[cell]["pins"].items():
+            nets = [net for net, pins in joined.items() if pin in pins.get("*", ()) or pin in pins.get(name, ())]
+            for net in nets:
+                for layer, x0, y0, x1, y1 in rects:
+                    ax, ay = turn(x0, y0, width, height)
+                    bx, by = turn(x1, y1, width, height)
+                    wires[net].setdefault(layer, []).append((x + round(min(ax, bx) * units), y + round(min(ay, by) * units),
+                                                             x + round(max(ax, bx) * units), y + round(max(ay, by) * units),
+                                                             kind))
 
 
 def nearest_vias(vias, point, reach):
@@ -238,6 +269,24 @@ def nearest_vias(vias, point, reach):
         if distance <= reach:
             found.append((distance, (x, y), names))
     return sorted(found)
+
+
+def via_cuts_between(near, lower, upper, order, via_cut_layer, via_cuts):
+    """Cuts and cut layer of the nearest via position that holds a via between the two layers."""
+    for _, _, names in near:
+        cuts = 0
+        cut_layer = None
+        for via in names:
+            layer_pair = via_cut_layer.get(via)
+            if layer_pair is None or layer_pair not in order:
+                continue
+            if order.index(lower) < order.index(layer_pair) < order.index(upper) or \
+               order.index(upper) < order.index(layer_pair) < order.index(lower):
+                cuts += via_cuts[via]
+                cut_layer = layer_pair
+        if cuts:
+            return cuts, cut_layer
+    return 0, None
 
 
 def index_shapes(wires):
@@ -252,22 +301,44 @@ def index_shapes(wires):
 
 
 def wire_width(index, layer, start, end):
-    """Width, in database units, of the narrowest supply wire that holds both ends of a segment."""
-    middle = ((start[0] + end[0]) // 2, (start[1] + end[1]) // 2)
-    best = None
-    for box in index.get(layer, {}).get((middle[0] // BUCKET, middle[1] // BUCKET), []):
-        inside = all(box[0] - 1 <= x <= box[2] + 1 and box[1] - 1 <= y <= box[3] + 1 for x, y in (start, end))
-        if not inside:
+    """Width, in database units, and kind of the narrowest shape on a straight segment, where its
+    shapes together cover it end to end; None where a part of it lies on no shape. Of shapes of
+    equal width a grid shape is named, since a cell's rail is the width of the DEF's rail over it.
+    A segment of no length takes the narrowest shape that holds its point, by its smaller side."""
+    grid = index.get(layer, {})
+    low = (min(start[0], end[0]), min(start[1], end[1]))
+    high = (max(start[0], end[0]), max(start[1], end[1]))
+    boxes = set()
+    for column in range(low[0] // BUCKET, high[0] // BUCKET + 1):
+        for row in range(low[1] // BUCKET, high[1] // BUCKET + 1):
+            boxes.update(grid.get((column, row), ()))
+
+    def rank(shape):
+        return shape[0], shape[1] != "grid"
+    if start == end:
+        held = [(min(box[2] - box[0], box[3] - box[1]), box[4]) for box in boxes
+                if box[0] - 1 <= start[0] <= box[2] + 1 and box[1] - 1 <= start[1] <= box[3] + 1]
+        return min(held, key=rank) if held else None
+    along = 0 if start[1] == end[1] else 1  # the axis that the segment runs along
+    across = 1 - along
+    line = start[across]
+    first, last = low[along], high[along]
+    # Each shape on the segment's line holds a stretch of it and has a width across it
+    spans = []
+    for box in boxes:
+        if not box[across] - 1 <= line <= box[across + 2] + 1:
             continue
-        if start[1] == end[1] and start[0] != end[0]:
-            width = box[3] - box[1]
-        elif start[0] == end[0] and start[1] != end[1]:
-            width = box[2] - box[0]
-        else:
-            width = min(box[2] - box[0], box[3] - box[1])
-        if best is None or width < best:
-            best = width
-    return best
+        begin, finish = max(box[along] - 1, first), min(box[along + 2] + 1, last)
+        if begin <= finish:
+            spans.append((begin, finish, box[across + 2] - box[across], box[4]))
+    reached = first
+    for begin, finish, _, _ in sorted(spans):
+        if begin > reached:
+            return None
+        reached = max(reached, finish)
+    if reached < last:
+        return None
+    return min(((width, kind) for _, _, width, kind in spans), key=rank)
 
 
 def liberty_pin_capacitance(files):
@@ -336,9 +407,11 @@ def main():
         file = platform / f"lef/{name}.lef"
         macro_lefs.append(file if file.exists() else sram_folder.parent / f"lef/{name}.lef")
     macro_lefs += [pathlib.Path(file) for file in arguments.macro_lef]
-    currents = [pathlib.Path(arguments.ir) / f"{net}.current.csv" for net in arguments.nets]
+    cell_lef = platform / "lef/sg13g2_stdcell.lef"
+    currents = {net: pathlib.Path(arguments.ir) / f"{net}.current.csv" for net in arguments.nets}
     faults = []
-    for file in [lef, pathlib.Path(arguments.def_file), pathlib.Path(arguments.spef)] + currents + libraries + macro_lefs:
+    for file in [lef, cell_lef, pathlib.Path(arguments.def_file), pathlib.Path(arguments.spef)] + \
+            list(currents.values()) + libraries + macro_lefs:
         if not file.exists():
             faults.append(f"missing file {file}")
     if faults:
@@ -347,13 +420,17 @@ def main():
         return 1
 
     layers, lef_vias = read_lef_limits(lef)
-    units, via_cuts, via_cut_layer, rules, components, placements, wires, supply_vias, nets = \
+    order = list(layers)
+    units, via_cuts, via_cut_layer, rules, components, placements, wires, supply_vias, joined, nets = \
         read_def(arguments.def_file, set(arguments.nets))
-    place_macro_pins(read_macro_supply_pins(macro_lefs), placements, units, wires)
-    index = index_shapes(wires)
-    via_grid = {}
-    for point, names in supply_vias.items():
-        via_grid.setdefault((point[0] // BUCKET, point[1] // BUCKET), {})[point] = names
+    cells = read_supply_pins([cell_lef], "pin")
+    cells.update(read_supply_pins(macro_lefs, "grid"))
+    place_supply_pins(cells, placements, units, wires, joined)
+    index = {net: index_shapes(wires[net]) for net in arguments.nets}
+    via_grid = {net: {} for net in arguments.nets}
+    for net in arguments.nets:
+        for point, names in supply_vias[net].items():
+            via_grid[net].setdefault((point[0] // BUCKET, point[1] // BUCKET), {})[point] = names
     worst = {}  # (part, layer) -> (ratio, current mA, size, where)
 
     def note(part, layer, ratio, current, size, where):
@@ -361,9 +438,10 @@ def main():
             worst[(part, layer)] = (ratio, current, size, where)
 
     # SUPPLY GRID
-    for file in currents:
+    for net, file in currents.items():
         total = 0.0
         links = 0.0
+        on_pins = 0.0
         unmatched = 0.0
         largest_unmatched = (0.0, "")
         with open(file) as channel:
@@ -374,22 +452,23 @@ def main():
                 lower, upper = row["Node0 Layer"], row["Node1 Layer"]
                 start = (round(float(row["Node0 X location"]) * units), round(float(row["Node0 Y location"]) * units))
                 end = (round(float(row["Node1 X location"]) * units), round(float(row["Node1 Y location"]) * units))
-                where = f"{file.stem.split('.')[0]} ({start[0] / units:.2f}, {start[1] / units:.2f})"
+                where = f"{net} ({start[0] / units:.2f}, {start[1] / units:.2f})"
                 if lower == upper and start[0] != end[0] and start[1] != end[1]:
                     # A slanted segment is the solver's link from a cell's supply pin to its rail, not metal.
                     links += amperes
                     continue
                 if lower == upper:
-                    width = wire_width(index, lower, start, end)
-                    if width is None:
+                    matched = wire_width(index[net], lower, start, end)
+                    if matched is None:
                         unmatched += amperes
                         largest_unmatched = max(largest_unmatched, (amperes, f"{lower} {where}"))
                         continue
+                    width, part = matched
+                    if part == "pin":
+                        on_pins += amperes
                     limit = layers[lower]["limit"]
-                    note("grid", lower, milliamperes / (width / units * limit), milliamperes, f"{width / units:.2f} um", where)
+                    note(part, lower, milliamperes / (width / units * limit), milliamperes, f"{width / units:.2f} um", where)
                 else:
-                    cuts = 0
-                    cut_layer = None
                     # The solver puts a via's two nodes on the centres of the wires that it joins,
                     # which can lie a few um apart: the via is looked for round the middle.
                     middle = ((start[0] + end[0]) // 2, (start[1] + end[1]) // 2)
@@ -397,18 +476,10 @@ def main():
                     candidates = []
                     for column in range(middle[0] // BUCKET - 1, middle[0] // BUCKET + 2):
                         for row_index in range(middle[1] // BUCKET - 1, middle[1] // BUCKET + 2):
-                            candidates.append(via_grid.get((column, row_index), {}))
+                            candidates.append(via_grid[net].get((column, row_index), {}))
                     nearby = {point: names for part in candidates for point, names in part.items()}
                     near = nearest_vias(nearby, middle, reach)
-                    for via in (near[0][2] if near else []):
-                        layer_pair = via_cut_layer.get(via)
-                        if layer_pair is None:
-                            continue
-                        names = list(layers)
-                        if names.index(lower) < names.index(layer_pair) < names.index(upper) or \
-                           names.index(upper) < names.index(layer_pair) < names.index(lower):
-                            cuts += via_cuts[via]
-                            cut_layer = layer_pair
+                    cuts, cut_layer = via_cuts_between(near, lower, upper, order, via_cut_layer, via_cuts)
                     if not cuts:
                         unmatched += amperes
                         largest_unmatched = max(largest_unmatched, (amperes, f"{lower}-{upper} {where}"))
@@ -418,7 +489,7 @@ def main():
         total -= links
         share = 100.0 * unmatched / total if total else 0.0
         print(f"{file.name}: {total * 1e3:.3f} mA summed over the metal segments ({links * 1e3:.3f} mA more on pin links),"
-              f" {share:.2f}% not matched to a shape"
+              f" {on_pins * 1e3:.3f} mA of them on the standard cells' pin shapes, {share:.2f}% not matched to a shape"
               f" (largest {largest_unmatched[0] * 1e3:.4f} mA at {largest_unmatched[1] or 'none'})")
         if share > arguments.unmatched:
             faults.append(f"{share:.2f}% of the current in {file.name} is on no shape of the DEF")
@@ -462,10 +533,11 @@ def main():
 
     # REPORT
     lines = [f"current density against DCCURRENTDENSITY of {lef.name}; ratio 1 is the limit",
-             "grid: the drop analysis's currents; signal: every net at two transitions a cycle (judged);",
+             "grid: the drop analysis's currents on the DEF's supply shapes and the macros' supply pins;",
+             "pin: the same on the standard cells' own supply pin shapes (both judged);",
+             "signal: every net at two transitions a cycle (judged);",
              "once: nets outside the clock tree at one transition a cycle, clock nets at two (reported, not judged)",
              f"{'part':7} {'layer':10} {'ratio':>8} {'current mA':>11} {'size':>10}  where"]
-    order = list(layers)
     for part, layer in sorted(worst, key=lambda key: (key[0], order.index(key[1]))):
         ratio, current, size, where = worst[(part, layer)]
         lines.append(f"{part:7} {layer:10} {ratio:8.4f} {current:11.5f} {size:>10}  {where}")
