@@ -76,6 +76,7 @@ ci: bench early abstract-ant check-layout equiv-ant-place equiv-ant-final equiv-
 check-scripts:
 	bash tests/cases/eco_count/run.sh
 	bash tests/cases/stage_agreement/run.sh
+	bash tests/cases/em_check/run.sh
 
 # The equivalence proofs of ci, each seen to pass on its netlist and to fail, not equivalent, on a
 # copy with one fault (tests/cases/equiv_fault)
@@ -99,7 +100,6 @@ power-final:
 	  POWER_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef POWER_ANT_SPEF=$(ANT_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 	  POWER_REPORT=$(POWER)/final/power.txt $(STA) -no_init -no_splash -exit scripts/power/power.tcl
 
-# Current density of the routed top, as measure-em judges the partition's
 # The ECO stages' own timing against their sign-off runs, mode by mode and corner by corner
 measure-stage:
 	python3 scripts/measure/stage_agreement.py --stage $(TOP)/eco/timing --signoff $(TOP_SIGNOFF)/report.json \
@@ -109,6 +109,7 @@ measure-stage-ant-eco:
 	python3 scripts/measure/stage_agreement.py --stage build/prach_ant_eco/timing \
 	  --signoff build/signoff/prach_ant_eco.full/report.json --out build/measure/stage_ant_eco/agreement.txt
 
+# Current density of the routed top, as measure-em judges the partition's
 measure-em-top:
 	python3 scripts/measure/em_check.py --def $(TOP_SIGNOFF)/layout/final.def --ir $(TOP_SIGNOFF)/ir \
 	  --spef $(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef --lib $(ANT)/abstract/prach_ant_slow.lib \
