@@ -22,7 +22,9 @@ Both levels were built on 2026-12-23 on the RTL of 5b1a57d: the partition with t
 6fe1986, the top with those of 6ea5090 (03:44 to 04:01). The measurements below read the
 sign-off runs of 03:14 (partition) and 04:03 (top) and ran from 04:24 (``make -k measure-flat
 measure-em-top measure-scan power-final measure-eco``; ``make -k measure-scan measure-flat-ant
-measure-em`` at 03:08 on the same partition).
+measure-em`` at 03:08 on the same partition). Current density of all four levels ran again at
+05:53 on the same sign-off runs with the script of commit 8e67c1a, as ``make measure-em
+measure-em-top measure-em-eco`` runs it; its figures are those below.
 
 - Flat timing of both netlists with their SPEF passes: func slow setup +0.273 ns, func fast hold
   +0.085 ns; into the partitions +0.416 / +0.344 ns, out of them +0.735 / +0.198 ns (setup at
@@ -34,16 +36,19 @@ measure-em`` at 03:08 on the same partition).
 - Scan flush: the partition's 2 chains of 663 flip-flops and the top's 8 chains (1,357 to 1,359
   flip-flops through the partitions) pass.
 - Current density: the top fails at 1.002 of the bound on the clock net ``clknet_0__00544_``
-  (Metal1 at its driver, 0.160 mA); 0.86% of the VDD and 0.99% of the VSS current of the drop
-  analysis lands on no shape. The partition's check fails by its own rule: 1.05% of its VSS
-  current lands on no shape (bound 1%), its worst matched shape at 0.139 of the limit.
+  (Metal1 at its driver, 0.160 mA); its supply grid is at most 0.118 of the limit. The partition
+  passes: the supply grid at most 0.139 of the limit (a Metal1 rail, 0.061 mA), the standard
+  cells' VSS pin fingers 0.083 (0.022 mA on 0.26 um, 0.679 mA of the VSS current runs on them),
+  the signal bound 0.403. On both levels every segment of the drop analysis lies on a shape of
+  its net.
 - Power at the typical corner on the bench's idle and workload runs over the final netlists:
   idle 6.437 mW against 58.994 mW at full load, 10.91% (limit 15%); clock roots and always-on
   gates 7.81% (budget 8.5%).
 - The ECO levels (``make measure-eco``): flat timing passes (setup +0.219 ns, hold +0.069 ns),
   the scan flush passes on both, idle power is 10.92% of full load (clock roots and always-on
-  gates 7.82%); current density stopped at the ECO partition by the same rule as the frozen
-  partition (1.05% of its VSS current on no shape), so the ECO top's was not measured.
+  gates 7.82%); current density passes on the ECO partition with the partition's figures, and
+  the ECO top fails at 1.006 of the bound on the same clock net, its supply grid at most 0.119 of
+  the limit.
 
 Layout of commit 8bdce55
 ------------------------
