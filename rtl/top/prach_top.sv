@@ -440,6 +440,9 @@ module prach_top #(
   logic        read_valid;
   logic        read_prof;
   logic [8:0]  read_addr;
+  logic        entry_write;
+  logic [6:0]  entry_addr;
+  logic [53:0] entry_data;
 
   logic        prof0_enable;
   logic        prof0_write;
@@ -545,6 +548,9 @@ module prach_top #(
     .read_valid       (read_valid),
     .read_prof        (read_prof),
     .read_addr        (read_addr),
+    .entry_write      (entry_write),
+    .entry_addr       (entry_addr),
+    .entry_data       (entry_data),
     .prof0_enable     (prof0_enable),
     .prof0_write      (prof0_write),
     .prof0_addr       (prof0_addr),
@@ -632,6 +638,9 @@ module prach_top #(
     .read_valid         (read_valid),
     .read_prof          (read_prof),
     .read_addr          (read_addr),
+    .entry_write        (entry_write),
+    .entry_addr         (entry_addr),
+    .entry_data         (entry_data),
     .prof0_rdata        (prof0_rdata),
     .prof1_rdata        (prof1_rdata),
     .release_valid      (release_valid),

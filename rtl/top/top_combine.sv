@@ -1,4 +1,5 @@
-// Final combiner of the four antenna power streams into the reserved profile memory.
+// Final combiner of the four antenna power streams into the reserved profile memory, and the
+// profile memories' ports, which it shares with the search's reads and zone entry writes.
 module top_combine (
   input  logic        clk,
   input  logic        rst,
@@ -36,6 +37,9 @@ module top_combine (
   input  logic        read_valid,
   input  logic        read_prof,
   input  logic [8:0]  read_addr,
+  input  logic        entry_write,
+  input  logic [6:0]  entry_addr,
+  input  logic [53:0] entry_data,
 
   output logic        prof0_enable,
   output logic        prof0_write,
@@ -157,6 +161,8 @@ module top_combine (
   logic        write1;
   logic        read0;
   logic        read1;
+  logic        entry0;
+  logic        entry1;
 
   // CAPTURE OF ANTENNAS 0 AND 1
   clk_gate u_capture_gate (
@@ -426,19 +432,23 @@ module top_combine (
   end
 
   // PROFILE MEMORY PORTS
+  // The search reads and writes the memory of its occasion, which the combiner is done
+  // with. An entry fills bits 53 to 0 of its word; bits 63 to 54 are never read.
   assign write0 = comb_valid & ~comb_prof;
   assign write1 = comb_valid & comb_prof;
   assign read0  = read_valid & ~read_prof;
   assign read1  = read_valid & read_prof;
+  assign entry0 = entry_write & ~read_prof;
+  assign entry1 = entry_write & read_prof;
 
-  assign prof0_enable = write0 | read0;
-  assign prof0_write  = write0;
-  assign prof0_addr   = write0 ? sum_index : read_addr;
-  assign prof0_wdata  = {comb_lo, comb_hi};
-  assign prof1_enable = write1 | read1;
-  assign prof1_write  = write1;
-  assign prof1_addr   = write1 ? sum_index : read_addr;
-  assign prof1_wdata  = {comb_lo, comb_hi};
+  assign prof0_enable = write0 | read0 | entry0;
+  assign prof0_write  = write0 | entry0;
+  assign prof0_addr   = write0 ? sum_index : (entry0 ? {2'd0, entry_addr} : read_addr);
+  assign prof0_wdata  = {comb_lo[31:22], write0 ? {comb_lo[21:0], comb_hi} : entry_data};
+  assign prof1_enable = write1 | read1 | entry1;
+  assign prof1_write  = write1 | entry1;
+  assign prof1_addr   = write1 ? sum_index : (entry1 ? {2'd0, entry_addr} : read_addr);
+  assign prof1_wdata  = {comb_lo[31:22], write1 ? {comb_lo[21:0], comb_hi} : entry_data};
 
   // CHECKS
   // The partitions run in lockstep, so the four streams must agree word by word
@@ -449,6 +459,6 @@ module top_combine (
   // run's words must not be in the last two stages in that cycle. The partitions
   // separate two pass-10 streams by a load and nine passes.
   streams_apart: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(comb_done) || (!comb_next_valid && !comb_valid));
-  profile_single_user: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(write0 & read0) && !(write1 & read1));
+  profile_single_user: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(write0 & (read0 | entry0)) && !(write1 & (read1 | entry1)) && !(read_valid & entry_write));
 
 endmodule

@@ -1,6 +1,7 @@
 // Per-zone peak search of a combined profile: the zones are judged against their neighbours
-// while the profile is read, then against the sidelobes of every stronger peak in two sweeps
-// over the table of zone peaks, and the reported zones' peaks are read again for their words.
+// while the profile is read, and each zone's peak is written back into a word of the profile
+// that the read has passed; two sweeps read these entries again and judge each zone against
+// the sidelobes of every stronger peak, and the reported zones' words come from their entries.
 module top_search (
   input  logic        clk,
   input  logic        rst,
@@ -20,6 +21,9 @@ module top_search (
   output logic        read_valid,
   output logic        read_prof,
   output logic [8:0]  read_addr,
+  output logic        entry_write,  // a zone entry goes into word entry_addr of the read memory
+  output logic [6:0]  entry_addr,
+  output logic [53:0] entry_data,   // {lg of the peak, ta, index, peak}
   input  logic [63:0] prof0_rdata,
   input  logic [63:0] prof1_rdata,
   output logic        release_valid,
@@ -78,9 +82,7 @@ module top_search (
   logic        border_record_clk;
   logic        pending_clk;
   logic        candidate_clk;
-  logic        sweep_clk;
-  logic        report_clk;
-  logic        report_data_clk;
+  logic        fetch_clk;
   logic        out_clk;
   logic        out_data_clk;
   logic        count_clk;
@@ -93,8 +95,8 @@ module top_search (
   logic [3:0]  ncs;
   logic [35:0] threshold;
 
-  // zone table
-  logic [27:0] zone_table;
+  // zone constants of Ncs
+  logic [27:0] zone_constants;
   logic [9:0]  gap_end;
   logic        upper_start_in_zone;
   logic        upper_start_split;
@@ -206,6 +208,7 @@ module top_search (
   logic [5:0]  upper_wait_zone;
   logic [31:0] upper_wait_peak;
   logic [9:0]  upper_wait_index;
+  logic [3:0]  upper_wait_ta;
   logic        upper_wait_explained;
   logic [9:0]  upper_distance;
   logic        upper_near;
@@ -213,21 +216,15 @@ module top_search (
   logic        upper_decide;
   logic        upper_report;
 
-  // zone table writes
+  // zone entries written into the profile memory
   logic        lower_write;
-  logic        pending_valid;
-  logic [5:0]  pending_zone;
-  logic [31:0] pending_peak;
-  logic [9:0]  pending_index;
-  logic [3:0]  pending_ta;
-  logic        table_write;
-  logic [5:0]  table_zone;
-  logic [31:0] table_peak;
-  logic [9:0]  table_index;
-  logic [3:0]  table_ta;
-  logic [7:0]  table_level;
-  logic [9:0]  table_peak_index;
-  logic [3:0]  table_peak_ta;
+  logic        upper_pending;
+  logic        entry_valid;
+  logic [5:0]  entry_zone;
+  logic [31:0] entry_peak;
+  logic [4:0]  entry_exponent;
+  logic [31:0] entry_aligned;
+  logic [7:0]  entry_level;
 
   // candidates: zones above the threshold that no neighbour explains
   logic [63:0] candidate;
@@ -235,80 +232,103 @@ module top_search (
   logic [63:0] upper_set;
   logic [63:0] right_clear;
 
-  // sidelobe sweeps
+  // sidelobe sweeps: the zone whose entry is read, at the memory pins and in the capture
   logic [5:0]  sweep_zone;
-  logic        sweep_load;
+  logic [5:0]  sweep_next;
+  logic        sweep_state;
+  logic        sweep_read;
   logic        sweep_clear;
-  logic        swept_valid;
-  logic        swept_left;
-  logic [5:0]  swept_zone;
-  logic [9:0]  swept_index;
-  logic [3:0]  swept_ta;
+  logic        fetch1_valid;
+  logic        fetch1_left;
+  logic [5:0]  fetch1_zone;
+  logic        fetch2_valid;
+  logic        fetch2_left;
+  logic [5:0]  fetch2_zone;
   logic        swept_explained;
   logic        report_load;
 
-  // report reads and the detection output
+  // profile reads and the detection output
   logic        scan_read;
-  logic        report_read;
-  logic        report_valid;
-  logic [5:0]  report_zone;
-  logic [3:0]  report_ta;
-  logic        report_half;
-  logic        report1_valid;
-  logic [5:0]  report1_zone;
-  logic [3:0]  report1_ta;
-  logic        report1_half;
-  logic        report2_valid;
-  logic [5:0]  report2_zone;
-  logic [3:0]  report2_ta;
-  logic        report2_half;
   logic        out_valid;
   logic [5:0]  out_zone;
   logic [3:0]  out_ta;
   logic [31:0] out_peak;
 
-  // ZONE TABLE
+  // ZONE CONSTANTS OF NCS
   // gap_end is 571 - 63 * Ncs. The upper half starts at delay 286, either in the
   // unassigned region or in zone ceil(285 / Ncs), whose next boundary is given and
   // which is split when it also holds delay 285, the delay of index 511.
   always_comb begin
     case (ncs)
-      4'd1:    zone_table = {10'd508, 1'b0, 1'b0, 6'd63, 10'd508};
-      4'd2:    zone_table = {10'd445, 1'b0, 1'b0, 6'd63, 10'd445};
-      4'd3:    zone_table = {10'd382, 1'b0, 1'b0, 6'd63, 10'd382};
-      4'd4:    zone_table = {10'd319, 1'b0, 1'b0, 6'd63, 10'd319};
-      4'd5:    zone_table = {10'd256, 1'b1, 1'b0, 6'd57, 10'd291};
-      4'd6:    zone_table = {10'd193, 1'b1, 1'b1, 6'd48, 10'd289};
-      4'd7:    zone_table = {10'd130, 1'b1, 1'b1, 6'd41, 10'd291};
-      default: zone_table = {10'd67, 1'b1, 1'b1, 6'd36, 10'd291};
+      4'd1:    zone_constants = {10'd508, 1'b0, 1'b0, 6'd63, 10'd508};
+      4'd2:    zone_constants = {10'd445, 1'b0, 1'b0, 6'd63, 10'd445};
+      4'd3:    zone_constants = {10'd382, 1'b0, 1'b0, 6'd63, 10'd382};
+      4'd4:    zone_constants = {10'd319, 1'b0, 1'b0, 6'd63, 10'd319};
+      4'd5:    zone_constants = {10'd256, 1'b1, 1'b0, 6'd57, 10'd291};
+      4'd6:    zone_constants = {10'd193, 1'b1, 1'b1, 6'd48, 10'd289};
+      4'd7:    zone_constants = {10'd130, 1'b1, 1'b1, 6'd41, 10'd291};
+      default: zone_constants = {10'd67, 1'b1, 1'b1, 6'd36, 10'd291};
     endcase
   end
 
-  assign gap_end              = zone_table[27:18];
-  assign upper_start_in_zone  = zone_table[17];
-  assign upper_start_split    = zone_table[16];
-  assign upper_start_zone     = zone_table[15:10];
-  assign upper_start_boundary = zone_table[9:0];
+  assign gap_end              = zone_constants[27:18];
+  assign upper_start_in_zone  = zone_constants[17];
+  assign upper_start_split    = zone_constants[16];
+  assign upper_start_zone     = zone_constants[15:10];
+  assign upper_start_boundary = zone_constants[9:0];
+
+  // ENTRY ADDRESSES
+  // Each tracker closes its zones in a fixed order, and each zone's entry has a word of its own
+  // in that order. With U the upper start zone, the lower tracker's zones 63, 62, ... above U
+  // take the even words 2 * (63 - v), and the zones U, U - 1, ..., 1 and then 0 of the upper
+  // tracker take the odd words 2 * (U - v) + 1; zone U is the split zone where there is one,
+  // which the lower tracker closes after the last read. Every entry lies in words 0 to 127, and
+  // each is written only after the read has passed its word.
+  function automatic logic [6:0] entry_address(input logic [5:0] zone, input logic [5:0] start_zone);
+    logic [5:0] below;
+    below = start_zone - zone;
+    if (zone > start_zone) begin
+      entry_address = {~zone, 1'b0};
+    end else begin
+      entry_address = {below, 1'b1};
+    end
+  endfunction
 
   // CONTROL
   // The whole search moves in lockstep and stands still while the detection
   // output cannot be emptied in this cycle. A read is issued only in a moving
-  // cycle, so the data of a read stays at the memory pins while the search
-  // stands still: the memory is not accessed until the capture has taken it.
-  // After the profile read and its end steps, one cycle lets the last table
-  // write settle; the sweep to the right visits zones 1 to 63 and 0, the sweep
-  // to the left zones 0, 63 down to 1, and the drain empties the report reads.
+  // cycle without an entry write, so the data of a read stays at the memory pins
+  // while the search stands still: the memory is not accessed until the capture
+  // has taken it. An entry write takes the memory for one cycle, in which no read
+  // is issued. After the profile read and its end steps, one cycle loads the
+  // first entry address; the sweep to the right reads the entries of zones 1 to
+  // 63 and 0, the sweep to the left those of zones 0, 63 down to 1, and the drain
+  // waits for the last entries read to pass the sweep.
   assign take           = (state == IDLE) & noise_valid;
   assign start          = (state == WAIT) & emit_allow;
   assign advance        = ~out_valid | det_ready;
   assign read_last      = read_addr == 9'd511;
-  assign scan_read      = (state == READ) & advance;
-  assign report_read    = report_valid & advance;
-  assign read_valid     = scan_read | report_read;
+  assign scan_read      = (state == READ) & advance & ~entry_valid;
+  assign sweep_state    = (state == RIGHT) | (state == LEFT);
+  assign sweep_read     = sweep_state & advance & ~entry_valid;
+  assign read_valid     = scan_read | sweep_read;
+  assign entry_write    = entry_valid & advance;
   assign search_active  = state != IDLE;
   assign search_done    = (state == DONE) & ~det_valid;
-  assign sweep_load     = (state == RIGHT) | (state == LEFT);
-  assign sweep_clear    = (state == SETTLE) | ((state == LEFT) & advance & (sweep_zone == 6'd0));
+  assign sweep_clear    = (state == SETTLE) | (advance & fetch2_valid & ~fetch2_left & (fetch2_zone == 6'd0));
+
+  // The zone whose entry is read after the one at sweep_zone
+  always_comb begin
+    if (state == SETTLE) begin
+      sweep_next = 6'd1;
+    end else if (state == LEFT) begin
+      sweep_next = sweep_zone - 6'd1;
+    end else if (sweep_zone == 6'd0) begin
+      sweep_next = 6'd0;
+    end else begin
+      sweep_next = sweep_zone + 6'd1;
+    end
+  end
 
   assign control_enable = take
                         | noise_take
@@ -316,7 +336,7 @@ module top_search (
                         | (scan_read & read_last)
                         | ((state == FINISH) & advance & end_step)
                         | (state == SETTLE)
-                        | (advance & sweep_load)
+                        | sweep_read
                         | ((state == DRAIN) & advance)
                         | ((state == DONE) & result_taken)
                         | release_valid;
@@ -360,27 +380,26 @@ module top_search (
         end
         SETTLE: begin
           state      <= RIGHT;
-          sweep_zone <= 6'd1;
+          sweep_zone <= sweep_next;
         end
         RIGHT: begin
-          if (advance) begin
+          if (sweep_read) begin
+            sweep_zone <= sweep_next;
             if (sweep_zone == 6'd0) begin
               state <= LEFT;
-            end else begin
-              sweep_zone <= sweep_zone + 6'd1;
             end
           end
         end
         LEFT: begin
-          if (advance) begin
-            sweep_zone <= sweep_zone - 6'd1;
+          if (sweep_read) begin
+            sweep_zone <= sweep_next;
             if (sweep_zone == 6'd1) begin
               state <= DRAIN;
             end
           end
         end
         DRAIN: begin
-          if (advance & ~swept_valid & ~report_valid & ~report1_valid & ~report2_valid) begin
+          if (advance & ~fetch1_valid & ~fetch2_valid) begin
             state <= DONE;
           end
         end
@@ -415,11 +434,11 @@ module top_search (
   assign release_prof = read_prof;
 
   // READ ADDRESS
-  // The profile read counts through the words; a reported zone's peak is read
-  // again at the word of its index.
+  // The profile read counts through the words, the number of words read so far;
+  // the sweeps read the entry of each zone in turn.
   clk_gate u_read_gate (
     .clk     (clk),
-    .enable  (start | scan_read | (advance & report_load)),
+    .enable  (start | scan_read | (state == SETTLE) | sweep_read),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (read_clk)
@@ -431,7 +450,7 @@ module top_search (
     end else if (state == READ) begin
       read_addr <= read_addr + 9'd1;
     end else begin
-      read_addr <= swept_index[8:0];
+      read_addr <= {2'd0, entry_address(sweep_next, upper_start_zone)};
     end
   end
 
@@ -546,7 +565,7 @@ module top_search (
   // CAPTURE AT THE MEMORY PINS
   clk_gate u_capture0_gate (
     .clk     (clk),
-    .enable  (advance & (pipe1_valid | report1_valid) & ~read_prof),
+    .enable  (advance & (pipe1_valid | fetch1_valid) & ~read_prof),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (capture0_clk)
@@ -554,7 +573,7 @@ module top_search (
 
   clk_gate u_capture1_gate (
     .clk     (clk),
-    .enable  (advance & (pipe1_valid | report1_valid) & read_prof),
+    .enable  (advance & (pipe1_valid | fetch1_valid) & read_prof),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (capture1_clk)
@@ -840,25 +859,44 @@ module top_search (
     upper_wait_zone      <= upper_current_zone;
     upper_wait_peak      <= upper_current_peak;
     upper_wait_index     <= upper_current_index;
+    upper_wait_ta        <= upper_ta;
     upper_wait_explained <= upper_near & ~upper_current_larger;
   end
 
-  // ZONE TABLE WRITES
-  // Each zone is written when its tracker closes it. The lower tracker's close
-  // at the push step is the border zone again, which the upper tracker wrote.
-  // The table takes one write a cycle: a lower close waits in the pending
-  // register while the upper tracker writes, which it never does in two cycles
-  // running while a lower close waits.
+  // ZONE ENTRIES
+  // A zone's entry is written when its tracker closes it, with the level lg of its
+  // peak. A lower close is written in its own cycle, from the lower tracker; the
+  // lower tracker's close at the push step is the border zone again, which the upper
+  // tracker wrote. An upper close waits in the upper judge's register, which keeps
+  // it until the next upper close, and is written in the next cycle without a lower
+  // write. Lower zones exist only for Ncs of 5 and more, where either tracker closes
+  // at most one zone in eight words, and at the flush and push steps the lower
+  // tracker writes only at the flush, so a waiting upper close is always written
+  // before the next one.
   assign lower_write = lower_close & ~push_step;
-  assign table_write = upper_close | pending_valid;
-  assign table_zone  = upper_close ? upper_current_zone : pending_zone;
-  assign table_peak  = upper_close ? upper_current_peak : pending_peak;
-  assign table_index = upper_close ? upper_current_index : pending_index;
-  assign table_ta    = upper_close ? upper_ta : pending_ta;
+  assign entry_valid = lower_write | upper_pending;
+  assign entry_zone  = lower_write ? lower_current_zone : upper_wait_zone;
+  assign entry_peak  = lower_write ? lower_current_peak : upper_wait_peak;
+  assign entry_addr  = entry_address(entry_zone, upper_start_zone);
+  assign entry_data  = lower_write ? {entry_level, lower_ta, lower_current_index, lower_current_peak}
+                                   : {entry_level, upper_wait_ta, upper_wait_index, upper_wait_peak};
+
+  // lg(x) = 8 * (position of the leading one) + the three bits below it, and lg(0) = 0
+  always_comb begin
+    entry_exponent = 5'd0;
+    for (int b = 1; b < 32; b++) begin
+      if (entry_peak[b]) begin
+        entry_exponent = 5'(b);
+      end
+    end
+  end
+
+  assign entry_aligned = entry_peak << (5'd31 - entry_exponent);
+  assign entry_level   = {entry_exponent, entry_aligned[30:28]};
 
   clk_gate u_pending_gate (
     .clk     (clk),
-    .enable  (advance & (lower_write | pending_valid)),
+    .enable  (advance & (upper_close | upper_pending)),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (pending_clk)
@@ -866,32 +904,11 @@ module top_search (
 
   always_ff @(posedge pending_clk) begin
     if (rst) begin
-      pending_valid <= 1'b0;
+      upper_pending <= 1'b0;
     end else begin
-      pending_valid <= lower_write | (pending_valid & upper_close);
-    end
-    if (lower_write) begin
-      pending_zone  <= lower_current_zone;
-      pending_peak  <= lower_current_peak;
-      pending_index <= lower_current_index;
-      pending_ta    <= lower_ta;
+      upper_pending <= upper_close | (upper_pending & lower_write);
     end
   end
-
-  top_zone_table u_table (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .write_valid (advance & table_write),
-    .write_zone  (table_zone),
-    .write_peak  (table_peak),
-    .write_index (table_index),
-    .write_ta    (table_ta),
-    .read_zone   (sweep_zone),
-    .read_level  (table_level),
-    .read_index  (table_peak_index),
-    .read_ta     (table_peak_ta)
-  );
 
   // CANDIDATES
   // Set by the judges, cleared by the sweep to the right for a zone that a
@@ -900,13 +917,13 @@ module top_search (
     for (int v = 0; v < 64; v++) begin
       lower_set[v]   = lower_report & (lower_wait_zone == 6'(v));
       upper_set[v]   = upper_report & (upper_wait_zone == 6'(v));
-      right_clear[v] = swept_explained & ~swept_left & (swept_zone == 6'(v));
+      right_clear[v] = swept_explained & fetch2_valid & ~fetch2_left & (fetch2_zone == 6'(v));
     end
   end
 
   clk_gate u_candidate_gate (
     .clk     (clk),
-    .enable  (start | (advance & (lower_report | upper_report | (swept_explained & ~swept_left)))),
+    .enable  (start | (advance & (lower_report | upper_report | (swept_explained & fetch2_valid & ~fetch2_left)))),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (candidate_clk)
@@ -921,77 +938,53 @@ module top_search (
   end
 
   // SIDELOBE SWEEPS
-  // The table is read at the sweep's zone; the zone register of the sweep
-  // holds the zone being tested against the maxima of the zones before it.
+  // Each sweep read's zone and direction follow its entry through the memory to
+  // the capture register, which holds the zone being tested against the maxima of
+  // the zones before it. The maxima are emptied before the first zone of each sweep:
+  // at the settle step and in place of the right sweep's last zone, zone 0.
+  clk_gate u_fetch_gate (
+    .clk     (clk),
+    .enable  (advance & (sweep_read | fetch1_valid | fetch2_valid)),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    if (rst) begin
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+    end else begin
+      fetch1_valid <= sweep_read;
+      fetch2_valid <= fetch1_valid;
+    end
+    fetch1_left <= state == LEFT;
+    fetch1_zone <= sweep_zone;
+    fetch2_left <= fetch1_left;
+    fetch2_zone <= fetch1_zone;
+  end
+
   top_lobe_sweep u_sweep (
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .advance    (advance),
     .clear      (sweep_clear),
-    .load       (sweep_load),
-    .load_left  (state == LEFT),
-    .load_zone  (sweep_zone),
-    .load_level (table_level),
-    .load_index (table_peak_index),
-    .load_ta    (table_peak_ta),
-    .zone_valid (swept_valid),
-    .zone_left  (swept_left),
-    .zone       (swept_zone),
-    .zone_index (swept_index),
-    .zone_ta    (swept_ta),
+    .zone_valid (fetch2_valid),
+    .zone_left  (fetch2_left),
+    .level      (word[53:46]),
+    .index      (word[41:32]),
     .explained  (swept_explained)
   );
 
-  // REPORT READS
-  // A candidate that neither sweep explains is reported: its peak is read again
-  // at the word of its index, taken by the capture register and then emitted.
-  assign report_load = swept_valid & swept_left & candidate[swept_zone] & ~swept_explained;
-
-  clk_gate u_report_gate (
-    .clk     (clk),
-    .enable  (advance & (report_load | report_valid | report1_valid | report2_valid)),
-    .reset   (rst),
-    .test_en (scan_en),
-    .gclk    (report_clk)
-  );
-
-  always_ff @(posedge report_clk) begin
-    if (rst) begin
-      report_valid  <= 1'b0;
-      report1_valid <= 1'b0;
-      report2_valid <= 1'b0;
-    end else begin
-      report_valid  <= report_load;
-      report1_valid <= report_valid;
-      report2_valid <= report1_valid;
-    end
-  end
-
-  clk_gate u_report_data_gate (
-    .clk     (clk),
-    .enable  (advance & (report_load | report_valid | report1_valid)),
-    .reset   (rst),
-    .test_en (scan_en),
-    .gclk    (report_data_clk)
-  );
-
-  always_ff @(posedge report_data_clk) begin
-    report_zone  <= swept_zone;
-    report_ta    <= swept_ta;
-    report_half  <= swept_index[9];
-    report1_zone <= report_zone;
-    report1_ta   <= report_ta;
-    report1_half <= report_half;
-    report2_zone <= report1_zone;
-    report2_ta   <= report1_ta;
-    report2_half <= report1_half;
-  end
-
   // DETECTION OUTPUT
+  // A candidate that neither sweep explains is reported with the peak and timing
+  // advance of its entry.
+  assign report_load = fetch2_valid & fetch2_left & candidate[fetch2_zone] & ~swept_explained;
+
   clk_gate u_out_gate (
     .clk     (clk),
-    .enable  ((advance & report2_valid) | out_valid),
+    .enable  ((advance & report_load) | out_valid),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (out_clk)
@@ -1001,7 +994,7 @@ module top_search (
     if (rst) begin
       out_valid <= 1'b0;
     end else if (advance) begin
-      out_valid <= report2_valid;
+      out_valid <= report_load;
     end else begin
       out_valid <= 1'b1;
     end
@@ -1009,16 +1002,16 @@ module top_search (
 
   clk_gate u_out_data_gate (
     .clk     (clk),
-    .enable  (advance & report2_valid),
+    .enable  (advance & report_load),
     .reset   (rst),
     .test_en (scan_en),
     .gclk    (out_data_clk)
   );
 
   always_ff @(posedge out_data_clk) begin
-    out_zone <= report2_zone;
-    out_ta   <= report2_ta;
-    out_peak <= report2_half ? upper_sample : lower_sample;
+    out_zone <= fetch2_zone;
+    out_ta   <= word[45:42];
+    out_peak <= word[31:0];
   end
 
   assign det_valid = out_valid;
@@ -1050,7 +1043,11 @@ module top_search (
   lower_neighbours: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(lower_close & lower_wait_valid) || (lower_current_zone + 6'd1 == lower_wait_zone));
   upper_neighbours: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(upper_close & upper_wait_valid) || (upper_current_zone + 6'd1 == upper_wait_zone));
   split_merged: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(merge_step & split_valid) || lower_current_valid);
-  table_write_free: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(advance & lower_write & pending_valid & upper_close));
+  // An entry goes only into a word that the profile read has passed, no upper
+  // close is lost while one waits, and no entry comes once the sweeps have begun.
+  entry_behind_read: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !entry_write || ((state == READ) && ({2'd0, entry_addr} < read_addr)) || (state == FINISH));
+  entry_kept: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(advance & upper_close & upper_pending & lower_write));
+  entries_before_sweeps: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !entry_valid || (state == READ) || (state == FINISH));
   border_kept: assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (port_open !== 1'b1)) !(push_step & lower_wait_valid) || border_valid);
 
 endmodule

@@ -454,6 +454,7 @@ def case_latency():
         skip = (2,) if tag == 2 else ()
         case.all_bursts(occasion, cycle, pick_preambles(case.rng, ncs, 2), skip=skip)
         cycle += 9000
+    case.append(part_all_zones, 305, reset=True)
     return case
 
 
@@ -1249,6 +1250,20 @@ def edge_occasion(case, cycle, tag, strong, weak, above):
     for antenna in range(4):
         case.deliver(occasion, antenna, cycle, bins[antenna])
     return occasion
+
+
+# ALL ZONES REPORTED
+# The longest search: a preamble in each of the 64 zones with Ncs 4, where the read stalls for
+# the most zone entries (62), and every zone reported, one detection word each. Antenna 2 sends
+# no burst, so the decision waits for the missing-antenna timeout of 600 cycles.
+
+def part_all_zones(case):
+    """64 preambles at delay 2 of their zones, all reported, with antenna 2 missing."""
+    rng = case.rng
+    case.config(0, floor=0, factor=0x40, mask=0xF, timeout=600)
+    occasion = case.descriptor(200, 0x90, u=random_root(rng), ncs=4)
+    preambles = [(v, 2, RATIO) for v in range(pm.ZONES)]
+    case.all_bursts(occasion, 1000, preambles, sigma=SIGMA_LOW, skip=(2,))
 
 
 # STORED OCCASIONS AND SHORT BURSTS
