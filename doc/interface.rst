@@ -344,10 +344,10 @@ Combining, noise, search and reports (top)
 The combiner writes profile word n of the reserved memory as each pass-10 output
 arrives, checks that the four streams carry the same index, and flags an index error
 if not. The noise floor and threshold follow. Once the occasion is the oldest one not
-yet reported, the search reads words 0 to 511, judges each zone against its neighbours,
-then tests the zones' peaks against each other's sidelobes in two sweeps over them, and
-queues each detection word for ``rpt_*`` as the second sweep finds it; the summary word
-follows the last one. When
+yet reported, the search reads words 0 to 511, judges each zone against its neighbours and
+writes each zone's entry into a word that it has read, then tests the zones' peaks against
+each other's sidelobes in two sweeps over the entries, and queues each detection word for
+``rpt_*`` as the second sweep finds it; the summary word follows the last one. When
 the queue is full the search waits, the profile memory stays reserved, and
 back-pressure reaches the partitions through the gate.
 
@@ -415,7 +415,8 @@ strip adds antennas 2 and 3 and the north strip adds the rest::
     S   = (P0 >> 2*(e - e0)) + (P1 >> 2*(e - e1)) + (S23 >> 2*(e - e23))
 
 S is below 2^32, and e is the exponent reported for the occasion. Profile word n holds
-``{S[n], S[n+512]}``, S[n] in bits ``[63:32]``.
+``{S[n], S[n+512]}``, S[n] in bits ``[63:32]``, until the search has read it; words 0 to 127
+then take the zone entries of the search ("Search and reports").
 
 Delays, zones and noise
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,6 +491,14 @@ Cost. A weaker preamble d indices from a stronger one is reported only if its pe
 to a strong one but one must be within about 24 dB of it, and for Ncs 4 (7 indices) within
 about 18 dB; a weaker preamble is lost where it lies below that, as a lobe of the same level
 would be dropped there.
+
+Zone entries. The search keeps each zone's peak in the profile memory of its occasion, in a
+word that it has read before: with U the zone of delay 286 (63 where that delay lies in the
+unassigned region, for Ncs 1 to 4), zone v's entry is word ``2 * (63 - v)`` for v above U
+and ``2 * (U - v) + 1`` otherwise, so the entries fill words 0 to 127. An entry holds
+``[53:46]`` lg(peak_v), ``[45:42]`` the timing advance, ``[41:32]`` i_v and ``[31:0]`` the
+peak; bits ``[63:54]`` are not read. The sweeps take lg and i_v from the entries, and a
+detection word its peak and timing advance.
 
 Antenna partition ports
 -----------------------

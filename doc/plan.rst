@@ -28,7 +28,7 @@ powers of pass 10 to the top, where they are added, searched and reported.
 
 Each partition finishes an occasion every 5,846 cycles at most, against the 6,400
 cycles (nine occasions per 0.5 ms slot) that the requirements ask for. The latency
-from the last bin of an occasion to its summary word is 6,558 cycles by budget,
+from the last bin of an occasion to its summary word is 6,597 cycles by budget,
 against 7,200.
 
 Antenna partition ``prach_ant``
@@ -97,20 +97,23 @@ Unit                Function
                     reservation, ``go_*``
 ``top_pair_add``    south strip: adds antennas 2 and 3 with aligned exponents
 ``top_combine``     north strip: adds antennas 0, 1 and the pair sum, checks the
-                    indices, writes the profile memory
+                    indices, writes the profile memory; the memory ports, which
+                    it shares with the search's reads and zone entry writes
 ``top_noise``       noise floor over the unassigned region, threshold
 ``top_search``      lower-half and upper-half zone trackers that judge each zone
                     against its neighbours as soon as their peaks are known, merge
-                    of the zone at index 512, threshold compare; the sidelobe
-                    sweeps' control and the report reads
-``top_zone_table``  the 64 zone peaks as level lg, index and timing advance
+                    of the zone at index 512, threshold compare; the zone entries
+                    written into the profile memory, the sidelobe sweeps' reads
+                    of them and their control, the detection output
 ``top_lobe_sweep``  sidelobe test of one zone a cycle against the zones swept
                     before it, four lines of the attenuation g(d)
 ``top_report``      report queue, summary words, drop count
 ==================  ============================================================
 
 Memories: ``u_prof0_mem`` and ``u_prof1_mem`` (RM_IHPSG13_1P_512x64_c2_bm_bist), used
-in turn, each with a register holding its occasion's tag.
+in turn, each with a register holding its occasion's tag. Each holds the profile of its
+occasion and, in words 0 to 127 once the search has read them, the 64 zone entries of its
+search.
 
 The size parameter ``OCC_RECORDS`` (8 to 24 accepted) sets the number of table
 records. It changes how far descriptors can run ahead of their bursts; throughput is
@@ -120,9 +123,50 @@ nearest its planned size (see the README for the counts at 8 and 16).
 The search judges each zone against its neighbours while it reads the profile. A zone
 is judged once both neighbour peaks are known; inside each half of the profile that is
 the next zone, and only zone 0, the zone split at index 512 and the zones beside it wait
-for the other half. Each zone's peak goes into the zone table as its tracker closes it
-(one write a cycle; a lower-half zone that closes with an upper-half one waits a cycle),
-and each zone that passes the threshold and its neighbours is marked a candidate.
+for the other half. Each zone's entry goes into the profile memory as its tracker closes
+it, and each zone that passes the threshold and its neighbours is marked a candidate.
+
+A zone's entry is its peak, the peak's index and timing advance, and the level lg of the
+peak: 54 bits of a 64-bit word. The memory is single-port, so an entry write takes the
+place of one read, and the read address stands still for that cycle: 62 times a search for
+Ncs 1 to 4, 61 for Ncs 5 to 8 (the zones that close during the read). A lower-half close is
+written in its own cycle, from the lower tracker. An upper-half close waits in the upper
+judge's register, which keeps it until the next upper close, and is written in the next
+cycle without a lower write. Lower-half zones exist only for Ncs 5 to 8, where each tracker
+closes at most one zone in eight words, so a waiting entry is always written before the
+next one of its tracker; the RTL asserts it.
+
+An entry goes only into a word that the read has passed, so no profile word is lost. The
+trackers close their zones in an order that Ncs fixes. The lower tracker keeps zone 0 for
+the end and then closes the zones after the unassigned region, 63, 62 and down; the upper
+tracker closes the zones from its start zone U (the zone of delay 286, or 63 where delay 286
+lies in the unassigned region) down to zone 1, and zone 0 last. Zone v's entry has word
+2 (63 - v) for v above U and 2 (U - v) + 1 for the others, so the sweeps compute each zone's
+word from its number, and the 64 entries fill words 0 to 127, each once. The zone split at
+index 512 (zone U for Ncs 6, 7 and 8) is written once, by the lower tracker after its
+merge. A zone closes when its tracker takes the first word after the zone, whose read was
+issued before, and the write comes in that cycle or later; so a write is behind the read
+when its entry's word is at most the index of that first word. For each Ncs code the
+smallest such margin over the zones that close during the read is:
+
+=====  ========  ======================  =============================================
+Ncs    U         writes during the read  least margin, in words
+                 (lower, upper)
+=====  ========  ======================  =============================================
+1      63        0, 62                   387 (zone 2: word 123, closed at word 510)
+2      63        0, 62                   288 (zone 63: word 1, closed at word 289)
+3      63        0, 62                   177 (zone 63: word 1, closed at word 178)
+4      63        0, 62                   66 (zone 63: word 1, closed at word 67)
+5      57        5, 56                   8 (zone 57: word 1, closed at word 9)
+6      48        15, 46                  14 (zone 47: word 3, closed at word 17)
+7      41        22, 39                  19 (zone 40: word 3, closed at word 22)
+8      36        27, 34                  21 (zone 35: word 3, closed at word 24)
+=====  ========  ======================  =============================================
+
+The lower tracker's least margin is 134 words (Ncs 8). Zones 1 and 0 and the split zone (for
+Ncs 5 the lower half's last zone, 58) are written at the end steps, after the last read. The
+RTL asserts that a write during the read goes below the read address and that no write comes
+after the end steps.
 
 The sidelobe rule compares every zone with every other one, which a pass over the zones
 in index order does with a running maximum for each line of g(d): for the lines
@@ -133,10 +177,10 @@ in index order does with a running maximum for each line of g(d): for the lines
 in turn. A sweep to the right (zones 1 to 63, then 0) clears the candidates that zones of
 higher index explain, and a sweep to the left (zone 0, then 63 down to 1) tests the rest
 against zones of lower index and reports them; the slopes b are 64, 16, 4 and 1, so the
-products are shifts. The two sweeps take 128 cycles for 64 zones, where a test of every
-pair would take 4,032. A reported zone's peak is read again from the profile memory at
-its index, so the table holds 22 bits a zone (1,408 flip-flops) and not the 32-bit peak.
-The search starts reading only when its occasion is next in the report order, so
+products are shifts. The sweeps read the entries, one a cycle, through the capture register
+at the memory, which holds the zone under test: 128 reads for 64 zones, where a test of every
+pair would take 4,032. A reported zone's detection word takes the peak and timing advance of
+its entry. The search starts reading only when its occasion is next in the report order, so
 detections never wait in a store.
 
 Cycle budgets
@@ -144,28 +188,34 @@ Cycle budgets
 
 Cycles of ``clk`` for one occasion with nothing ahead and ``rpt_ready`` high.
 
-========================================  ==========  ===============
-Step                                      Latency     Partition busy
-========================================  ==========  ===============
-last bin to ``det_*``                     8
-gate decision (all antennas in)           8
-load with the reference product           590         590
-passes 1 to 9, 512 + 12 each              4,716       4,716
-pass 10 with readout and combining        540         540
-noise floor and threshold                 16
-peak search, 512 reads and pipeline       540
-two sidelobe sweeps and up to 65 words    140
-**total**                                 **6,558**   **5,846**
-========================================  ==========  ===============
+==============================================  ==========  ===============
+Step                                            Latency     Partition busy
+==============================================  ==========  ===============
+last bin to ``det_*``                           8
+gate decision (all antennas in)                 8
+load with the reference product                 590         590
+passes 1 to 9, 512 + 12 each                    4,716       4,716
+pass 10 with readout and combining              540         540
+noise floor and threshold                       16
+search start, 512 reads, 62 entry writes        577
+end steps, two sidelobe sweeps, up to 65 words  142
+**total**                                       **6,597**   **5,846**
+==============================================  ==========  ===============
 
 The limits are 7,200 and 6,400. Each cycle of pipeline between a pass's last read and
 its last write beyond 12 costs ten cycles of latency, so the pass overhead is the
 number to watch. With one antenna missing, the missing-antenna timeout (at most 600
-cycles) adds to the latency: 6,558 + 600 = 7,158.
+cycles) adds to the latency: 6,597 + 600 = 7,197.
 
-The bench measures both figures in its ``throughput`` and ``latency`` runs: 7,034 cycles of
-latency (the third occasion of ``latency``, which waits for the missing-antenna timeout) and
-5,744 cycles between summary words.
+The two rows of the search are its cycles at their most, which its RTL fixes: 3 to start,
+512 reads and 62 entry writes; then 6 for the read pipeline and the end steps, 1 to load the
+first entry's word, 128 entry reads and 7 to the transfer of the summary word. With
+``rpt_ready`` high, 64 detection words leave during the sweep to the left without a wait.
+
+The bench measures both figures in its ``throughput`` and ``latency`` runs: 7,097 cycles of
+latency (the part of ``latency`` in which every zone is reported, 64 detection words with
+Ncs 4 and one antenna missing, which waits for the missing-antenna timeout; its third
+occasion, also with the timeout, takes 7,096) and 5,745 cycles between summary words.
 
 Flow control and the review cases
 ---------------------------------
@@ -493,10 +543,10 @@ preamble above both floors, a field below the static floor, the limit of ``16'h3
 16,382 and 16,383 x 512, and static floors of ``16'h8EC0`` and ``16'hC000``. ``hold`` covers the
 hold and each edge case above.
 
-What was run on the patches: the patched bench passes all fifteen runs (the frozen twelve,
-``floor``, ``hold`` and ``lobes``) on the patched RTL, in the four-state simulator and in a
-two-state build (about 15 s for all fifteen), with the same figures as the frozen design
-(latency 7,034 cycles, occasion interval 5,744, workload 40,006). The frozen bench on the frozen RTL passes its twelve runs and fails ``floor`` and
+What was run on the patches: the patched bench passes its fourteen runs (the frozen twelve,
+``floor`` and ``hold``) on the patched RTL, in the four-state simulator and in a two-state
+build (about 20 s for all fourteen), with the same figures as the frozen design (latency
+7,097 cycles, occasion interval 5,745, workload 40,068). The frozen bench on the frozen RTL passes its twelve runs and fails ``floor`` and
 ``hold`` at their first occasion that the change gates. Each of ten single edits of the
 changed logic (the hold, its reset, the mark, the field's limit, the static floor's code)
 fails ``floor`` or ``hold``. Synthesis, the layout ECO, equivalence and the sign-off have not
