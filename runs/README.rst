@@ -267,3 +267,15 @@ um2. Each level's folder holds its pictures and the record of its runs
      - 699,240
      - reset pin on the west edge; 27 checks pass (04:03); die 2,492.64 x 2,494.80 um over the
        outline goal; drc and lvs not run
+   * - prach_top
+     - 6ea5090 scripts (RTL of 4d3564c)
+     - floorplan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 393,767 after scan (north 347,547)
+     - zone entries in the profile memory; 16,583 cells at synthesis (sign-off size); die
+       2,409.12 x 2,411.64 um (5,809,915 um2), 1.6% over the outline goal; partition views
+       from its placed database
