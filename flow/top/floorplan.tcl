@@ -35,8 +35,12 @@ set die_margin 10.0
 set memory_halo 5.0
 set capture_column 40.0
 set least_north_strip 200.0
-# Port pins stand on every fourth Metal3 or Metal4 track.
+# Port pins stand on every fourth Metal3 or Metal4 track. The south strip's rows hold only the
+# bin ports of antennas 2 and 3 and the pair adder, at about a sixth of their area, so the depth
+# of that strip comes from the bin pins on its west edge alone: those pins stand on every third
+# Metal3 track, which keeps the die within its area goal.
 set pin_pitch 1.68
+set south_pin_pitch 1.26
 
 proc snap {value step} {
   expr {round($value / $step) * $step}
@@ -106,7 +110,7 @@ set array_height [expr {2 * $ant_height + $channel_y}]
 # The south strip's west edge holds the pins of two bin ports, and its rows their registers and
 # the pair adder at the starting utilization.
 set south_pins [llength [port_names {bin2_* bin3_*}]]
-set south_strip [snap_up [expr {max(1.1 * $south_pins * $pin_pitch + 2 * $die_margin, \
+set south_strip [snap_up [expr {max(1.1 * $south_pins * $south_pin_pitch + 2 * $die_margin, \
   $south_area / $utilization / $array_width)}] $row_height]
 
 # A shoulder holds an upright memory against the die's edge, its halo and the capture column.
@@ -206,8 +210,22 @@ set south_pins_y0 [expr {$core_y0 + $die_margin}]
 set south_pins_y1 [expr {$south_row_y - $die_margin}]
 set_io_pin_constraint -region left:$north_pins_y0-$north_pins_y1 -group -order \
   -pin_names [port_names {bin1_* bin0_*}]
-set_io_pin_constraint -region left:$south_pins_y0-$south_pins_y1 -group -order \
-  -pin_names [port_names {bin3_* bin2_*}]
+set metal3_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer Metal3]]
+set south_tracks {}
+foreach y [$metal3_tracks getGridY] {
+  if {[microns $y] >= $south_pins_y0 && [microns $y] <= $south_pins_y1} {
+    lappend south_tracks [microns $y]
+  }
+}
+set track_step [expr {round($south_pin_pitch / ([lindex $south_tracks 1] - [lindex $south_tracks 0]))}]
+set south_names [port_names {bin3_* bin2_*}]
+if {[llength $south_names] * $track_step > [llength $south_tracks]} {
+  error "the south strip's west edge has [llength $south_tracks] Metal3 tracks for [llength $south_names] pins"
+}
+foreach name $south_names index [lsearch -all $south_names *] {
+  place_pin -pin_name $name -layer Metal3 -location [list 0 [lindex $south_tracks [expr {$index * $track_step}]]] \
+    -force_to_die_boundary
+}
 set_io_pin_constraint -region right:$north_pins_y0-$north_pins_y1 -group -order \
   -pin_names [port_names {rpt_*}]
 set desc_x0 [expr {$centre_x - $ant_width / 4.0}]
