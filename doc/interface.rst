@@ -242,9 +242,12 @@ header is taken.
 A short burst's ``det_*`` word also leaves at ``bin_last``, and the zero fill (one word
 every other cycle) is written after it. ``go_ready`` is low from the edge after the one at
 which that word moved until the fill is written, so that no decision loads a partly
-filled occasion. A partition that still holds the words of an older occasion does not
-lower ``go_ready`` for the fill, because the decision for that occasion comes first and
-frees the space that the fill may be waiting for.
+filled occasion, unless an older occasion still waits for its decision: one that the
+partition has closed by its ``det_*`` word (keeping its words, or without words: LBT not
+clear, or missing) and whose ``go_*`` has not arrived. Decisions come in the order of the
+occasions, so that decision comes first, and it may free the space that the fill waits for.
+The fill does not lower ``go_ready`` until it has arrived; from the edge after its transfer
+``go_ready`` stays low until the fill is written.
 
 The partition closes T, and raises ``occ_ready`` again, when its ``det_*`` word for T
 has been accepted and T's zero fill, if any, is written, or when ``go_*`` for T arrives,
@@ -312,9 +315,11 @@ For the record at the gate position (occasion G):
 - ``det_*`` words whose tag equals G are taken as they arrive; a word whose tag is
   older than G is taken and ignored; a newer one waits.
 - The missing-antenna timeout counts cycles in which at least one ``det_*`` for G has
-  been taken, from any partition, disabled ones included, and every partition's
-  ``go_ready`` is high. The occasion wait counts cycles in which none has been taken and
-  every ``go_ready`` is high. Both counts start at zero when G reaches the gate position.
+  been taken, from any partition, disabled ones included, and the occasion wait cycles in
+  which none has been taken. Neither counts from the cycle after a ``go_*`` transfer until
+  the first cycle in which every partition's ``go_ready`` is high again, while the
+  partitions take that decision and load; a ``go_ready`` that is low at other times, for a
+  zero fill, stops neither. Both counts start at zero when G reaches the gate position.
 - G is decided when every enabled antenna has answered, or the timeout count reaches
   or exceeds the missing-antenna timeout, or the wait count reaches or exceeds the
   occasion wait limit. An enabled antenna that has not answered by then is flagged
@@ -519,7 +524,8 @@ Port                Dir    Width  Use
 ``det_mismatch``    out    1      older header dropped or wrong bin count
 ``go_valid``        in     1      run or skip decision
 ``go_ready``        out    1      high with no decision pending, no load running and
-                                  no zero fill after an accepted ``det_*``
+                                  no zero fill after an accepted ``det_*`` while no
+                                  older occasion waits for its decision
 ``go_tag``          in     8
 ``go_run``          in     1      1 run, 0 skip
 ``go_zero``         in     1      run on zeros (antenna disabled or missing)

@@ -187,14 +187,16 @@ hanging:
   in the partition, whose occasion stays open.
 - A short burst is answered at its last bin, and its zero fill is written before its
   decision can load it and before the next header is taken. The partition holds
-  ``go_ready`` low for that, except while it keeps an older occasion's words, whose
-  decision comes first. The gate sends no decision in a cycle at whose end a partition may
-  lower ``go_ready`` in this way.
+  ``go_ready`` low for that only while no older occasion that it has closed waits for its
+  decision. The gate decides the occasions in order, so until then the next decision is an
+  older one's, which must not wait for the fill and may free the space that the fill waits
+  for. The gate sends no decision in a cycle at whose end a partition may lower
+  ``go_ready`` in this way.
 - A decision closes its occasion in every partition. A burst that is still arriving
   is cut off and its words are freed, so a late burst cannot hold buffer space.
-- The timeout and the occasion wait count only cycles in which every ``go_ready`` is
-  high, with no partition loading, holding a decision or writing a zero fill after its
-  result, so time spent stalled for buffer space never marks a healthy antenna missing.
+- The timeout and the occasion wait stand still from a decision until every ``go_ready``
+  is high again, while the partitions take it and load, so time spent stalled for buffer
+  space never marks a healthy antenna missing. A zero fill outside that time stops neither.
 - The occasion wait closes an occasion that no enabled antenna delivers.
 - The search drops a zone's peak that a stronger peak in a neighbour zone explains
   (the second sample of a peak near a zone edge), and every zone's peak that a stronger

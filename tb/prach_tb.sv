@@ -7,6 +7,8 @@ module prach_tb;
   localparam int EXPECT_DEPTH = 1 << 18;
   localparam int PORTS = 5;                   // bin ports 0 to 3, descriptor port 4
   localparam int DESC_PORT = 4;
+  localparam int LATENCY_PORT = 12;            // latency bound of the next summary word of a tag
+  localparam int MAX_BOUNDS = 16;
   localparam int HOLD_PORT = 13;               // rpt_ready held low from a cycle for a number of cycles
   localparam int MAX_HOLDS = 16;
   localparam int RESET_PORT = 14;
@@ -78,6 +80,11 @@ module prach_tb;
   int hold_cycle [MAX_HOLDS];
   int hold_length [MAX_HOLDS];
   int hold_count;
+  int bound_cycle [MAX_BOUNDS];
+  int bound_limit [MAX_BOUNDS];
+  logic [7:0] bound_tag [MAX_BOUNDS];
+  logic [MAX_BOUNDS-1:0] bound_met;
+  int bound_count;
   int reset_cycle [MAX_RESETS];
   int reset_length [MAX_RESETS];
   int reset_count;
@@ -192,7 +199,29 @@ module prach_tb;
     end
   endtask
 
+  // The first latency entry of the tag not yet met, from a cycle up to this one, judges this summary word
+  task automatic check_bound(input logic [7:0] tag);
+    for (int b = 0; b < bound_count; b++) begin
+      if (!bound_met[b] && bound_tag[b] == tag && bound_cycle[b] <= cycle) begin
+        bound_met[b] = 1'b1;
+        if (last_bin_cycle[tag] == NONE) begin
+          stop_failed($sformatf("latency entry %0d: no burst of tag %0d before its summary word", b, tag));
+        end else if (cycle - last_bin_cycle[tag] > bound_limit[b]) begin
+          stop_failed($sformatf("latency entry %0d: summary word of tag %0d %0d cycles after its last bin (at most %0d)", b, tag, cycle - last_bin_cycle[tag], bound_limit[b]));
+        end else begin
+          $display("latency of tag %0d: %0d cycles (at most %0d)", tag, cycle - last_bin_cycle[tag], bound_limit[b]);
+        end
+        break;
+      end
+    end
+  endtask
+
   task automatic stop_passed();
+    for (int b = 0; b < bound_count; b++) begin
+      if (!bound_met[b]) begin
+        stop_failed($sformatf("latency entry %0d (tag %0d from cycle %0d) met no summary word", b, bound_tag[b], bound_cycle[b]));
+      end
+    end
     if (!finished) begin
       finished = 1'b1;
       if (is_throughput) begin
@@ -289,6 +318,8 @@ module prach_tb;
     // stimulus chains per port, split at reset entries
     reset_count = 0;
     hold_count = 0;
+    bound_count = 0;
+    bound_met = '0;
     end_cycle = NONE;
     found_end = 1'b0;
     previous_end = -4;
@@ -331,6 +362,15 @@ module prach_tb;
           hold_cycle[hold_count] = earliest(word);
           hold_length[hold_count] = int'(word[31:0]);
           hold_count = hold_count + 1;
+        end
+      end else if (port == LATENCY_PORT) begin
+        if (bound_count == MAX_BOUNDS) begin
+          stop_failed("too many latency entries");
+        end else begin
+          bound_cycle[bound_count] = earliest(word);
+          bound_tag[bound_count] = word[23:16];
+          bound_limit[bound_count] = int'(word[15:0]);
+          bound_count = bound_count + 1;
         end
       end else if (port == END_PORT) begin
         end_cycle = earliest(word);
@@ -472,6 +512,7 @@ module prach_tb;
           if (last_bin_cycle[rpt_data[61:54]] != NONE && cycle - last_bin_cycle[rpt_data[61:54]] > longest_latency) begin
             longest_latency = cycle - last_bin_cycle[rpt_data[61:54]];
           end
+          check_bound(rpt_data[61:54]);
           last_bin_cycle[rpt_data[61:54]] = NONE;
           previous_summary_cycle = cycle;
           summary_count = summary_count + 1;

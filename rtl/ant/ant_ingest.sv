@@ -94,6 +94,7 @@ module ant_ingest (
   logic        ingest_gclk;
   logic        half_gclk;
   logic        stored_gclk;
+  logic        undecided_gclk;
   logic        pointer_gclk;
   logic        request_gclk;
   logic        wdata_gclk;
@@ -134,6 +135,7 @@ module ant_ingest (
 
   logic        stored_valid;           // a closed occasion holds words, no decision yet
   logic [7:0]  stored_tag;
+  logic [1:0]  undecided;              // occasions closed by their result, no decision yet
 
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
@@ -198,6 +200,8 @@ module ant_ingest (
 
   logic        store_open;
   logic        stored_valid_next;
+  logic        go_older;
+  logic [1:0]  undecided_next;
 
   logic [8:0]  write_pointer_next;
   logic [8:0]  read_pointer_next;
@@ -340,11 +344,12 @@ module ant_ingest (
   assign close_by_det = det_taken & det_open & open_complete & ~close_by_go;
   assign close = close_by_go | close_by_det;
 
-  // A short burst's result is accepted while its zero fill runs. The decision must not
-  // arrive before the fill ends, so go_ready falls at the end of the cycle after the transfer,
-  // in which the gate sends nothing, and stays low until the fill ends. Stored words of an
-  // older occasion come first, since their decision frees the space the fill may wait for.
-  assign fill_wait_next = det_taken & det_open_next & (state_next != SENT) & ~stored_valid_next;
+  // A short burst's result is accepted while its zero fill runs. No decision for the open
+  // occasion may arrive before the fill ends, so go_ready falls at the end of the cycle after
+  // the transfer, in which the gate sends nothing, and stays low until the fill ends. It does
+  // so only while no older occasion waits for its decision, since the gate decides that one
+  // first, and its decision may free the space that the fill waits for.
+  assign fill_wait_next = det_taken & det_open_next & (state_next != SENT) & (undecided_next == 2'd0);
 
   assign run_pending_next = (go_pending & go_run_q) | (run_pending & ~load_start_next);
   assign run_zero_next = go_pending ? ~run_data : run_zero;
@@ -654,6 +659,30 @@ module ant_ingest (
     end
   end
 
+  // UNDECIDED OCCASIONS
+  // Decisions arrive in the order of the occasions. Every occasion before the open one is
+  // closed, by its decision or by its result, so a decision that does not match the open
+  // occasion is that of the oldest one closed by its result. At most three wait: two results
+  // in the gate's receiver and the one that the gate is deciding or has just sent.
+  assign go_older = go_pending & ~match_open;
+  assign undecided_next = undecided + {1'b0, close_by_det} - {1'b0, go_older};
+
+  clk_gate u_undecided_gate (
+    .clk     (clk),
+    .enable  (close_by_det | go_pending),
+    .reset   (rst),
+    .test_en (scan_en),
+    .gclk    (undecided_gclk)
+  );
+
+  always_ff @(posedge undecided_gclk) begin
+    if (rst) begin
+      undecided <= 2'd0;
+    end else begin
+      undecided <= undecided_next;
+    end
+  end
+
   // BUFFER POINTERS
   // A skip frees a stored occasion from the read side; an open occasion is the newest
   // in the buffer, so its words are freed by moving the write pointer back.
@@ -826,6 +855,9 @@ module ant_ingest (
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) used_words <= BUFFER_WORDS);
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(occ_accept) || (!hold_valid));
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(store_open) || (!stored_valid));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && match_open)) || ((undecided == 2'd0)));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !(go_older) || ((undecided != 2'd0)));
+  assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((close_by_det && !go_older)) || ((undecided != 2'd3)));
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && match_open && go_run_q && !go_zero_q)) || (open_complete));
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && match_open && run_data)) || ((read_pointer == open_base)));
   assert property (@(posedge clk) disable iff ((rst !== 1'b0) || (checks_open !== 1'b1)) !((go_pending && run_data)) || ((used_words >= {1'b0, OCCASION_WORDS})));

@@ -559,6 +559,9 @@ def case_alignment():
     case.append(part_stored_busy, 301, reset=True)
     case.append(part_stored_missing, 302, reset=True)
     case.append(part_short_burst, 304, reset=True)
+    case.append(part_fill_missing, 305, reset=True)
+    case.append(part_fill_missing_late, 306, reset=True)
+    case.append(part_fill_timed, 307, reset=True)
     return case
 
 
@@ -1308,14 +1311,13 @@ def part_short_burst(case):
     timeout has decided occasion 1.
 
     Last, antenna 0's result for a short burst (occasion 6) moves in the cycle before every
-    go_ready rises at the end of the load of occasion 4. The gate has decided occasion 5 (a
-    run, in which antenna 0 is missing) and must not send it in the next cycle, at whose end
-    antenna 0 lowers go_ready for its fill. The last bin's cycle is exact: a cycle earlier or
-    later misses that cycle.
+    go_ready rises at the end of the load of occasion 4, while the gate holds the decision of
+    occasion 5 (a run, in which antenna 0 is missing). Antenna 0 closed 5 as missing, so it
+    keeps go_ready high for its fill until it has taken that decision, which leaves one cycle
+    after the result moved.
 
-    Then antenna 0 fills a 101-bin burst (occasion 8) while the timeout of occasion 7 runs,
-    which stops the count. Antenna 3's burst of 7 ends one cycle too late for it: go_ready
-    rising a cycle later after the fill would let it in.
+    Then antenna 0 fills a 101-bin burst (occasion 8) while the timeout of occasion 7, which it
+    closed as missing, runs on. The decision of 7 cuts off antenna 3's burst of 7.
     """
     rng = case.rng
     case.config(0, timeout=100)
@@ -1365,8 +1367,8 @@ def part_short_burst(case):
     for antenna in (1, 2, 3):
         case.deliver(short, antenna, ends[antenna] + 1, bins[antenna])
 
-    # Antenna 0 closes occasion 7 as missing at once, so its count starts, and stops for the
-    # fill of 8. Antenna 3's result for 7 comes in the cycle after the count ends.
+    # Antenna 0 closes occasion 7 as missing at once, so its count starts, and goes on during
+    # the fill of 8. The decision of 7 comes while antenna 3's burst of 7 arrives.
     cycle = 54000
     timed = case.descriptor(cycle - DESC_LEAD, 7, u=random_root(rng), ncs=8)
     short = case.descriptor(cycle - DESC_LEAD + 10, 8, u=random_root(rng), ncs=8)
@@ -1379,6 +1381,65 @@ def part_short_burst(case):
         case.deliver(short, antenna, ends[antenna] + 1, bins[antenna])
 
     case.extra = 2 * BEST
+
+
+# ZERO FILLS AND THE DECISIONS AROUND THEM
+# A zero fill holds back only a decision that may load its own occasion. In fill_missing,
+# fill_missing_late and fill_timed an occasion with nothing ahead waits for the timeout during a
+# zero fill, and a latency entry holds its summary word to the latency limit. Each part follows
+# a reset.
+
+PORT_LATENCY = 12
+
+
+def latency_bound(case, cycle, occasion, limit=LATENCY):
+    """Latency entry: the next summary word of the occasion's tag comes at most limit cycles
+    after the last bin of its bursts."""
+    case.add(PORT_LATENCY, 0, cycle, (occasion.record.tag << 16) | limit)
+
+
+def fill_beside_missing(case, header):
+    """Antennas 0 and 1 send occasion 0 from edge 50 on, antenna 2 nothing. Antenna 3 sends only
+    its 10-bin burst of occasion 1, whose header at edge 50 + header closes 0 as missing there.
+    Occasion 0 is decided by the timeout."""
+    rng = case.rng
+    case.config(0, timeout=600)
+    older = case.descriptor(3, 0, u=random_root(rng), ncs=8)
+    short = case.descriptor(6, 1, u=random_root(rng), ncs=8)
+    latency_bound(case, 9, older)
+    start = 50
+    # Two antennas against a factor of 4.0 also report noise peaks
+    bins = case.occasion_bins(older, pick_preambles(rng, 8, 2), present=(0, 1), check=False)
+    for antenna in (0, 1):
+        case.deliver(older, antenna, start, bins[antenna])
+    bins = case.occasion_bins(short, (), counts={3: 10}, check=False)
+    case.deliver(short, 3, start + header, bins[3], count=10)
+    case.extra = BEST
+
+
+def part_fill_missing(case):
+    """The burst of occasion 1 ends at about edge 605, before the others' last bins at 621."""
+    fill_beside_missing(case, 541)
+
+
+def part_fill_missing_late(case):
+    """The burst of occasion 1 ends at about edge 921, 300 cycles after the others' last bins."""
+    fill_beside_missing(case, 857)
+
+
+def part_fill_timed(case):
+    """Antennas 0 and 1 send occasion 0 from edge 50 on, antenna 3 a burst of 200 bins whose last
+    bin comes with theirs, antenna 2 nothing. The timeout runs during antenna 3's zero fill."""
+    rng = case.rng
+    case.config(0, timeout=600)
+    occasion = case.descriptor(3, 0, u=random_root(rng), ncs=8)
+    latency_bound(case, 9, occasion)
+    start = 50
+    bins = case.occasion_bins(occasion, pick_preambles(rng, 8, 2), present=(0, 1, 3), counts={3: 200})
+    for antenna in (0, 1):
+        case.deliver(occasion, antenna, start, bins[antenna])
+    case.deliver(occasion, 3, start + L - 200, bins[3], count=200)
+    case.extra = BEST
 
 
 def main():
