@@ -562,6 +562,8 @@ def case_alignment():
     case.append(part_fill_missing, 305, reset=True)
     case.append(part_fill_missing_late, 306, reset=True)
     case.append(part_fill_timed, 307, reset=True)
+    case.append(part_fill_rise, 308, reset=True)
+    case.append(part_fill_moved, 309, reset=True)
     return case
 
 
@@ -1386,8 +1388,8 @@ def part_short_burst(case):
 # ZERO FILLS AND THE DECISIONS AROUND THEM
 # A zero fill holds back only a decision that may load its own occasion. In fill_missing,
 # fill_missing_late and fill_timed an occasion with nothing ahead waits for the timeout during a
-# zero fill, and a latency entry holds its summary word to the latency limit. Each part follows
-# a reset.
+# zero fill, and a latency entry holds its summary word to the latency limit. fill_rise and
+# fill_moved aim at single cycles. Each part follows a reset.
 
 PORT_LATENCY = 12
 
@@ -1440,6 +1442,53 @@ def part_fill_timed(case):
         case.deliver(occasion, antenna, start, bins[antenna])
     case.deliver(occasion, 3, start + L - 200, bins[3], count=200)
     case.extra = BEST
+
+
+def fill_pair(case, short_last, run):
+    """Occasion 0 with antenna 3 disabled: antennas 1 and 2 send it in full from edge 100 on,
+    antenna 0 a 101-bin burst whose last bin comes with theirs, and antenna 3 a 100-bin burst
+    whose last bin is at edge short_last. With run, occasion 0 holds two preambles, else its
+    energy is below the floor. Occasion 1 on every antenna: antennas 0 and 3 send it at once,
+    antennas 1 and 2 from edge 1119."""
+    rng = case.rng
+    case.config(0, mask=0x7, timeout=100)
+    first = case.descriptor(10, 0, u=random_root(rng), ncs=8)
+    case.config(20, timeout=100)
+    following = case.descriptor(30, 1, u=random_root(rng), ncs=8)
+    start = 100
+    if run:
+        bins = case.occasion_bins(first, pick_preambles(rng, 8, 2), present=(0, 1, 2), counts={0: 101})
+    else:
+        bins = case.occasion_bins(first, (), sigma=SIGMA_LOW, check=False)
+    ends = {antenna: case.deliver(first, antenna, start, bins[antenna]) for antenna in (1, 2)}
+    gaps = [L - 100] + [1] * 100
+    ends[0] = case.deliver(first, 0, start, bins[0], count=101, gap=gaps)
+    gaps = [short_last - 99 - start] + [1] * 99
+    ends[3] = case.deliver(first, 3, start, bins[3], count=100, gap=gaps)
+    bins = case.occasion_bins(following, pick_preambles(rng, 8, 2))
+    for antenna in (0, 3):
+        case.deliver(following, antenna, ends[antenna] + 1, bins[antenna])
+    for antenna in (1, 2):
+        case.deliver(following, antenna, 1119, bins[antenna])
+    case.extra = 2 * BEST
+
+
+def part_fill_rise(case):
+    """Antenna 3's result moves in the cycle in which antenna 0's go_ready rises at the end of
+    its fill, while the gate holds the decision of occasion 0, a skip, for it. The decision
+    leaves in that cycle, and antenna 3 takes it before it lowers go_ready for its own fill, which
+    the skip ends; its burst of occasion 1 is in time for the timeout. Had go_ready risen a cycle
+    later after antenna 0's fill, or fallen before antenna 3's result moved, the decision would
+    wait for antenna 3's fill and antenna 3 would be missing in occasion 1. The cycle is exact."""
+    fill_pair(case, 1140, False)
+
+
+def part_fill_moved(case):
+    """Antenna 3's result moves one cycle earlier than in fill_rise, and occasion 0 is a run. The
+    gate must not send it in the cycle after the result moved, at whose end antenna 3 lowers
+    go_ready for its fill; it waits for that fill. Sent then, the decision would miss antenna 3,
+    which would not load occasion 0. The cycle is exact."""
+    fill_pair(case, 1139, True)
 
 
 def main():
