@@ -75,7 +75,8 @@ if {$corner eq "slow"} {
     set die [[ord::get_db_block] getDieArea]
     set width [microns [expr {[$die xMax] - [$die xMin]}]]
     set height [microns [expr {[$die yMax] - [$die yMin]}]]
-    set pin_depth 1.0
+    # clear of the 1.68 um pins
+    set pin_depth 2.0
 
     set raw [open $out/prach_ant.raw.lef]
     set text [read $raw]

@@ -216,6 +216,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set power_start [expr {$pin_end - ($pin_end - $pin_start) * [llength $power_ports] / $ports}]
 set_io_pin_constraint -pin_names $other_ports -region top:$pin_start-$power_start
 set_io_pin_constraint -pin_names $power_ports -region top:$power_start-$pin_end
+# Pins on the two layers stand over each other one track apart, so each pin's via to Metal3 must
+# find a place of its own along the pin: pins of 0.72 um left a row of Metal3 landings at one
+# height that broke the Metal3 spacing between neighbours (62 violations the router could not
+# clear, RTL of 6fce24d); pins of 1.68 um route clean.
+set_pin_length -ver_length 1.68
 place_pins -hor_layers Metal3 -ver_layers $vertical_pin_layers -min_distance 1 -min_distance_in_tracks
 
 # RECORD
