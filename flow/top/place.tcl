@@ -131,58 +131,6 @@ foreach place $capture_places {
   [lindex $place 0] setPlacementStatus FIRM
 }
 
-# RESET GATE AT ITS PIN
-# The partitions' reset is rst_n gated by the reset stage's registers, and the gate sits in the
-# north fence with the rest of the top's logic. On the layout of 978e3d9 the path from rst_n to
-# u_ant2's reset pin ran from the pin up to the gate in the north strip, east and back, and down
-# the west shoulder to the south strip: 5.7 mm through 26 repeaters, setup -0.047 ns at the
-# sign-off's tables, the stage's worst path. The cells between the rst_n port and the
-# partitions' reset pins leave the fence and stand beside the pin, on the west edge level with
-# the channel between the partition rows, so that the reset's tree starts there, about 2.2 mm
-# from each partition's pin. The reset stage's registers stay in the north strip; their paths
-# to the gate start at a clock edge and have most of the period.
-proc combinational_cells {nets direction} {
-  set found [dict create]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
-      if {[dict exists $found [$inst getName]]} continue
-      dict set found [$inst getName] $inst
-      foreach next [$inst getITerms] {
-        set keep [expr {$direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]}]
-        if {$keep && [$next getNet] ne "NULL"} {
-          lappend nets [$next getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-set reset_port [$block findBTerm rst_n]
-set from_pin [combinational_cells [list [$reset_port getNet]] forward]
-set partition_resets [lmap index {0 1 2 3} {[[find_one_macro u_ant$index] findITerm rst_n] getNet}]
-set to_partitions [combinational_cells $partition_resets backward]
-set reset_box [[lindex [$reset_port getBPins] 0] getBBox]
-set reset_x [expr {[$core xMin] + [dbu 2.0]}]
-set reset_y [expr {([$reset_box yMin] + [$reset_box yMax]) / 2}]
-set moved_reset 0
-dict for {name inst} $from_pin {
-  if {![dict exists $to_partitions $name]} continue
-  if {[$inst getRegion] ne "NULL"} {
-    [$inst getRegion] removeInst $inst
-  }
-  $inst setLocation $reset_x $reset_y
-  incr moved_reset
-}
-puts "reset gate: $moved_reset cells between rst_n and the partitions' reset pins stand beside the pin"
-if {$moved_reset == 0} {
-  error "place: no cell found between rst_n and the partitions' reset pins"
-}
-
 # SCAN STITCHING BY LOCATION
 source flow/top/scan_stitch.tcl
 
