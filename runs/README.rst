@@ -279,3 +279,47 @@ um2. Each level's folder holds its pictures and the record of its runs
      - zone entries in the profile memory; 16,583 cells at synthesis (sign-off size); die
        2,409.12 x 2,411.64 um (5,809,915 um2), 1.6% over the outline goal; partition views
        from its placed database
+   * - prach_ant
+     - ac46bc1 (RTL of 6fce24d)
+     - routed, sign-off
+     - +0.942
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 216,104
+     - partition pins of 1.68 um (with 0.72 um the route stopped at 62 to 71 violations in the pin
+       field); SIGNOFF PASS, 29 checks (07:14); the ECO partition 30 (07:31)
+   * - prach_top
+     - bf5d30c scripts (RTL of 4d3564c)
+     - routed (trial)
+     - +0.171 (global route)
+     - 0
+     - --
+     - 567
+     - 0
+     - --
+     - south strip's bin pins on every third track, die 2,379.36 x 2,381.40 um; with every second
+       track 9,271 tracks over capacity
+   * - prach_top
+     - 84b1606 (RTL of 6fce24d)
+     - routed, ECO, sign-off without the decks
+     - -0.047 (sign-off)
+     - -0.085
+     - +0.090 (sign-off)
+     - 2,173
+     - 0
+     - 553,225
+     - die 5,666,208 um2 within the goal; 26 checks pass, slack fails on rst_n to u_ant2; clock
+       spread 0.918 ns; lvs alone from 09:13
+   * - prach_top
+     - 2b716e5 (RTL of 6fce24d)
+     - ECO stage, stopped
+     - -0.223 (flow)
+     - --
+     - --
+     - 1,632
+     - 706 (stopped)
+     - --
+     - reset gate beside its pin: global route +0.245 ns; the ECO stage's rerouting diverged; taken
+       back in 84b1606

@@ -15,6 +15,33 @@ measure-em measure-em-top power-final`` and ``make measure-antenna``), on both l
 from a clean build on a new machine, with the partition's sign-off run of 12:51 and the top's
 run of 13:28 as inputs: every figure below came out the same.
 
+Layout of commit 84b1606
+------------------------
+
+Both levels were built on 2026-12-23 on the RTL of 6fce24d: the partition with the scripts of
+ac46bc1 (07:10), the top with those of 84b1606 (to 07:36). The measurements below read the
+sign-off runs of 07:14 (partition) and 09:13 (top) and ran from 09:20 (``make measure-flat``,
+then ``make -k measure-em-top measure-em measure-scan measure-flat-ant`` and ``make
+power-final``).
+
+- Flat timing of both netlists with their SPEF fails at func slow: setup -0.076 ns into
+  ``u_ant2`` from ``rst_n`` (the sign-off reads -0.047 ns at the partition's pin); func fast hold
+  +0.090 ns; into the partitions -0.076 / +0.344 ns, out of them +0.135 / +0.189 ns (setup at
+  slow, hold at fast). Shift mode passes.
+- Clock arrival at the slow corner: the top's 4,004 registers from 2.622 to 3.540 ns (spread
+  0.918 ns, target 1.0 ns), mean 3.045 ns; the partitions' register means 2.877, 2.900, 2.758
+  and 2.769 ns, within 0.287 ns of the top's (target 0.3 ns). At the fast corner the spread is
+  0.675 ns. The partition alone reads as its sign-off (setup +0.942 ns, 0.0 ps off).
+- Scan flush: the partition's 2 chains of 664 flip-flops and the top's 8 chains (1,161 to 1,165
+  flip-flops through the partitions) pass.
+- Current density passes on both levels. The top: supply grid at most 0.115 of the limit (a
+  Metal1 rail), signal bound 0.843 on the clock port buffer's net ``clk_port13901`` (Metal1 at
+  its driver), no clock net over the bound after the send gate's copy. The partition: supply grid
+  at most 0.150, the cells' own pins 0.108, signal bound 0.423; 0.00% of either supply's current
+  off a shape.
+- Idle power 9.91% of full load (limit 15%), the clock roots and always-on gates 6.69% (budget
+  8.5%).
+
 Layout of commit 6ea5090
 ------------------------
 

@@ -29,21 +29,21 @@ prach_ant_eco,setup_slack_ns,0.942057
 prach_ant_eco,synth_cells,11694
 prach_ant_eco,timed_endpoints,5615
 prach_ant_eco,wire_length_um,786466
-prach_top,bench_cycles,40006
-prach_top,bench_latency_cycles,7034
-prach_top,bench_occasion_cycles,5744
-prach_top,cell_area_um2,699244
-prach_top,core_area_um2,6.11227e+06
-prach_top,die_area_um2,6.21864e+06
+prach_top,bench_cycles,40068
+prach_top,bench_latency_cycles,7097
+prach_top,bench_occasion_cycles,5745
+prach_top,cell_area_um2,553225
+prach_top,core_area_um2,5.56469e+06
+prach_top,die_area_um2,5.66621e+06
 prach_top,excepted_endpoints,0
 prach_top,exceptions,2
-prach_top,hold_slack_ns,0.084798
+prach_top,hold_slack_ns,0.090389
 prach_top,period_ns,8.333
-prach_top,power_mw,90.4846
-prach_top,setup_slack_ns,0.273314
-prach_top,synth_cells,19666
-prach_top,timed_endpoints,23490
-prach_top,wire_length_um,3.29068e+06
+prach_top,power_mw,88.5017
+prach_top,setup_slack_ns,-0.047089
+prach_top,synth_cells,16550
+prach_top,timed_endpoints,17112
+prach_top,wire_length_um,3.13749e+06
 prach_top_eco,bench_cycles,40006
 prach_top_eco,bench_latency_cycles,7034
 prach_top_eco,bench_occasion_cycles,5744

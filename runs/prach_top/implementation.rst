@@ -9,6 +9,62 @@ route, detailed route, ECO on the routed database, and fill with the GDS. The si
 partition's run on the same GDS and RTL. ``make signoff`` does all of it from a clean checkout:
 both levels to GDS, both sign-off runs (partition first), then the project's own measurements.
 
+Zone entries in the profile memory, the zero fill and the die area (2026-12-23)
+-------------------------------------------------------------------------------
+
+The search now keeps its 64 zone entries in its own profile memory instead of a table of
+flip-flops (RTL of 4d3564c), and the ingest no longer holds back an older occasion's decision
+during a zero fill (6fce24d). The top's own cells at synthesis went from 19,666 to 16,583 and
+its north-strip cells after scan from 471,579 to 347,547 um2. With the floorplan's rules as they
+were, the die came to 2,409.12 x 2,411.64 um (5,809,915 um2), 1.6% over the outline goal.
+
+The south strip's depth is set by the bin pins of antennas 2 and 3 on its west edge alone; its
+rows hold the pair adder and two bin ports at about a sixth of their area. Those pins now stand
+on every third Metal3 track (bf5d30c), and the strip is 117.18 um deep instead of 151.20 um:
+die 2,379.36 x 2,381.40 um (5,666,189 um2, goal 5,720,800). Global route, with the RTL and
+partition each run had:
+
+===========================================  =========  ===========  ===========================
+Run                                          Groute     Over         Note
+                                             WNS (ns)   capacity
+===========================================  =========  ===========  ===========================
+pins on every second track (87 um strip)     --         9,271        south strip at the south-
+                                                                     row partitions' pins
+every third track, RTL of 4d3564c            +0.171     567          east capture column; routed
+                                                                     with 0 violations
+every third track, RTL of 6fce24d,           +0.105     3,029        west capture column, south
+partition pins of 0.72 um                                            strip; route stopped
+every third track, partition pins of         +0.029     2,173        routed, 0 violations; the
+1.68 um (the layout signed off)                                      layout below
+reset gate beside its pin (2b716e5)          +0.245     1,632        ECO stage did not close
+===========================================  =========  ===========  ===========================
+
+The partition's own route on the RTL of 6fce24d stopped at 62 to 71 violations in its pin
+field: its pins stand over each other on Metal2 and Metal4, one track apart, and each pin of
+0.72 um had room for one via to Metal3, so the landings of neighbouring pins stood at one height
+and broke the Metal3 spacing. Its sign-off failed routing, antenna and drc. With pins of 1.68 um
+(ac46bc1) the same placement routes with no violation, and the partition signs
+off (runs/prach_ant/signoff.txt).
+
+The energy gate's send gate drove 107 registers in both strips, and the tree rooted their
+subtree in the south strip, 2.2 mm from the gate: on the layout of 6ea5090 its north-strip
+registers were clocked 1.0 ns after the top registers' mean. Such a gate now gets a copy for
+its registers on the far side of the channel (eaf4f08); at the tree stage on 6ea5090's RTL the
+top registers' spread fell from 1.083 to 0.531 ns on the placement's estimate.
+
+The layout signed off here routed with 0 violations in 10 minutes. Its ECO stage left setup at
+-0.047 ns as the sign-off's tables read it, on the path from ``rst_n`` to ``u_ant2``'s reset pin:
+the gate of ``rst_n`` with the reset stage's registers stands in the north fence, so the path
+runs up from the pin to the north strip, east and back, and down the west shoulder to the south
+strip, 5.7 mm through 26 repeaters. A placement that takes the cells between ``rst_n`` and the
+partitions' reset pins out of the fence to the pin (2b716e5) read +0.245 ns at global route, but
+its route stage ended at -0.278 ns in the flow's reading, the ECO stage's rounds at -0.223 ns,
+and the ECO stage's rerouting of its stronger drivers left 4 shorts on TopMetal1 at the west
+edge of the partition array that its rip-up round did not clear (706 violations after 20
+minutes, stopped). That placement was taken back (84b1606), so that the scripts give the layout
+that was signed off. The reset path stays open: a copy of the reset gate for the south-row
+partitions beside the pin, made in the RTL or in the netlist before placement, is the next step.
+
 Mended RTL: the sidelobe rule and the partition's output drivers (2026-12-23)
 ------------------------------------------------------------------------------
 
