@@ -6,6 +6,29 @@ The decoder's part of the change of the specification's section "Per-occasion en
 (``make eco-top-change``, 2026-12-21 19:43 to 19:48). The top has no spare cells, so the change's
 cells are new.
 
+On the top of 84b1606
+---------------------
+
+The script ran on the routed top of 84b1606 on 2026-12-23 from 09:15 to 09:44 (its stage
+``flow/top/eco_change.tcl`` called with the settings of ``make eco-top-change``; its stage
+timing, change count and views by the commands of those targets), with the ECO partition of
+07:25. It added 242 cells (0.80% of 30,290) and moved none; its detailed route took the whole
+30 minutes of its first call, between 29 and 240 violations on TopMetal1, before a second call
+after the antenna repair ended clean. The sign-off without the decks (run of 09:45,
+``signoff run signoff/prach_top_eco.toml --only
+function,logic,timing,project,placement,macros,grid,routing,antenna,power,ir,electrical,frozen,levels
+--record -j 4 --out build/signoff/prach_top_eco.full``) passed 28 checks, among them frozen,
+levels, goals (the same die, 5,666,208 um2), routing and electrical, and failed slack:
+
+    fail setup/func/slow_1p08V_125C: -0.33958 ns (at least 0),
+    u_search.capture0[34]$_DFF_P_/Q to u_search.u_candidate_gate.u_cell/GATE; 73 of 8651
+    endpoints miss, by 8.291 ns in all
+
+The frozen top's worst path at that corner was -0.047 ns (rst_n to u_ant2); the paths from the
+west profile memory's capture registers to the search's candidate gate lost about 0.3 ns in
+this ECO, whose route detoured around the TopMetal1 crowding. Not mended in the session; the
+run stands as the record (pending row ``prach_top_eco:slack``). lvs alone started at 09:45.
+
 On the top of 8bdce55
 ---------------------
 

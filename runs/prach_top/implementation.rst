@@ -65,6 +65,16 @@ minutes, stopped). That placement was taken back (84b1606), so that the scripts 
 that was signed off. The reset path stays open: a copy of the reset gate for the south-row
 partitions beside the pin, made in the RTL or in the netlist before placement, is the next step.
 
+lvs of this layout (run of 09:13, 48 minutes) passed 10 of its 11 items and failed
+``macro/prach_ant`` with three top wires touching a north-row partition's inner Metal4 within
+2 um of its north edge, at (1092.48, 2100.42), (1092.48, 2100.84) and (1235.04, 2100.23). The
+partition's longer pins came with an abstract whose Metal2 and Metal4 obstruction stops 2 um
+short of the north edge over the partition's whole width (ac46bc1); the top's router may then run
+Metal4 in that band, where the partition's own wires reach toward its pins. The obstruction must
+leave open only the columns above the pins. That needs the top laid out and checked again, which
+the session's time did not allow, so this layout is not signed off (pending row
+``prach_top:lvs``).
+
 Mended RTL: the sidelobe rule and the partition's output drivers (2026-12-23)
 ------------------------------------------------------------------------------
 
