@@ -73,7 +73,10 @@ short of the north edge over the partition's whole width (ac46bc1); the top's ro
 Metal4 in that band, where the partition's own wires reach toward its pins. The obstruction must
 leave open only the columns above the pins. That needs the top laid out and checked again, which
 the session's time did not allow, so this layout is not signed off (pending row
-``prach_top:lvs``).
+``prach_top:lvs``). A trial of that abstract (the band obstructed but for the pin shapes: 194
+rectangles on Metal2, 168 on Metal4) gave the top +0.552 ns at global route with 5,984 tracks over capacity,
+most of them in the west capture column and at the south strip's centre, as in the runs above;
+it was not routed, and the scripts stay those of the layout recorded here.
 
 Mended RTL: the sidelobe rule and the partition's output drivers (2026-12-23)
 ------------------------------------------------------------------------------
