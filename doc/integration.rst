@@ -43,26 +43,26 @@ a missing views folder the target stopped with ``No rule to make target``.
 Pins
 ----
 
-From the top's LEF view: 263 pins, 261 signal pins and the two supplies. Signal pins are 0.2 um
-wide, on every fourth track (1.68 um apart).
+From the top's LEF view (2,379.36 x 2,381.40 um, layout of 84b1606): 263 pins, 261 signal pins
+and the two supplies. Signal pins are 0.2 um wide, on every fourth track (1.68 um apart), and
+the bin pins of antennas 2 and 3 on every third (1.26 um apart).
 
 ======  =====  =========  =================================================================
 Edge    Pins   Layer      Groups, in order along the edge
 ======  =====  =========  =================================================================
-west    141    Metal3     ``bin1_*`` and ``bin0_*`` (35 each) at y = 2,145.8 to 2,261.7 um,
-                          level with the north strip; ``bin3_*`` and ``bin2_*`` at y = 35.7
-                          to 151.6 um, level with the south strip. Each antenna: 32 data,
+west    141    Metal3     ``bin1_*`` and ``bin0_*`` (35 each) at y = 2,112.2 to 2,228.1 um,
+                          level with the north strip; ``bin3_*`` and ``bin2_*`` at y = 21.4
+                          to 108.4 um, level with the south strip. Each antenna: 32 data,
                           ``valid``, ``last`` in, ``ready`` out. ``rst_n`` alone at
-                          y = 1,168.0 um, level with the channel between the partition rows,
-                          about 2.2 mm from its farthest registers and partition pins
-north   49     Metal4     ``desc_*`` (35) at x = 1,024.8 to 1,090.1 um; ``clk`` at
-                          x = 1,092.0 um; ``scan_out[3:0]`` at x = 1,180 to 1,207 um;
-                          ``scan_in[7:0]`` at x = 1,157 to 1,334 um; ``scan_en`` at
-                          x = 1,468.3 um
+                          y = 1,134.4 um, level with the channel between the partition rows
+north   49     Metal4     ``desc_*`` (35) at x = 1,030.6 to 1,095.8 um; ``clk`` at
+                          x = 1,097.8 um; ``scan_out[3:0]`` at x = 1,011.4 to 1,017.1 um;
+                          ``scan_in[7:0]`` at x = 1,101.6 to 1,276.3 um; ``scan_en`` at
+                          x = 1,410.7 um
 east    67     Metal3     ``rpt_*`` (64 data, ``valid``, ``last`` out, ``ready`` in) at
-                          y = 2,194.5 to 2,305.4 um, level with the north strip
-south   4      Metal4     ``scan_out[7:4]`` at x = 1,271 to 1,276 um, where the chains that
-                          end in the south-row partitions leave
+                          y = 2,112.2 to 2,223.1 um, level with the north strip
+south   4      Metal4     ``scan_out[7:4]`` at x = 1,226.4 to 1,241.8 um, where the chains
+                          that end in the south-row partitions leave
 ======  =====  =========  =================================================================
 
 The LEF blocks every layer from Metal1 to TopMetal2 over the whole die, apart from the pins.

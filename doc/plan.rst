@@ -286,7 +286,10 @@ is one figure whatever the gating does.
 
 Each level's tree is built with a skew bound of 0.15 ns. The kit's clock gate has drive 1,
 and a gated subtree starts at the centre of the gate's registers, so every gate drives a
-drive-8 buffer placed beside it, from which its subtree is built. At the top, each
+drive-8 buffer placed beside it, from which its subtree is built. At the top, a gate whose
+registers stand on both sides of the channel between the partition rows (the gate's send gate,
+whose decision registers serve both rows) first gets a copy for the registers on the far side,
+placed at their centre, so that no gated subtree crosses the die. At the top, each
 partition's clock pin counts as a sink whose own insertion delay is the one in the
 partition's timing view (1.252 ns at the slow corner, 0.537 ns at the fast one, with the views
 timed as the sign-off times the partition), so that the partitions' registers are balanced
@@ -394,21 +397,24 @@ Partition, in the frame of ``u_ant0`` with its pins on the north edge:
   face the butterfly between them.
 - A logic column on the east holds the Zadoff-Chu generator, the energy detector, the
   sequencer, the readout and the port registers.
-- Pins lie on the north edge, in the east half, next to the top's centre channel.
+- Pins lie on the north edge, in the east half, next to the top's centre channel, on Metal2
+  and Metal4 over each other one track apart, 1.68 um long so that each pin's via to Metal3
+  finds a place of its own along it.
 - The outline comes from 52% starting utilization at the first synthesis.
 
-Top, near-square (2,391 x 2,393 um as built):
+Top, near-square (2,379.36 x 2,381.40 um as built on 84b1606):
 
 - The four partitions stand 2 x 2 (R0, MY, MX, R180) with 40 um channels both ways,
   so every partition's pins face its strip next to the centre channel.
-- The north strip (246 um) holds the decoder, table, gate, combiner, noise, search and
+- The north strip (268 um) holds the decoder, table, gate, combiner, noise, search and
   report, and the bin port registers of antennas 0 and 1 at its west end.
 - The two profile memories stand upright in shoulders beside the north-row partitions,
   their pins facing the partitions across a column of capture registers. With the
   memories in the north strip, as first drawn, the strip had to be about 630 um deep and
   the die came to an aspect ratio of 0.75; the shoulders keep it square. The shoulders
   beside the south row hold only buffer rows.
-- The south strip (151 um, set by the 70 pins of antennas 2 and 3) holds their bin port
+- The south strip (117 um, set by the 70 pins of antennas 2 and 3 on every third Metal3
+  track) holds their bin port
   registers, the pair adder, and the decision registers of partitions 2 and 3. Its
   signals to the north strip cross the north-row partitions on TopMetal1, between the
   partitions' TopMetal1 straps, and the combiner captures them in registers on the north
