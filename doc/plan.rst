@@ -287,7 +287,7 @@ is one figure whatever the gating does.
 Each level's tree is built with a skew bound of 0.15 ns. The kit's clock gate has drive 1,
 and a gated subtree starts at the centre of the gate's registers, so every gate drives a
 drive-8 buffer placed beside it, from which its subtree is built. At the top, a gate whose
-registers stand on both sides of the channel between the partition rows (the gate's send gate,
+registers stand on both sides of the channel between the partition rows (the energy gate's send gate,
 whose decision registers serve both rows) first gets a copy for the registers on the far side,
 placed at their centre, so that no gated subtree crosses the die. At the top, each
 partition's clock pin counts as a sink whose own insertion delay is the one in the
