@@ -42,6 +42,19 @@ power-final``).
 - Idle power 9.91% of full load (limit 15%), the clock roots and always-on gates 6.69% (budget
   8.5%).
 
+The ECO levels of the late change on this layout (``make -k measure-eco`` from 10:02, on the
+sign-off runs of 07:31 and 09:45; the target exits non-zero):
+
+- Flat timing fails at func slow: setup -0.340 ns (u_search.capture0[34] to the candidate clock
+  gate), into the partitions -0.113 ns, out of them -0.086 ns; func fast hold +0.089 ns. The ECO
+  partition alone reads as its sign-off (setup +0.942 ns). Top registers' clock spread 0.915 ns
+  at the slow corner.
+- Current density fails on the ECO top: 1.120 of the limit on ``net17126``, a 2.4 mm net from a
+  load-repair buffer in the west shoulder to one gate in the north strip; the ECO partition
+  passes.
+- Scan flush passes on both ECO levels; idle power 9.91% (clock roots and always-on gates
+  6.69%).
+
 Layout of commit 6ea5090
 ------------------------
 
