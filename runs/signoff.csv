@@ -44,18 +44,18 @@ prach_top,setup_slack_ns,-0.047089
 prach_top,synth_cells,16550
 prach_top,timed_endpoints,17112
 prach_top,wire_length_um,3.13749e+06
-prach_top_eco,bench_cycles,40006
-prach_top_eco,bench_latency_cycles,7034
-prach_top_eco,bench_occasion_cycles,5744
-prach_top_eco,cell_area_um2,701990
-prach_top_eco,core_area_um2,6.11227e+06
-prach_top_eco,die_area_um2,6.21864e+06
+prach_top_eco,bench_cycles,40068
+prach_top_eco,bench_latency_cycles,7097
+prach_top_eco,bench_occasion_cycles,5745
+prach_top_eco,cell_area_um2,557124
+prach_top_eco,core_area_um2,5.56469e+06
+prach_top_eco,die_area_um2,5.66621e+06
 prach_top_eco,excepted_endpoints,0
 prach_top_eco,exceptions,2
-prach_top_eco,hold_slack_ns,0.069022
+prach_top_eco,hold_slack_ns,0.088564
 prach_top_eco,period_ns,8.333
-prach_top_eco,power_mw,90.5001
-prach_top_eco,setup_slack_ns,0.218997
-prach_top_eco,synth_cells,19765
-prach_top_eco,timed_endpoints,23556
-prach_top_eco,wire_length_um,3.33235e+06
+prach_top_eco,power_mw,88.5169
+prach_top_eco,setup_slack_ns,-0.339584
+prach_top_eco,synth_cells,16651
+prach_top_eco,timed_endpoints,17178
+prach_top_eco,wire_length_um,3.1858e+06

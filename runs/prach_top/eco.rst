@@ -27,7 +27,9 @@ levels, goals (the same die, 5,666,208 um2), routing and electrical, and failed 
 The frozen top's worst path at that corner was -0.047 ns (rst_n to u_ant2); the paths from the
 west profile memory's capture registers to the search's candidate gate lost about 0.3 ns in
 this ECO, whose route detoured around the TopMetal1 crowding. Not mended in the session; the
-run stands as the record (pending row ``prach_top_eco:slack``). lvs alone started at 09:45.
+run stands as the record (pending row ``prach_top_eco:slack``). lvs alone (run of 09:45, 2,854 s)
+passed 10 of 11 items and failed ``macro/prach_ant`` with one fault, a top wire touching a
+north-row partition's inner Metal4 at (1092.48, 2100.84), one of the frozen top's three.
 
 On the top of 8bdce55
 ---------------------
