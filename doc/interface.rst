@@ -316,10 +316,11 @@ For the record at the gate position (occasion G):
   older than G is taken and ignored; a newer one waits.
 - The missing-antenna timeout counts cycles in which at least one ``det_*`` for G has
   been taken, from any partition, disabled ones included, and the occasion wait cycles in
-  which none has been taken. Neither counts from the cycle after a ``go_*`` transfer until
-  the first cycle in which every partition's ``go_ready`` is high again, while the
-  partitions take that decision and load; a ``go_ready`` that is low at other times, for a
-  zero fill, stops neither. Both counts start at zero when G reaches the gate position.
+  which none has been taken. Neither counts in a cycle in which a partition's ``go_busy``
+  is high: from the cycle after a ``go_*`` transfer until the partition has taken that
+  decision and its load is done. A ``go_ready`` that is low for a zero fill stops neither,
+  also when the fill runs on after a decision. Both counts start at zero when G reaches
+  the gate position.
 - G is decided when every enabled antenna has answered, or the timeout count reaches
   or exceeds the missing-antenna timeout, or the wait count reaches or exceeds the
   occasion wait limit. An enabled antenna that has not answered by then is flagged
@@ -535,6 +536,8 @@ Port                Dir    Width  Use
 ``go_ready``        out    1      high with no decision pending, no load running and
                                   no zero fill after an accepted ``det_*`` while no
                                   older occasion waits for its decision
+``go_busy``         out    1      high from the cycle after a ``go_*`` transfer until
+                                  the decision is taken and its load is done
 ``go_tag``          in     8
 ``go_run``          in     1      1 run, 0 skip
 ``go_zero``         in     1      run on zeros (antenna disabled or missing)

@@ -244,9 +244,10 @@ hanging:
   ``go_ready`` in this way.
 - A decision closes its occasion in every partition. A burst that is still arriving
   is cut off and its words are freed, so a late burst cannot hold buffer space.
-- The timeout and the occasion wait stand still from a decision until every ``go_ready``
-  is high again, while the partitions take it and load, so time spent stalled for buffer
-  space never marks a healthy antenna missing. A zero fill outside that time stops neither.
+- The timeout and the occasion wait stand still while a partition takes a decision and
+  loads, which each partition shows on ``go_busy``, so time spent stalled for buffer space
+  never marks a healthy antenna missing. A zero fill stops neither, also one that runs on
+  after a decision.
 - The occasion wait closes an occasion that no enabled antenna delivers.
 - The search drops a zone's peak that a stronger peak in a neighbour zone explains
   (the second sample of a peak near a zone edge), and every zone's peak that a stronger

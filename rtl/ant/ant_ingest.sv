@@ -29,6 +29,7 @@ module ant_ingest (
   // Run or skip decision
   input  logic        go_valid,
   output logic        go_ready,
+  output logic        go_busy,
   input  logic [7:0]  go_tag,
   input  logic        go_run,
   input  logic        go_zero,
@@ -184,6 +185,7 @@ module ant_ingest (
   logic        fill_wait_next;
   logic        run_pending_next;
   logic        run_zero_next;
+  logic        go_busy_next;
   logic        go_ready_next;
 
   ingest_state_t state_next;
@@ -353,8 +355,11 @@ module ant_ingest (
 
   assign run_pending_next = (go_pending & go_run_q) | (run_pending & ~load_start_next);
   assign run_zero_next = go_pending ? ~run_data : run_zero;
-  assign go_ready_next = ~(go_accept | run_pending_next | load_start_next | (load_count_next != 10'd0) | fill_wait_next);
-  assign decision_enable = go_accept | go_pending | load_start_next | load_running | (go_ready != go_ready_next);
+  // go_busy is high while the partition takes a decision and loads, which is the only time that
+  // the gate's counts stand still; go_ready is low then and during a zero fill.
+  assign go_busy_next = go_accept | run_pending_next | load_start_next | (load_count_next != 10'd0);
+  assign go_ready_next = ~(go_busy_next | fill_wait_next);
+  assign decision_enable = go_accept | go_pending | load_start_next | load_running | (go_ready != go_ready_next) | (go_busy != go_busy_next);
 
   clk_gate u_go_data_gate (
     .clk     (clk),
@@ -385,11 +390,13 @@ module ant_ingest (
       run_pending <= 1'b0;
       run_zero <= 1'b1;
       go_ready <= 1'b0;
+      go_busy <= 1'b0;
     end else begin
       go_pending <= go_accept;
       run_pending <= run_pending_next;
       run_zero <= run_zero_next;
       go_ready <= go_ready_next;
+      go_busy <= go_busy_next;
     end
   end
 

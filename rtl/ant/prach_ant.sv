@@ -27,6 +27,7 @@ module prach_ant (
   // run or skip decision
   input  logic        go_valid,
   output logic        go_ready,
+  output logic        go_busy,
   input  logic [7:0]  go_tag,
   input  logic        go_run,
   input  logic        go_zero,
@@ -158,6 +159,7 @@ module prach_ant (
     .det_mismatch  (det_mismatch),
     .go_valid      (go_valid),
     .go_ready      (go_ready),
+    .go_busy       (go_busy),
     .go_tag        (go_tag),
     .go_run        (go_run),
     .go_zero       (go_zero),

@@ -106,6 +106,7 @@ module prach_top #(
 
   logic [3:0]       go_valid;
   logic [3:0]       go_ready;
+  logic [3:0]       go_busy;
   logic [3:0][7:0]  go_tag;
   logic [3:0]       go_run;
   logic [3:0]       go_zero;
@@ -156,6 +157,7 @@ module prach_top #(
     .det_mismatch (det_mismatch[0]),
     .go_valid     (go_valid[0]),
     .go_ready     (go_ready[0]),
+    .go_busy      (go_busy[0]),
     .go_tag       (go_tag[0]),
     .go_run       (go_run[0]),
     .go_zero      (go_zero[0]),
@@ -190,6 +192,7 @@ module prach_top #(
     .det_mismatch (det_mismatch[1]),
     .go_valid     (go_valid[1]),
     .go_ready     (go_ready[1]),
+    .go_busy      (go_busy[1]),
     .go_tag       (go_tag[1]),
     .go_run       (go_run[1]),
     .go_zero      (go_zero[1]),
@@ -224,6 +227,7 @@ module prach_top #(
     .det_mismatch (det_mismatch[2]),
     .go_valid     (go_valid[2]),
     .go_ready     (go_ready[2]),
+    .go_busy      (go_busy[2]),
     .go_tag       (go_tag[2]),
     .go_run       (go_run[2]),
     .go_zero      (go_zero[2]),
@@ -258,6 +262,7 @@ module prach_top #(
     .det_mismatch (det_mismatch[3]),
     .go_valid     (go_valid[3]),
     .go_ready     (go_ready[3]),
+    .go_busy      (go_busy[3]),
     .go_tag       (go_tag[3]),
     .go_run       (go_run[3]),
     .go_zero      (go_zero[3]),
@@ -400,6 +405,7 @@ module prach_top #(
     .det_mismatch   (det_mismatch),
     .go_valid       (go_valid),
     .go_ready       (go_ready),
+    .go_busy        (go_busy),
     .go_tag         (go_tag),
     .go_run         (go_run),
     .go_zero        (go_zero),

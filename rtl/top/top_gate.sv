@@ -16,6 +16,7 @@ module top_gate (
   // decision to the partitions, one copy for each
   output logic [3:0]      go_valid,
   input  logic [3:0]      go_ready,
+  input  logic [3:0]      go_busy,
   output logic [3:0][7:0] go_tag,
   output logic [3:0]      go_run,
   output logic [3:0]      go_zero,
@@ -53,7 +54,6 @@ module top_gate (
   logic        gclk_answer;
   logic        gclk_count;
   logic        gclk_send;
-  logic        gclk_busy;
 
   // result receivers
   logic [3:0][10:0] entry0;
@@ -71,7 +71,6 @@ module top_gate (
   logic        decided;
   logic [9:0]  timeout_count;
   logic [15:0] wait_count;
-  logic        busy;               // a decision was sent, and not every go_ready has risen since
 
   logic [3:0]       push;
   logic [3:0]       pop;
@@ -86,7 +85,6 @@ module top_gate (
   logic        any_taken;
   logic        all_go_ready;
   logic        counting;
-  logic        busy_next;
   logic        all_answered;
   logic        timed_out;
   logic        wait_over;
@@ -190,11 +188,11 @@ module top_gate (
   end
 
   // TIMEOUT AND WAIT COUNTS
-  // Both counts stand still from a decision until every go_ready has risen again, while the
-  // partitions take it and load. A go_ready that is low only for a zero fill stops neither.
+  // Both counts stand still while a partition takes a decision and loads (go_busy). A go_ready
+  // that is low for a zero fill stops neither.
   assign any_taken    = |answered;
   assign all_go_ready = &go_ready;
-  assign counting     = collecting & (all_go_ready | ~busy);
+  assign counting     = collecting & ~(|go_busy);
   assign all_answered = &(answered | ~gate_mask);
   assign timed_out    = any_taken & (timeout_count >= timeout_limit);
   assign wait_over    = ~any_taken & (wait_count >= wait_limit);
@@ -221,25 +219,6 @@ module top_gate (
       if (counting & ~any_taken) begin
         wait_count <= wait_count + 16'd1;
       end
-    end
-  end
-
-  // The partitions take the decision in the cycle of sent and lower go_ready at its end
-  assign busy_next = sent | (busy & ~all_go_ready);
-
-  clk_gate u_gate_busy (
-    .clk     (clk),
-    .enable  (sent | busy),
-    .reset   (rst),
-    .test_en (scan_en),
-    .gclk    (gclk_busy)
-  );
-
-  always_ff @(posedge gclk_busy) begin
-    if (rst) begin
-      busy <= 1'b0;
-    end else begin
-      busy <= busy_next;
     end
   end
 
