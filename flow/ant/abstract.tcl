@@ -15,7 +15,9 @@
 # The LEF obstructs Metal1 to Metal5 over the whole partition, which routes its signals there,
 # and on TopMetal1 only its own supply straps, which are its supply pins: the top routes over
 # the partition on TopMetal1 between them. On Metal2 and Metal4, the layers of the signal pins,
-# the obstruction stops short of the north edge, so that the top's wires reach the pins there.
+# the obstruction stops at the pins' length from the north edge, so that the top's wires reach
+# the pins there; the partition keeps its own wires on those layers out of that band
+# (flow/ant/floorplan.tcl, section PIN BAND).
 #
 # ANT_ABSTRACT_STAGE names the stage whose database is read: final (the routed partition, the
 # default) or place, for a top that starts before the partition is routed, whose views are timed
@@ -75,8 +77,8 @@ if {$corner eq "slow"} {
     set die [[ord::get_db_block] getDieArea]
     set width [microns [expr {[$die xMax] - [$die xMin]}]]
     set height [microns [expr {[$die yMax] - [$die yMin]}]]
-    # clear of the 1.68 um pins
-    set pin_depth 2.0
+    # the pins' length; the partition's band free of its own wires is 2.0 um deep
+    set pin_depth 1.68
 
     set raw [open $out/prach_ant.raw.lef]
     set text [read $raw]

@@ -220,8 +220,53 @@ set_io_pin_constraint -pin_names $power_ports -region top:$power_start-$pin_end
 # find a place of its own along the pin: pins of 0.72 um left a row of Metal3 landings at one
 # height that broke the Metal3 spacing between neighbours (62 violations the router could not
 # clear, RTL of 6fce24d); pins of 1.68 um route clean.
-set_pin_length -ver_length 1.68
+set pin_length 1.68
+set_pin_length -ver_length $pin_length
 place_pins -hor_layers Metal3 -ver_layers $vertical_pin_layers -min_distance 1 -min_distance_in_tracks
+
+# PIN BAND
+# The top's wires come down onto the pins through a band along the north edge that its view of
+# the partition leaves open on the pin layers (the views' LEF obstructs Metal2 and Metal4 only
+# below the pins' length). The partition keeps its own Metal2 and Metal4 wires out of a band
+# somewhat deeper than that, except in the pins' own columns, where a pin meets its wire from
+# below: a partition wire that ran along the edge there touched a top wire (lvs of the top on
+# the layout of 84b1606).
+set pin_band [expr {$pin_length + 0.32}]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set band_y0 [expr {[$die yMax] - [dbu $pin_band]}]
+set band_y1 [$die yMax]
+set band_obstructions 0
+foreach layer_name $vertical_pin_layers {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set columns {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend columns [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    set x [$die xMin]
+    foreach column [lsort -integer -index 0 $columns] {
+        lassign $column column_x0 column_x1
+        if {$column_x0 > $x} {
+            odb::dbObstruction_create $block $layer $x $band_y0 $column_x0 $band_y1
+            incr band_obstructions
+        }
+        set x [expr {max($x, $column_x1)}]
+    }
+    if {$x < [$die xMax]} {
+        odb::dbObstruction_create $block $layer $x $band_y0 [$die xMax] $band_y1
+        incr band_obstructions
+    }
+}
+puts "pin band: $band_obstructions obstructions on [join $vertical_pin_layers { and }], [format %.2f $pin_band] um deep"
+if {$band_obstructions == 0} {
+    error "floorplan: no pin band obstruction made"
+}
 
 # RECORD
 set core_free [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) - $sram_blocked}]
