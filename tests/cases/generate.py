@@ -455,6 +455,7 @@ def case_latency():
         case.all_bursts(occasion, cycle, pick_preambles(case.rng, ncs, 2), skip=skip)
         cycle += 9000
     case.append(part_all_zones, 305, reset=True)
+    case.append(part_fill_after_decision, 310, reset=True)
     return case
 
 
@@ -1402,9 +1403,9 @@ def part_short_burst(case):
 
 # ZERO FILLS AND THE DECISIONS AROUND THEM
 # A zero fill holds back only a decision that may load its own occasion. In fill_missing,
-# fill_missing_late and fill_timed an occasion with nothing ahead waits for the timeout during a
-# zero fill, and a latency entry holds its summary word to the latency limit. fill_rise and
-# fill_moved aim at single cycles. Each part follows a reset.
+# fill_missing_late, fill_timed and fill_after_decision an occasion with nothing ahead waits for
+# the timeout during a zero fill, and a latency entry holds its summary word to the latency limit.
+# fill_rise and fill_moved aim at single cycles. Each part follows a reset.
 
 PORT_LATENCY = 12
 
@@ -1456,6 +1457,35 @@ def part_fill_timed(case):
     for antenna in (0, 1):
         case.deliver(occasion, antenna, start, bins[antenna])
     case.deliver(occasion, 3, start + L - 200, bins[3], count=200)
+    case.extra = BEST
+
+
+def part_fill_after_decision(case):
+    """Occasion 0 (LBT not clear) and occasion 1, with the configuration at its reset values.
+    Antennas 0 and 1 send no burst for occasion 0 and their bursts of occasion 1 from edge 81
+    on, with idle cycles between bins, so they close 0 as missing at once and their last bins
+    come at edges 738 and 755. Antenna 2 sends nothing. Antenna 3 sends its burst of occasion 0
+    in full from edge 81 on, then one of 10 bins of occasion 1, whose result moves at edge 675.
+    The timeout decides occasion 0, a skip, and the partitions take that decision at edge 689,
+    while antenna 3's zero fill of occasion 1 runs on until edge 1,235 and no undecided occasion
+    is left in that partition. Occasion 0's summary word leaves at edge 693, before occasion 1's
+    last bin, so nothing is ahead of occasion 1, whose timeout counts from that decision on,
+    also during the rest of the fill, and a latency entry holds its summary word to 7,200
+    cycles."""
+    rng = case.rng
+    skipped = case.descriptor(0, 0, lbt=0, u=random_root(rng), ncs=8)
+    occasion = case.descriptor(3, 1, u=random_root(rng), ncs=8)
+    latency_bound(case, 6, occasion)
+    start = 81
+    bins = case.occasion_bins(skipped, (), check=False)
+    end = case.deliver(skipped, 3, start, bins[3])
+    # Two antennas against a factor of 4.0 also report noise peaks
+    bins = case.occasion_bins(occasion, pick_preambles(rng, 8, 2), present=(0, 1, 3), counts={3: 10}, check=False)
+    for antenna in (0, 1):
+        # About one bin in seven follows an idle cycle
+        gaps = 1 + (rng.random(L) < 0.15).astype(np.int64)
+        case.deliver(occasion, antenna, start, bins[antenna], gap=gaps)
+    case.deliver(occasion, 3, end + 1, bins[3], count=10)
     case.extra = BEST
 
 
