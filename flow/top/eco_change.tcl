@@ -253,8 +253,13 @@ detailed_placement
 
 # REPAIR OF THE NEW CELLS
 # Legalized beside a crowded decoder, the cone's drive-1 gates drove wires of up to 0.1 pF
-# (setup -2.0 ns at the slow corner in the first trial). Every frozen cell is kept from the
-# repairs, which then size and buffer only the change's cells and nets.
+# (setup -2.0 ns at the slow corner in the first trial). Every frozen cell, and every net that
+# the change does not touch, is kept from the repairs, which then size and buffer only the
+# change's cells and nets. The repairs read the wires as the placement estimates them: on the
+# layout of 84b1606 they buffered 58 routed nets of the frozen top whose estimate broke the
+# capacitance limit, mostly the west profile memory's outputs, and the detours of those new
+# wires cost the search's candidate gate 0.3 ns of setup and left one net above the current
+# density limit.
 set touched_names [lmap net $touched {$net getName}]
 set frozen_cells {}
 foreach inst [$block getInsts] {
@@ -263,18 +268,30 @@ foreach inst [$block getInsts] {
     lappend frozen_cells $inst
   }
 }
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [$net getName] ni $touched_names} {
+    $net setDoNotTouch 1
+    lappend frozen_nets $net
+  }
+}
+puts $record "nets kept from the repairs: [llength $frozen_nets]"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
-# The hold repair puts delay cells on the profile memories' data inputs, whose weak outputs then
-# drove the wire to the pin: on the layout of 6fe1986 six A_DIN pins of u_prof1_mem read up to
-# 0.913 ns of slew at the slow corner against 0.595. A last design repair sizes or buffers them.
+# A hold repair's delay cells may drive a long wire to the pin that they serve: on the layout of
+# 6fe1986 six A_DIN pins of u_prof1_mem read up to 0.913 ns of slew at the slow corner against
+# 0.595. A last design repair sizes or buffers them.
 repair_design
 join_fences $fences
 detailed_placement
 foreach inst $frozen_cells {
   $inst setDoNotTouch 0
+}
+foreach net $frozen_nets {
+  $net setDoNotTouch 0
 }
 set touched [lmap name $touched_names {
   set net [$block findNet $name]
