@@ -249,19 +249,16 @@ foreach layer_name $vertical_pin_layers {
             }
         }
     }
-    # Each obstruction keeps the layer's spacing from the pins beside it, so that the router
-    # reads no pin as touching it; a gap narrower than a wire with its spacing gets none.
-    set space [$layer getSpacing]
     set x [$die xMin]
     foreach column [lsort -integer -index 0 $columns] {
         lassign $column column_x0 column_x1
-        if {$column_x0 - $space - $x >= [$layer getWidth]} {
-            odb::dbObstruction_create $block $layer $x $band_y0 [expr {$column_x0 - $space}] $band_y1
+        if {$column_x0 > $x} {
+            odb::dbObstruction_create $block $layer $x $band_y0 $column_x0 $band_y1
             incr band_obstructions
         }
-        set x [expr {max($x, $column_x1 + $space)}]
+        set x [expr {max($x, $column_x1)}]
     }
-    if {[$die xMax] - $x >= [$layer getWidth]} {
+    if {$x < [$die xMax]} {
         odb::dbObstruction_create $block $layer $x $band_y0 [$die xMax] $band_y1
         incr band_obstructions
     }
