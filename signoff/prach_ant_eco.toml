@@ -12,11 +12,11 @@ gds = "build/prach_ant_eco/eco.gds"
 # The ECO moves and removes no cell of the frozen layout and keeps its outline and pins. The spare
 # flip-flop that becomes u_energy.held takes that register's name, so the start's spare of that
 # name counts as removed. The ECO stage takes the spare nearest the register's loads, which on the
-# layout of the partition pins of 1.68 um is spare_6_flop_0 (build/prach_ant_eco/changes.txt).
+# layout with the pin band is spare_5_flop_0 (build/prach_ant_eco/changes.txt).
 [frozen]
 start = "build/prach_ant/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["spare_6_flop_0"]
+except = ["spare_5_flop_0"]
 reason = "the spare flip-flop taken for u_energy.held is renamed to the patched RTL's register"
 
 # The change's targets beside the locked limits: at most 288 standard cells added, removed or

@@ -5,6 +5,11 @@ design = "design.json"
 # tool's default time-outs allow, so every time-out is tripled.
 patience = 3
 
+# The kit's extra rules are left out, as a release run leaves them out above 10,000 cells: with
+# them the check has not ended on this die (a run on one core grew past 43 GB of memory).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/prach_top/synth/synth.v"
 def = "build/prach_top/final/final.def"

@@ -8,6 +8,11 @@ design = "designs/prach_top_eco.json"
 # tool's default time-outs allow, so every time-out is tripled.
 patience = 3
 
+# The kit's extra rules are left out, as a release run leaves them out above 10,000 cells (see
+# the frozen top's configuration).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/eco/prach_top/synth/synth.v"
 def = "build/prach_top_eco/eco.def"

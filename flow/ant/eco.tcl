@@ -72,7 +72,45 @@ set done_next [pin_net $done_reg D]
 set finish [one_net {u_energy.energy_finish}]
 set floor15 [one_net {u_ingest.ann_floor[15]}]
 set floor14 [one_net {u_ingest.ann_floor[14]}]
-set reset_n [pin_net $reset_reg Q]
+# The new register's reset level is read from the reset register's output net, or from a net
+# behind buffers of it, whichever has the fewest loads: on some layouts the output's own net
+# already has the Liberty's fanout limit of eight loads.
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+proc least_loaded_copy {net} {
+  set best $net
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[load_count $current] < [load_count $best]} {
+      set best $current
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  if {[load_count $best] >= 8} {
+    error "eco: every copy of [$net getName] has eight loads or more"
+  }
+  return $best
+}
+set reset_n [least_loaded_copy [pin_net $reset_reg Q]]
+puts $record "reset level read from [$reset_n getName] ([load_count $reset_n] loads before the change)"
 
 # COMPARATOR LOADS OF THE TOP FLOOR BITS
 # The gates of the hit's next-state cone, traced back to registers, that read floor bits 15
