@@ -6,6 +6,26 @@ hand-off views by ``make abstract-ant``), with fixed seeds and four threads. The
 also adds the spare cells for a late change of the energy detector (``flow/ant/spares.tcl``). The
 sign-off run is ``signoff run signoff/prach_ant.toml --record --out build/signoff/prach_ant.full``.
 
+On the scripts of 1a03d48 and the RTL of ea788b2
+-------------------------------------------------
+
+Built on 2026-12-23 at 18:10 (``make abstract-ant``, under a minute a stage), signed off from
+18:10 to 18:15: ``SIGNOFF PASS``, 29 passed (``runs/prach_ant/signoff.txt``), setup +1.321 ns
+and hold +0.137 ns at sign-off, 11,729 cells at synthesis, 21.17 mW. The floorplan now puts
+182 routing obstructions on Metal2 and Metal4 over a 2 um band along the pin edge, between the
+pin columns, so that only the pins and the stubs that meet them from below lie in that band
+(a scan of the routed DEF found every Metal2 and Metal4 segment there on a pin's own net), and
+the views' LEF obstructs those layers up to the pins' length (1.68 um) from the edge. The
+partition's router counts 360 shorts between pins and the abutting obstructions at the dense
+pin field (``build/prach_ant/route/drc.rpt``); they are no shapes of the GDS, and the sign-off's
+routing and drc checks pass. A variant with the obstructions one spacing off the pins (c6b99db)
+routed with no router violation, but the top laid out on its views missed setup by 0.389 ns at
+its route stage, and it was taken back (1a03d48). The ECO partition of the late change on this
+layout changes 2 instances and gives ``SIGNOFF PASS`` with 30 passed (18:16 to 18:22,
+``runs/prach_ant/eco_signoff.txt``).
+
+The sections below describe earlier layouts.
+
 Verdict
 -------
 
