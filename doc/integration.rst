@@ -3,12 +3,12 @@ Chip integration of prach_top
 
 Notes for integrating the routed top ``prach_top`` into the chip: its pins, clock, reset, scan,
 supply, constraints and views, what we read back from the views, and what was not checked. The
-block is 2,492.64 um by 2,494.80 um. Ports, formats and reset behaviour are specified in
+block is 2,379.36 um by 2,381.40 um. Ports, formats and reset behaviour are specified in
 "Interface and data formats"; units, clocking, modes, floorplan and power grid in
 "mignonette-prach specification".
 
-The outline and the pins are those of the layout of the stage scripts of commit 6ea5090
-(2026-12-23). The other figures are of the layout of commit 8bdce55 (views written on
+The outline is that of the floorplans of the stage scripts of commits 84b1606 and 245ad27
+(2026-12-23), which give the same die; the pins are those of the layout of 84b1606. The other figures are of the layout of commit 8bdce55 (views written on
 2026-12-22 at 02:50, sign-off run without the decks started at 02:50, read-back at 03:25),
 unless a line names another; they were not measured again on the current layout.
 
