@@ -32,30 +32,30 @@ prach_ant_eco,wire_length_um,786970
 prach_top,bench_cycles,40068
 prach_top,bench_latency_cycles,7097
 prach_top,bench_occasion_cycles,5745
-prach_top,cell_area_um2,553225
+prach_top,cell_area_um2,547678
 prach_top,core_area_um2,5.56469e+06
 prach_top,die_area_um2,5.66621e+06
 prach_top,excepted_endpoints,0
 prach_top,exceptions,2
-prach_top,hold_slack_ns,0.090389
+prach_top,hold_slack_ns,0.087968
 prach_top,period_ns,8.333
-prach_top,power_mw,88.5017
-prach_top,setup_slack_ns,-0.047089
-prach_top,synth_cells,16550
-prach_top,timed_endpoints,17112
-prach_top,wire_length_um,3.13749e+06
+prach_top,power_mw,89.7299
+prach_top,setup_slack_ns,0.433346
+prach_top,synth_cells,16592
+prach_top,timed_endpoints,17106
+prach_top,wire_length_um,3.04394e+06
 prach_top_eco,bench_cycles,40068
 prach_top_eco,bench_latency_cycles,7097
 prach_top_eco,bench_occasion_cycles,5745
-prach_top_eco,cell_area_um2,557124
+prach_top_eco,cell_area_um2,550024
 prach_top_eco,core_area_um2,5.56469e+06
 prach_top_eco,die_area_um2,5.66621e+06
 prach_top_eco,excepted_endpoints,0
 prach_top_eco,exceptions,2
-prach_top_eco,hold_slack_ns,0.088564
+prach_top_eco,hold_slack_ns,0.049931
 prach_top_eco,period_ns,8.333
-prach_top_eco,power_mw,88.5169
-prach_top_eco,setup_slack_ns,-0.339584
-prach_top_eco,synth_cells,16651
-prach_top_eco,timed_endpoints,17178
-prach_top_eco,wire_length_um,3.1858e+06
+prach_top_eco,power_mw,89.7407
+prach_top_eco,setup_slack_ns,0.422084
+prach_top_eco,synth_cells,16670
+prach_top_eco,timed_endpoints,17172
+prach_top_eco,wire_length_um,3.07985e+06
